@@ -1,0 +1,415 @@
+Vandalia-RAST specification
+===========================
+
+Vandalia-RAST is the raster engine of one graphics cluster. It takes one
+triangle at a time from the west edge, walks it in 8x8-pixel tiles against a
+hierarchical Z store, and sends quads of 2x2 pixels with 4x MSAA coverage out
+of the east edge. A 128-bit attribute bus passes through it in exactly four
+cycles. A preempt request can stop the engine inside a triangle. The engine
+then saves its state to an on-chip save area. After a restore it resumes
+inside the same triangle and sends again every quad that the pixel dispatcher
+had not acknowledged.
+
+The block is built flat in ASAP7 as the level ``vrast``, clocked by
+``core_clk`` at 943 ps (1.06 GHz). It holds about 50,000 cells and 16 SRAM
+macros. This document is the specification that the RTL, the reference
+model and the testbench are written from. The ports and registers are
+described in the interface guide (Vandalia-RAST interface), and the review
+findings in the design review table (Vandalia-RAST design review).
+
+Coordinates and numbers
+-----------------------
+
+You give vertices in screen space as signed 16.8 fixed point, so one pixel is
+256 subpixel units. The render window is 512 x 512 pixels and holds
+64 x 64 tiles of 8 x 8 pixels. Two by two tiles form a group of 16 x 16
+pixels, so the window holds 32 x 32 groups. Every vertex must lie in the guard
+band from -512 to 1023 pixels on both axes. The engine does not check this,
+and a vertex outside it gives undefined coverage.
+
+Sample positions
+^^^^^^^^^^^^^^^^
+
+Each pixel has four samples. Their offsets from the pixel's top-left corner,
+in subpixel units, are given below. Sample ``s`` of pixel ``p`` is coverage
+bit ``4p + s``, and the pixels of a quad are numbered 0 (top left),
+1 (top right), 2 (bottom left) and 3 (bottom right).
+
+====== ========= =========
+sample x offset  y offset
+====== ========= =========
+0      96        32
+1      224       96
+2      32        160
+3      160       224
+====== ========= =========
+
+Edge functions
+^^^^^^^^^^^^^^
+
+Edge ``i`` runs from vertex ``a`` to vertex ``b``, with (a, b) = (0, 1),
+(1, 2) and (2, 0). In subpixel units, the raw edge function is::
+
+    F_i(x, y) = (x - x_a) * (y_b - y_a) - (y - y_a) * (x_b - x_a)
+
+The doubled signed area is ``F_0(x_2, y_2)``. If it is zero, the triangle is
+empty. If it is negative, every edge function is negated (orientation
+``sigma = -1``), so that the interior is positive for either winding. Edge
+``i`` then has the coefficients ``A_i = sigma * (y_b - y_a)`` and
+``B_i = -sigma * (x_b - x_a)``.
+
+An edge is a top-left edge when ``A_i > 0``, or when ``A_i = 0`` and
+``B_i > 0``. A sample at (x, y) is covered when, for all three edges,
+``sigma * F_i(x, y) > 0``, or ``sigma * F_i(x, y) = 0`` and the edge is a
+top-left edge. The engine folds this rule into a bias. It stores
+``E_i(x, y) = sigma * F_i(x, y) - bias_i``, where ``bias_i`` is 0 for a
+top-left edge and 1 otherwise, and a sample is covered when every
+``E_i >= 0``.
+
+Widths
+^^^^^^
+
+Within the guard band, coordinate differences lie below 1536 pixels, that is
+below 2^19 subpixel units, so ``A_i`` and ``B_i`` are 20-bit signed values.
+The distance from a vertex to any sample of the window is also below 2^19
+units in each axis, so each product is below 2^38 in magnitude and an edge
+value is below 2^39. Edge values are held as 42-bit signed integers, which
+leaves room for the tile and block offsets that are added to them. All edge
+arithmetic is exact.
+
+Depth plane
+^^^^^^^^^^^
+
+The sender computes the depth plane. Depth is a 16-bit unsigned value. The
+plane is given as ``z0``, the depth at pixel (0, 0) in units of 1/256, and the
+slopes ``zx`` and ``zy`` in units of 1/65536 per pixel, each a 32-bit signed
+integer. The engine evaluates the plane only at tile corners, which have
+integer pixel coordinates, as ``Q(x, y) = 256 * z0 + zx * x + zy * y`` in
+units of 1/65536. This fits 44 signed bits.
+
+Primitive beat
+^^^^^^^^^^^^^^
+
+=========== ======= =================================================
+bits        name    meaning
+=========== ======= =================================================
+23:0        x0      vertex 0 x, signed 16.8
+47:24       y0      vertex 0 y
+71:48       x1      vertex 1 x
+95:72       y1      vertex 1 y
+119:96      x2      vertex 2 x
+143:120     y2      vertex 2 y
+175:144     z0      depth at pixel (0, 0), signed, 1/256 units
+207:176     zx      depth slope in x, signed, 1/65536 units per pixel
+239:208     zy      depth slope in y, signed, 1/65536 units per pixel
+255:240     tag     primitive tag, copied into every quad record
+=========== ======= =================================================
+
+Quad beat
+^^^^^^^^^
+
+A beat on the east port carries a 16-bit sequence number in bits 15:0 and
+four 60-bit quad records. Lane ``k`` occupies bits ``16 + 60k + 59`` down to
+``16 + 60k``. A lane whose coverage is zero is empty and all its bits are
+zero. With ``PIXELS_PER_CYCLE`` = 8 only lanes 0 and 1 are used, and the port
+stays 256 bits wide.
+
+====== ========= ============================================
+bits   name      meaning
+====== ========= ============================================
+15:0   coverage  bit 4p + s for pixel p and sample s
+23:16  quad_x    pixel x / 2
+31:24  quad_y    pixel y / 2
+37:32  slot      primitive store slot
+53:38  tag       the primitive's tag
+59:54  zero      always zero
+====== ========= ============================================
+
+Every beat holds the quads of exactly one block of one primitive, and a beat
+is sent only when at least one of its lanes is not empty. Sequence numbers
+count up by one for each beat, wrap at 2^16, and run on without a break across
+preemption and restore. They start from 0 after reset.
+
+Operation
+---------
+
+Pipeline and latency
+^^^^^^^^^^^^^^^^^^^^
+
+Latencies count clock edges from edge 0, the edge at which the port register
+samples the input, to the edge at which the other side samples the output.
+The table gives the edge at which each stage registers its result on the path
+from ``prim_valid`` to the first quad. The first beat of a triangle whose
+first walked group holds a covered sample leaves at edge 16, one under the
+specification's bound of 17. No stage can be added to this path without
+taking another out.
+
+===== ================= ==============================================
+edge  unit              result registered
+===== ================= ==============================================
+0     vrast_prim_in     port register of prim_valid and prim_data
+1     vrast_setup       differences, bounding box, start group
+2     vrast_setup       first half of the products
+3     vrast_setup       second half of the products
+4     vrast_setup       record (orientation, bias, start values)
+5     vrast_prim_store  SRAM write, record bypassed to the walker
+6     vrast_walker      first group and its edge values
+7     vrast_hiz         Z read issued, tile classes and depth ranges
+8     vrast_hiz         test and update, write back
+9     vrast_hiz         tile bus station
+10    vrast_fine        tile queue output (bypassed when empty)
+11    vrast_fine        pixel edge values of the first block
+12    vrast_fine        sample coverage of the block
+13    vrast_quad_out    beat packed and numbered
+14    vrast_quad_out    replay window write, station
+15    vrast_quad_out    port register of quad_valid and quad_data
+===== ================= ==============================================
+
+The acknowledge path returns credits in 5 cycles, one under the bound of 6.
+
+===== ================= ==============================================
+edge  unit              result registered
+===== ================= ==============================================
+0     vrast_quad_out    port register of ack_valid and ack_seq
+1     vrast_quad_out    held acknowledge, compare against every entry
+2     vrast_quad_out    retiring prefix counted, middle station
+3     vrast_prim_store  free count updated
+4     vrast_prim_in     prim_credit port register
+===== ================= ==============================================
+
+The attribute pipe has four flop stages near 2, 160, 320 and 478 um, so
+``attr_out`` is sampled at edge 4. It has no reset and no enable.
+
+Input and credits
+^^^^^^^^^^^^^^^^^
+
+The sender may launch one beat for each credit that it holds, and at most one
+beat every two cycles. Each beat spends one credit. ``prim_credit`` gives the
+number of credits returned in the cycle, from 0 to 64. The sender holds no
+credit after reset, after it samples ``preempt_ack`` high, and at a restore.
+After reset the engine clears the hierarchical Z store and then returns 64
+credits in one count.
+
+A beat that arrives without a credit, or while a restore runs, is dropped and
+sets ``ERROR.beat_dropped``.
+
+Setup
+^^^^^
+
+Setup takes two cycles a triangle and shares four 20 x 20 multipliers over
+both. It computes the orientation, the coefficients and bias of each edge,
+the bounding box in groups, the start group and the edge values and depth at
+the start group's top-left corner. The bounding box is the box of the three
+vertices in whole pixels, from ``floor(min x)`` to ``ceil(max x) - 1``,
+clipped to the window. A triangle with zero area or an empty clipped box is
+empty. An empty triangle still takes a store entry and retires in order.
+
+The start group is the group holding the top vertex, the vertex with the
+smallest y, the smallest x among equals. Its group coordinates are clamped
+into the bounding box.
+
+Primitive store
+^^^^^^^^^^^^^^^
+
+The store has 64 entries of 512 bits in two fakeram7_64x256 macros side by
+side. Entries are taken in ring order and freed in ring order, because
+primitives retire in order. So the free list is a pair of pointers and the
+store slot of a primitive is its position in the ring. The record written at
+edge 5 is also passed straight to the walker when the walker is waiting.
+
+Walk order
+^^^^^^^^^^
+
+The walker visits the groups of the bounding box, one group a cycle, in this
+order. The reference model follows it exactly.
+
+1. Walk the start row from the start group east to the box's east edge.
+2. Return to the group west of the start group, if there is one, and walk
+   west to the box's west edge.
+3. Step down one row and walk the whole row in the direction opposite to the
+   last one, starting from the column where the last row ended. Repeat until
+   the box's south row is done.
+
+The walker's loop holds one adder on each edge value, a sign test and a
+select, and closes in one cycle. The step constants are ``4096 * A_i`` for a
+step in x and ``4096 * B_i`` for a step in y, and the depth steps are
+``16 * zx`` and ``16 * zy``. The return to the saved cursor of step 2 adds
+``-4096 * A_i`` to the start group's saved values.
+
+The walker sends every group of the walk, and marks the last one. An empty
+triangle sends a single group with every tile skipped and the last mark, so
+that its end reaches the quad output.
+
+Tile classes
+^^^^^^^^^^^^
+
+For each tile of a group, the hierarchical Z stage evaluates every edge at the
+tile's four corners. A tile is outside if, for some edge, all four corner
+values are negative. It is full if all twelve corner values are at least 0,
+and partial otherwise. Because samples lie inside the tile and edges are
+linear, an outside tile has no covered sample and a full tile has every
+sample covered.
+
+The triangle's depth range over a tile is taken from the plane at the tile's
+four corners: ``zmin = floor(min Q / 65536)`` and
+``zmax = ceil(max Q / 65536)``, each clamped to 0 and 65535.
+
+Hierarchical Z
+^^^^^^^^^^^^^^
+
+The store holds a 16-bit minimum and maximum depth for each of the 4,096
+tiles. Bank ``b`` holds the tiles with ``b = 2 * (tile y bit 0) + (tile x bit
+0)``, so a group has one tile in each bank. Within a bank, macro
+``(gx + gy) mod 2`` holds the group, the word address is
+``{gy, gx[4:2]}`` and ``gx[1]`` selects the upper (1) or lower (0) 32 bits.
+A tile's half word is ``{zmax, zmin}``.
+
+A tile that is not outside is tested. With the depth test ``less``
+(``CONTROL.depth_greater`` = 0) the tile is rejected when its ``zmin`` is at
+least the stored maximum. When it passes, the stored minimum becomes
+``min(stored min, zmin)``, and for a full tile the stored maximum becomes
+``min(stored max, zmax)``. With ``greater`` the tile is rejected when its
+``zmax`` is at most the stored minimum, the stored maximum becomes
+``max(stored max, zmax)``, and for a full tile the stored minimum becomes
+``max(stored min, zmin)``. A cleared tile holds 0 and 65535, so nothing is
+rejected until updates narrow it.
+
+The test reads a word at one edge and writes the whole word back at the next.
+A read of the word that is being written takes the written value instead of
+the macro's. A read of another word of the macro that is being written stalls
+the walker one cycle.
+
+Fine rasterizer
+^^^^^^^^^^^^^^^
+
+The tile queue holds accepted groups and is bypassed when empty. The fine
+rasterizer takes the accepted tiles of a group in tile order, top left, top
+right, bottom left, bottom right. Each tile is split into blocks of
+``PIXELS_PER_CYCLE`` pixels, 4 x 4 pixels at 16 and 4 x 2 at 8, taken in
+row order. A block is skipped when, for some edge, all four of its corners are
+negative. The rasterizer takes one block a cycle and tests every sample of it.
+The block's quads are the lanes of one beat, in row order. A block with no
+covered sample sends no beat.
+
+Quad output and retire
+^^^^^^^^^^^^^^^^^^^^^^
+
+The quad output numbers each beat and writes its lanes into the replay window
+(four fakeram7_128x64 macros, lane ``k`` in macro ``k`` at address
+``seq[6:0]``). At most 128 beats can be outstanding, so numbering stalls while
+128 beats await acknowledgement.
+
+A primitive is done when its last block has left the fine rasterizer. For
+each store slot the quad output keeps whether the primitive is done, whether
+it has sent a beat, and the sequence numbers of its first and last beats.
+The acknowledge is cumulative. A primitive retires when every primitive before
+it has retired, it is done, and it has sent no beat or its last beat is
+acknowledged. Any prefix of the ring can retire in one cycle, and
+``prim_credit`` returns the count. Sequence numbers are compared modulo 2^16
+within a window of 2^15.
+
+An acknowledge is accepted when its number lies between the held acknowledge
+and the last beat sent, both included, modulo 2^16. Any other acknowledge is
+ignored and sets ``ERROR.ack_range``.
+
+Preemption and replay
+---------------------
+
+Checkpoint
+^^^^^^^^^^
+
+Quads leave in order and primitives retire in order, so the last acknowledged
+beat ``L`` marks a single checkpoint. Let ``P`` be the oldest primitive that
+has not retired. If ``P`` has sent a beat numbered ``L`` or earlier, the
+checkpoint lies inside ``P``, just after the block of beat ``L``, and that
+block's position (group, tile and block index) comes from the quad position
+of any lane of the beat in the replay window. Otherwise the checkpoint is the
+start of ``P``. Because a beat is exactly one block, the checkpoint always
+falls on a block boundary, and no partly delivered block or quad needs
+saving.
+
+Capture
+^^^^^^^
+
+``preempt_req`` and ``preempt_ack`` form a four-phase handshake. The
+requester raises ``preempt_req``, holds it until it samples ``preempt_ack``
+high, then lowers it, and the engine lowers ``preempt_ack`` after it samples
+``preempt_req`` low.
+
+Let ``T`` be the edge at which the port register first samples
+``preempt_req`` high. The engine then does the following.
+
+1. It accepts beats sampled up to edge ``T + 2``, because the sender launches
+   nothing after the edge at which it samples ``preempt_req`` high. From
+   ``T + 1`` until the credits of step 7, ``prim_credit`` is zero.
+2. Setup drains into the store. The walker, the hierarchical Z stage and the
+   fine rasterizer stop and drop what they hold.
+3. The quad output numbers no more beats and completes the transfer of every
+   beat that already has a number. The dispatcher keeps accepting beats until
+   it samples ``preempt_ack`` high.
+4. The hierarchical Z store is cleared (256 cycles), alongside the next step.
+5. The sequencer copies the record of every primitive not yet retired, in
+   ring order, to the save area, two cycles a record.
+6. ``preempt_ack`` rises at edge ``Ta``. The dispatcher sends no acknowledge
+   after the edge at which it samples ``preempt_ack`` high, and drops every
+   beat it has not acknowledged. Acknowledges sampled up to edge ``Ta + 2``
+   still count, and they can retire more saved primitives.
+7. After edge ``Ta + 2`` the sequencer finds the checkpoint, writes the header
+   last, sets the held acknowledge to the live count minus one, empties the
+   replay window, frees every store entry and returns 64 credits.
+
+The header holds the number of saved records, the index of the first one that
+is still live, and the checkpoint (inside or at the start, group, tile and
+block). The save area holds 64 records of 512 bits and the header.
+
+While the save area holds a context that has not been restored, or while a
+restore runs, a new ``preempt_req`` stays pending with ``preempt_ack`` low.
+``STATUS.saved`` shows this state. Writing ``COMMAND.discard`` drops a saved
+context. A reset also drops it.
+
+Restore
+^^^^^^^
+
+You order a restore by writing ``COMMAND.restore`` while the engine is idle
+and the sender holds no credit. The engine refuses a restore while it is busy
+or holds no saved context, and sets ``ERROR.restore_refused``. A restore
+
+1. clears the hierarchical Z store,
+2. reloads the N live records into store slots 0 to N - 1 and rebuilds the
+   retire state with them, not done and with no beat sent,
+3. sets the held acknowledge to the live count minus one, so replayed beats
+   continue the live count,
+4. walks the first record from the checkpoint, and the others from their
+   start,
+5. returns 64 - N credits and clears ``STATUS.saved``.
+
+At the checkpoint, the walker replays the walk of the first record without
+sending groups up to the checkpoint group. In the checkpoint group it skips
+the tiles before the checkpoint tile. The checkpoint tile goes to the fine
+rasterizer without a depth test, and its blocks up to and including the
+checkpoint block are not rasterized again. The hierarchical Z store is clear,
+so no replayed tile is rejected by bounds that its own first pass wrote. The
+store keeps no depth bounds of the checkpoint tile for the same reason.
+The fast-forward costs at most one cycle for each group of the first record.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, and no asynchronous input other than the
+reset, which is synchronous. ``rst_n`` is registered at the pin and spread by
+two more pipelined stages. Its minimum asserted length is 8 cycles. While the
+engine is in reset, every output is low, ``reg_req`` is not acknowledged, and
+``preempt_req`` is not answered. After ``rst_n`` rises, the engine leaves
+reset three cycles later, clears the hierarchical Z store in 256 cycles and
+then returns 64 credits. A register access that starts in the first cycle
+after reset is held by its requester and is answered once the engine leaves
+reset.
+
+Reset drops every primitive, the saved context and every unacknowledged beat.
+The pixel dispatcher shares the reset, so it drops every unacknowledged beat
+and sends no acknowledge until it has accepted a beat after reset. Sequence
+numbers start from 0.
+
+Clock gates are ICG cells behind ``vrast_clock_gate``. Each gate's enable is
+forced on while the reset is asserted, because the reset is synchronous.
+Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
