@@ -190,8 +190,10 @@ credit after reset, after it samples ``preempt_ack`` high, and at a restore.
 After reset the engine clears the hierarchical Z store and then returns 64
 credits in one count.
 
-A beat that arrives without a credit, or while a restore runs, is dropped and
-sets ``ERROR.beat_dropped``.
+A beat that arrives without a credit, in the cycle right after an accepted
+beat, after the input has closed for a capture, or while a restore runs, is
+dropped, spends no credit and sets ``ERROR.beat_dropped``. The engine forgets
+its count of the sender's credits when the input closes for a capture.
 
 Setup
 ^^^^^
@@ -206,7 +208,8 @@ empty. An empty triangle still takes a store entry and retires in order.
 
 The start group is the group holding the top vertex, the vertex with the
 smallest y, the smallest x among equals. Its group coordinates are clamped
-into the bounding box.
+into the bounding box. For an empty triangle only the empty mark, the tag and
+the slot are used, and the other fields of its record are unspecified.
 
 Primitive store
 ^^^^^^^^^^^^^^^
@@ -312,6 +315,39 @@ An acknowledge is accepted when its number lies between the held acknowledge
 and the last beat sent, both included, modulo 2^16. Any other acknowledge is
 ignored and sets ``ERROR.ack_range``.
 
+Memories
+--------
+
+Every SRAM sits behind a ``vrast_sram_*`` wrapper that holds one kit macro as
+``u_macro``. A read issued at one edge gives its data in the cycle after that
+edge, and the data after a write is never used.
+
+================== ============= ================== =============================
+unit               instance      macro              contents
+================== ============= ================== =============================
+primitive store    u_sram_0, 1   fakeram7_64x256    64 records, bits 255:0 and
+                                                    511:256
+hierarchical Z     u_bank0 to 3  fakeram_256x64     two macros a bank, 1,024
+                   u_sram_0, 1                      tiles a bank
+replay window      u_sram_lane0  fakeram7_128x64    lane 0 to 3 of the last 128
+                   to lane3                         beats
+save area          u_sram_0, 1   fakeram_256x128    records and header, bits
+                                                    127:0 and 255:128
+================== ============= ================== =============================
+
+The save area holds a record in two words (256 bits each at one address pair)
+and the header in the last words, so 64 records and the header fit in 33,792
+of its 65,536 bits.
+
+Throughput
+----------
+
+Setup takes a triangle every two cycles, and the walker a group a cycle. The
+fine rasterizer takes a block a cycle and skips blocks that no edge test can
+cover, so a triangle inside one block costs it one cycle. On large triangles
+nearly every block is full and the quad output sends one beat a cycle, which
+gives a quad rate close to ``QUAD_LANES``.
+
 Preemption and replay
 ---------------------
 
@@ -341,7 +377,8 @@ Let ``T`` be the edge at which the port register first samples
 
 1. It accepts beats sampled up to edge ``T + 2``, because the sender launches
    nothing after the edge at which it samples ``preempt_req`` high. From
-   ``T + 1`` until the credits of step 7, ``prim_credit`` is zero.
+   ``T + 1`` until the credits of step 7, the sequencer holds ``prim_credit``
+   at zero at its port register.
 2. Setup drains into the store. The walker, the hierarchical Z stage and the
    fine rasterizer stop and drop what they hold.
 3. The quad output numbers no more beats and completes the transfer of every
@@ -398,7 +435,7 @@ Clocking, reset and test
 There is one clock, ``clk``, and no asynchronous input other than the
 reset, which is synchronous. ``rst_n`` is registered at the pin and spread by
 two more pipelined stages. Its minimum asserted length is 8 cycles. While the
-engine is in reset, every output is low, ``reg_req`` is not acknowledged, and
+engine is in reset, every output but ``attr_out`` is low, ``reg_req`` is not acknowledged, and
 ``preempt_req`` is not answered. After ``rst_n`` rises, the engine leaves
 reset three cycles later, clears the hierarchical Z store in 256 cycles and
 then returns 64 credits. A register access that starts in the first cycle
@@ -413,3 +450,22 @@ numbers start from 0.
 Clock gates are ICG cells behind ``vrast_clock_gate``. Each gate's enable is
 forced on while the reset is asserted, because the reset is synchronous.
 Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
+
+Floorplan
+---------
+
+The block is a 6:1 rectangle whose long north and south edges face the shader
+rows. The trial die is 480 x 80 um. At RTL freeze the outline is recomputed
+so that the standard cells, with taps, and the macros (12,984 um2) fill 52% of
+the core. Macros stand against the south core edge in data-flow order, west
+to east: the store at 50 to 128 um, the four Z banks from 150 to 318 um, and
+the replay window at 430 to 464 um. The two save-area macros lie on their side
+against the north edge over the Z banks, pins facing south. Facing pin edges
+keep channels of at least 8 um. West and east pins alternate between M4 and
+M6, north pins are on M5, and the south edge has none. Signals route on M1 to
+M7, and M8 and M9 carry power only.
+
+The clock enters at the middle of the north edge. The tree is a spine along
+the strip with balanced branches, its insertion delay at most 300 ps at the
+slow corner, and every port register within 5% of the period of the mean
+arrival. SRAM clock pins join the register tree.

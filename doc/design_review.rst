@@ -1,0 +1,232 @@
+Vandalia-RAST design review
+===========================
+
+The plan of Vandalia-RAST was reviewed against the requirements before any
+design work started. Each review was given only the requirements and the plan,
+worked concrete cases through it by hand and ran no flow. Rows DR-1 to DR-11
+come from the first reviews, and rows R2-1 to R2-6 from a second review of the
+same plan. Every case held for the plan and is settled in the
+specification. Rows C-1 to C-4 list the changes that the specification makes
+to the plan's architecture, each with the case that it answers. No
+requirement was eased.
+
+The last column names what covers each row. A ``+test=`` name is a run of
+the top-level testbench. The message model and the retire and capture model
+are the Murphi models of the preemption protocol. A row that nothing covers
+so far says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - row
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Two triangles of a mesh share a tile. The second reads the Z word in
+       the cycle in which the first writes it, so one single-port macro gets a
+       read and a write at once, and the second write erases the first update
+       and the other tile of the word.
+     - high
+     - The two macros of a bank split on the group checkerboard. The write
+       follows the read by one cycle, a read of the word being written takes
+       the written value, and a read of another word of that macro stalls the
+       walker one cycle.
+     - ``+test=mesh``, compared quad for quad with the reference model,
+       rejects included. The walker stall on its own is not covered yet.
+   * - DR-2
+     - One cumulative acknowledge ends four one-quad triangles, and one credit
+       a pulse misses the acknowledge-to-credit bound. Sixty-four triangles
+       rejected whole send no beat, get no acknowledge and hold every credit
+       for ever.
+     - high
+     - ``prim_credit`` is a count from 0 to 64. The retire compare checks
+       every entry each cycle, so any prefix retires at once, and a
+       primitive with no beat retires once it is done and all before it have
+       retired.
+     - ``+test=acks``, with ``ack_credit_cycles`` for a multi-primitive
+       acknowledge, long runs of rejected triangles and a deadlock watchdog.
+   * - DR-3
+     - Triangle (104,0), (0,208), (208,208). A serpentine walk from the box
+       corner spends six groups on empty columns, and the first quad leaves
+       after 21 cycles. The quad path and the acknowledge path were also
+       counted by different rules.
+     - high
+     - The walk starts at the group holding the top vertex and covers its row
+       outward with one saved return cursor. One counting rule serves every
+       latency, which puts the first quad at edge 16.
+     - ``+test=workload``, ``first_quad_cycles`` on this triangle and on a
+       small one. Thin triangles near the top vertex are not covered yet.
+   * - DR-4
+     - At 12 pixels a cycle the 16 quads of a tile do not divide into three
+       lanes, so the best rate is 0.889 of the lanes, under 0.9.
+     - medium
+     - ``PIXELS_PER_CYCLE`` is 16 or 8, and the quad port stays 256 bits at
+       either size.
+     - The elaboration check, which rejects any other value and was seen to
+       fail at 12.
+   * - DR-5
+     - One large triangle holds the retire queue while 63 more fill the
+       store. A preemption saves all 64, and the preempting context starts
+       without a credit, so it never ends and the restore is never ordered.
+     - high
+     - At ``preempt_ack`` every entry is freed and the sender gets 64 credits.
+       A restore of N records returns 64 - N to a sender that starts from
+       zero.
+     - ``+test=preempt_full``, and the message model.
+   * - DR-6
+     - Acknowledges that the dispatcher sends in the cycles before it sees
+       ``preempt_ack`` lie after a checkpoint taken earlier, so their quads
+       are sent twice.
+     - high
+     - The dispatcher sends no acknowledge after it samples ``preempt_ack``
+       high and drops every beat that it has not acknowledged. The engine
+       counts every acknowledge up to that point and writes the header last.
+     - The message model, and ``+test=preempt_acks`` with acknowledges in
+       every cycle around ``preempt_ack``.
+   * - DR-7
+     - A triangle still in setup, or one whose tiles were all rejected so far,
+       has no quad to checkpoint on, so it and its credit are lost. A saved
+       partly filled beat reloaded into the packer repeats its quads.
+     - high
+     - The checkpoint is the position after the last acknowledged beat and
+       can be the start of a primitive. Setup drains into the store, every
+       primitive not yet retired is saved, and the packer restarts empty.
+     - ``+test=preempt_setup``, preempting in setup and after whole
+       rejection, and the retire and capture model.
+   * - DR-8
+     - The preempted context was acknowledged to 4,990 and the preempting one
+       to 25,000. Reloading 4,991 at the restore puts it behind the held
+       acknowledge, so restored beats count as acknowledged before delivery.
+     - medium
+     - Sequence numbers are not reloaded. Replayed beats continue the
+       numbering, and the held acknowledge is set to the last beat numbered.
+     - ``+test=preempt_wrap``, with more than 20,000 beats in the preempting
+       context and a run across the 16-bit wrap.
+   * - DR-9
+     - Four 64-bit quad records fill the 256-bit port and leave no room for
+       the sequence number, and at 8 pixels a cycle the port would shrink to
+       128 bits.
+     - medium
+     - A beat is a 16-bit sequence number and four 60-bit records at either
+       size, and a record with zero coverage is an empty lane.
+     - Every testbench run, which decodes each beat by the quad beat table
+       of the specification.
+   * - DR-10
+     - The targets ask for timing met at 943 ps in both modes, while scan
+       shift runs at 100 MHz with 3.0 ns port budgets that cannot fit 943 ps.
+     - medium
+     - Shift is timed at 10 ns as its mode states, and the project's own
+       report also times the flop-to-flop shift paths at 943 ps.
+     - A flow run, by that report at every full run.
+   * - DR-11
+     - A clock spine over 480 um with leaf trees comes to 250 to 280 ps of
+       insertion, over the plan's 250 ps.
+     - low
+     - The insertion target is 300 ps. Port registers stay within 5% of the
+       period of the mean arrival.
+     - A flow run, by the clock tree's insertion and port-register arrival
+       report.
+   * - R2-1
+     - Beat 49 is the last acknowledged. The dispatcher launches
+       ``ack_seq`` = 50 at the edge at which ``preempt_ack`` rises, and the
+       engine samples it one edge later. Counting only acknowledges sampled
+       before the rise leaves the header at 49, and beat 50 is drawn twice.
+     - high
+     - Acknowledges sampled up to ``Ta + 2`` count. Only then is the
+       checkpoint found, the header written and the preempting context
+       started.
+     - ``+test=preempt_acks``, and the message model.
+   * - R2-2
+     - Beats up to 110 were sent and 105 acknowledged when the capture
+       started. The held acknowledge stays at 105 until a restore, and the
+       preempting context's first 64 triangles cover no sample, so none
+       retires behind beat 110 and the engine hangs with a full store.
+     - high
+     - At the end of the capture the held acknowledge is set to the last
+       beat numbered and the replay window is emptied.
+     - ``+test=preempt_cases``, with 64 invisible triangles after the
+       capture, and the message model.
+   * - R2-3
+     - The sender holds 20 credits when ``preempt_req`` rises and, having no
+       ready signal to stop it, sends triangle P a few cycles later. P is
+       either dropped or lost when every entry is freed, and it is missing
+       after the restore.
+     - high
+     - The sender launches nothing after it samples ``preempt_req`` high,
+       and the engine accepts and saves every beat sampled up to ``T + 2``.
+     - ``+test=preempt_cases``, with beats at ``T``, ``T + 1`` and
+       ``T + 2``, and the message model.
+   * - R2-4
+     - Beat 111 waits at the east port with ``quad_ready`` low when
+       ``preempt_req`` rises. Withdrawing it breaks valid/ready and leaves a
+       gap in the numbers, and keeping it lets the dispatcher take an old
+       beat in the new context.
+     - high
+     - The engine numbers no more beats and transfers every numbered beat
+       before ``preempt_ack`` rises. The dispatcher keeps taking beats until
+       it samples ``preempt_ack`` high.
+     - ``+test=preempt_cases``, with ``quad_ready`` low when
+       ``preempt_req`` rises, and the message model.
+   * - R2-5
+     - A second preemption comes before the first context is restored. Its
+       records and header overwrite the first context's, and two full
+       contexts do not fit in the save area.
+     - high
+     - A request stays pending with ``preempt_ack`` low while a saved context
+       waits or a restore runs, shown by ``STATUS.preempt_pending``.
+       ``COMMAND.discard`` drops a saved context.
+     - ``+test=preempt_cases``, and the message model.
+   * - R2-6
+     - The engine alone is reset with beats 100 to 109 unacknowledged. After
+       reset it sends beats 0 to 3, and the dispatcher's late acknowledge of
+       109 retires them before delivery, so a later capture loses them.
+     - high
+     - The dispatcher shares the reset, drops every beat that it has not
+       acknowledged and sends no acknowledge before its first beat after
+       reset. Sequence numbers start from 0, and the acknowledge range check
+       of C-4 ignores such an acknowledge.
+     - ``+test=reset``, and the message model run with a reset in
+       mid-traffic.
+   * - C-1
+     - The plan saved partly filled quads and the acknowledged part of the
+       checkpoint block. With a beat that could end inside a block, the saved
+       part and the regenerated part would overlap on replay.
+     - medium
+     - Every beat holds exactly one block, so the checkpoint always falls on
+       a block boundary, and the header holds only group, tile and block. No
+       partly filled quad is saved.
+     - ``+test=preempt_full``, with the checkpoint inside a large triangle,
+       and the retire and capture model.
+   * - C-2
+     - Recomputing the walker's edge values at the checkpoint tile with the
+       setup multipliers puts a multiplexer in front of them, on the
+       first-quad path, where no stage can be added.
+     - medium
+     - The walker replays the first record's walk without sending groups up
+       to the checkpoint group, which costs at most one cycle for each group
+       of that record. Setup gets no extra input.
+     - ``+test=preempt_full``. The bound of one cycle a group is not covered
+       yet.
+   * - C-3
+     - The plan saved the checkpoint tile's tested Z bounds. The store is
+       cleared at restore and the checkpoint tile goes to the fine rasterizer
+       without a test, so the saved bounds would never be read, and writing
+       them back would need a path from the save area into a Z bank.
+     - low
+     - The save area keeps no depth bounds. The checkpoint tile is not tested
+       again, and every other tile is tested against the cleared store.
+     - ``+test=preempt_full``, compared with the reference model, which
+       clears the store at the same points.
+   * - C-4
+     - The plan took every acknowledge. A stale or corrupt one beyond the last
+       beat sent retires primitives whose quads were never delivered, as after
+       a reset of the engine alone (R2-6).
+     - medium
+     - An acknowledge is accepted only between the held acknowledge and the
+       last beat transferred, modulo 2^16. Any other is ignored and sets
+       ``ERROR.ack_range``.
+     - ``+test=acks``, with acknowledges on either side of the range, and
+       ``+test=reset``.
