@@ -1,0 +1,113 @@
+// Primitive input and credits
+module vrast_prim_in
+  import vrast_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+
+  // West port
+  input  logic         prim_valid,
+  input  logic [255:0] prim_data,
+  output logic [6:0]   prim_credit,
+
+  // To setup
+  output logic         beat_valid,
+  output logic [255:0] beat_data,
+
+  // Credits granted by the store this cycle
+  input  logic [6:0]   credit_grant,
+
+  // Capture and restore control
+  input  logic         input_closed,
+  input  logic         credit_hold,
+  output logic         beat_dropped,
+  output logic         prim_accepted
+);
+
+  logic         port_valid;
+  logic [255:0] port_data;
+  logic         closed;
+  logic [6:0]   sender_credits;
+  logic         accepted_last;
+  logic         has_credit;
+  logic         accept;
+
+  // Register the west port, edge 0
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      closed <= 1'b0;
+    end else begin
+      port_valid <= prim_valid;
+      closed <= input_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= prim_data;
+  end
+
+  // Accept a beat with a credit, an open input and a free setup slot
+  // A beat right after an accepted one would overwrite setup's first stage, so it is dropped
+  // like a beat without credit and spends nothing.
+  assign has_credit = sender_credits != 7'd0;
+  assign accept = port_valid & has_credit & ~closed & ~accepted_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepted_last <= 1'b0;
+    end else begin
+      accepted_last <= accept;
+    end
+  end
+
+  // Track the credits the sender holds
+  // The count takes prim_credit one edge before the sender can, so it is never behind it.
+  // The sender gives up its credits when the input closes, so the count restarts from the
+  // grants made after that.
+  logic closed_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_last <= 1'b0;
+    end else begin
+      closed_last <= closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sender_credits <= 7'd0;
+    end else if (closed && !closed_last) begin
+      sender_credits <= prim_credit;
+    end else begin
+      sender_credits <= sender_credits + prim_credit - {6'd0, accept};
+    end
+  end
+
+  // Register the credit return, edge 4 of the acknowledge path
+  // The hold drops the credits of a capture from the cycle after preempt_req is sampled, which
+  // the store's own hold reaches only two edges later.
+  always_ff @(posedge clk) begin
+    if (reset || credit_hold) begin
+      prim_credit <= 7'd0;
+    end else begin
+      prim_credit <= credit_grant;
+    end
+  end
+
+  // Drive setup and the counters
+  assign beat_valid = accept;
+  assign beat_data = port_data;
+  assign prim_accepted = accept;
+  assign beat_dropped = port_valid & ~accept;
+
+  // Check the credit count
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ({1'b0, sender_credits} + {1'b0, prim_credit} <= 8'd64)
+        else $error("prim_in: sender credits over 64");
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/vrast_attr_pipe.sv
+tb/unit/attr_tb.sv

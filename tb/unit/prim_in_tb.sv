@@ -1,0 +1,166 @@
+// Primitive input unit test
+module prim_in_tb;
+
+  import vrast_pkg::*;
+
+  logic         clk = 1'b0;
+  logic         reset;
+  logic         prim_valid;
+  logic [255:0] prim_data;
+  logic [6:0]   prim_credit;
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [6:0]   credit_grant;
+  logic         input_closed;
+  logic         credit_hold;
+  logic         beat_dropped;
+  logic         prim_accepted;
+
+  int errors = 0;
+  int accepted = 0;
+  int dropped = 0;
+
+  always #5 clk = ~clk;
+
+  vrast_prim_in dut (.*);
+
+  // Stop a hung run
+  initial begin
+    #500000;
+    $display("UNIT FAIL prim_in: watchdog");
+    $finish;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 10) $display("prim_in: %0t %s", $time, message);
+  endtask
+
+  // Count what leaves towards setup
+  always @(negedge clk) begin
+    if (!reset) begin
+      if (prim_accepted !== beat_valid) fail("prim_accepted differs from beat_valid");
+      if (beat_valid === 1'b1) accepted++;
+      if (beat_dropped === 1'b1) dropped++;
+    end
+  end
+
+  // Drive one beat at the pins and check what setup sees after edge 0
+  task automatic beat(input logic expect_accept);
+    logic [255:0] data;
+    data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    prim_valid = 1;
+    prim_data = data;
+    @(negedge clk);
+    prim_valid = 0;
+    prim_data = 'x;
+    if (beat_valid !== expect_accept) fail($sformatf("beat_valid %b expected %b", beat_valid, expect_accept));
+    if (beat_dropped !== !expect_accept) fail($sformatf("beat_dropped %b expected %b", beat_dropped, !expect_accept));
+    if (expect_accept && beat_data !== data) fail("beat_data differs from the pins");
+  endtask
+
+  // Grant credits through the store's input
+  task automatic grant(input int count);
+    credit_grant = 7'(count);
+    @(negedge clk);
+    credit_grant = 0;
+    if (prim_credit !== 7'(count) && !credit_hold) fail($sformatf("prim_credit %0d expected %0d", prim_credit, count));
+    @(negedge clk);
+  endtask
+
+  initial begin
+    prim_valid = 0;
+    prim_data = 'x;
+    credit_grant = 0;
+    input_closed = 0;
+    credit_hold = 0;
+    reset = 1;
+
+    // Hold reset with a grant pending
+    $display("prim_in: reset");
+    credit_grant = 64;
+    prim_valid = 1;
+    repeat (8) @(negedge clk);
+    if (prim_credit !== 0 || beat_valid !== 0 || beat_dropped !== 0) fail("outputs not low in reset");
+    credit_grant = 0;
+    prim_valid = 0;
+    reset = 0;
+    @(negedge clk);
+
+    // Drop a beat without credit
+    $display("prim_in: beats without credit");
+    beat(0);
+    @(negedge clk);
+
+    // Spend three credits, one beat every two cycles
+    $display("prim_in: credits");
+    grant(3);
+    beat(1);
+    @(negedge clk);
+    beat(1);
+    @(negedge clk);
+    beat(1);
+    @(negedge clk);
+    beat(0);
+    @(negedge clk);
+
+    // Drop a beat one cycle after an accepted beat, without spending a credit
+    $display("prim_in: beat one cycle after another");
+    grant(2);
+    beat(1);
+    beat(0);
+    beat(1);
+    @(negedge clk);
+    beat(0);
+    @(negedge clk);
+
+    // Close the input: drop beats and forget the sender's credits
+    $display("prim_in: closed input");
+    grant(5);
+    input_closed = 1;
+    @(negedge clk);
+    beat(0);
+    @(negedge clk);
+    grant(4);
+    input_closed = 0;
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      beat(1);
+      @(negedge clk);
+    end
+    beat(0);
+    @(negedge clk);
+
+    // Hold the credit port at zero
+    $display("prim_in: credit hold");
+    credit_hold = 1;
+    credit_grant = 9;
+    @(negedge clk);
+    if (prim_credit !== 0) fail("prim_credit not held at zero");
+    credit_grant = 0;
+    credit_hold = 0;
+    @(negedge clk);
+    beat(0);
+    @(negedge clk);
+
+    // Fill with 64 credits and spend them all
+    $display("prim_in: 64 credits");
+    grant(64);
+    for (int i = 0; i < 64; i++) begin
+      beat(1);
+      @(negedge clk);
+    end
+    beat(0);
+    @(negedge clk);
+
+    $display("prim_in: %0d beats accepted, %0d dropped", accepted, dropped);
+    if (accepted != 73 || dropped != 8) fail("wrong totals");
+    if (errors == 0) begin
+      $display("UNIT PASS prim_in");
+    end else begin
+      $display("UNIT FAIL prim_in: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

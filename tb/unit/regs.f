@@ -1,0 +1,3 @@
+rtl/vrast_pkg.sv
+rtl/vrast_regs.sv
+tb/unit/regs_tb.sv
