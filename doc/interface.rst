@@ -167,8 +167,8 @@ address   name          access fields
 0x0020    SAVED_COUNT   RO     live records held in the save area
 ========= ============= ====== ========================================================
 
-``STATUS.busy`` is high while setup holds a beat or any primitive is live in
-the store. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
+``STATUS.busy`` is high while setup holds a beat, any primitive is live in
+the store, or a freed credit is on its way to ``prim_credit``. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
 and held back because a saved context waits for its restore, or a restore
 runs. ``STATUS.saved`` is high from the end of a capture until a restore ends,
 a discard or a reset. ``STATUS.capturing`` is high from the start of a capture

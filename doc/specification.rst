@@ -302,7 +302,10 @@ The quad output numbers each beat and writes its lanes into the replay window
 ``seq[6:0]``). At most 128 beats can be outstanding, so numbering stalls while
 128 beats await acknowledgement.
 
-A primitive is done when its last block has left the fine rasterizer. For
+A primitive is done at the edge at which the quad output numbers its last
+beat, or, when it sends no beat, at the edge at which its end mark reaches
+the quad output. Marking it done when its last block leaves the fine
+rasterizer would let the compare retire it before its last beat is numbered. For
 each store slot the quad output keeps whether the primitive is done, whether
 it has sent a beat, and the sequence numbers of its first and last beats.
 The acknowledge is cumulative. A primitive retires when every primitive before
@@ -356,11 +359,13 @@ Checkpoint
 
 Quads leave in order and primitives retire in order, so the last acknowledged
 beat ``L`` marks a single checkpoint. Let ``P`` be the oldest primitive that
-has not retired. If ``P`` has sent a beat numbered ``L`` or earlier, the
+has not retired once every acknowledge that counts has been applied. If ``P`` has sent a beat numbered ``L`` or earlier, the
 checkpoint lies inside ``P``, just after the block of beat ``L``, and that
 block's position (group, tile and block index) comes from the quad position
 of any lane of the beat in the replay window. Otherwise the checkpoint is the
-start of ``P``. Because a beat is exactly one block, the checkpoint always
+start of ``P``. For the first record of a restore, its start is the
+checkpoint at which it was restored, so a second capture before it sends a
+beat keeps that checkpoint and sends no block twice. Because a beat is exactly one block, the checkpoint always
 falls on a block boundary, and no partly delivered block or quad needs
 saving.
 
@@ -379,21 +384,34 @@ Let ``T`` be the edge at which the port register first samples
    nothing after the edge at which it samples ``preempt_req`` high. From
    ``T + 1`` until the credits of step 7, the sequencer holds ``prim_credit``
    at zero at its port register.
-2. Setup drains into the store. The walker, the hierarchical Z stage and the
-   fine rasterizer stop and drop what they hold.
-3. The quad output numbers no more beats and completes the transfer of every
-   beat that already has a number. The dispatcher keeps accepting beats until
+2. Setup drains into the store. From ``T + 1`` the walker, the hierarchical
+   Z stage and the fine rasterizer stop and drop what they hold.
+3. The quad output numbers no beat after edge ``T`` and completes the
+   transfer of every beat that already has a number. The dispatcher keeps accepting beats until
    it samples ``preempt_ack`` high.
 4. The hierarchical Z store is cleared (256 cycles), alongside the next step.
-5. The sequencer copies the record of every primitive not yet retired, in
-   ring order, to the save area, two cycles a record.
-6. ``preempt_ack`` rises at edge ``Ta``. The dispatcher sends no acknowledge
+5. Once the beats sampled up to ``T + 2`` have left setup, the sequencer
+   copies the record of every primitive then live, in ring order, to the save
+   area, two cycles a record. The header's index of the first live record
+   counts those that retire later. Credits freed by retires during the capture
+   are not returned.
+6. ``preempt_ack`` rises at edge ``Ta``, after the copy, the clear and the
+   transfer of every numbered beat. The dispatcher sends no acknowledge
    after the edge at which it samples ``preempt_ack`` high, and drops every
    beat it has not acknowledged. Acknowledges sampled up to edge ``Ta + 2``
    still count, and they can retire more saved primitives.
-7. After edge ``Ta + 2`` the sequencer finds the checkpoint, writes the header
-   last, sets the held acknowledge to the live count minus one, empties the
-   replay window, frees every store entry and returns 64 credits.
+7. The held acknowledge takes the last acknowledge that counts at
+   ``Ta + 3`` and the retire head follows at ``Ta + 4``. At ``Ta + 5`` the
+   sequencer finds the checkpoint, then writes the header last, sets the held
+   acknowledge to the live count minus one, empties the replay window, frees
+   every store entry and returns 64 credits one edge after the header. Reading
+   the checkpoint earlier places it behind an acknowledge that still counts,
+   and a quad is then sent twice.
+
+The engine takes primitives again once step 7 has returned the credits,
+while ``preempt_ack`` is still high, and lowers ``preempt_ack`` only after
+step 7 and after it samples ``preempt_req`` low. The walker and the
+numbering start again when ``preempt_ack`` falls.
 
 The header holds the number of saved records, the index of the first one that
 is still live, and the checkpoint (inside or at the start, group, tile and
@@ -401,14 +419,21 @@ block). The save area holds 64 records of 512 bits and the header.
 
 While the save area holds a context that has not been restored, or while a
 restore runs, a new ``preempt_req`` stays pending with ``preempt_ack`` low.
-``STATUS.saved`` shows this state. Writing ``COMMAND.discard`` drops a saved
+``STATUS.saved`` shows this state. Because the sender stops at
+``preempt_req``, such a request also stalls the preempting context until the
+saved context is restored or discarded, so the requester must raise
+``preempt_req`` only while ``STATUS.saved`` is low. Writing ``COMMAND.discard`` drops a saved
 context. A reset also drops it.
 
 Restore
 ^^^^^^^
 
 You order a restore by writing ``COMMAND.restore`` while the engine is idle
-and the sender holds no credit. The engine refuses a restore while it is busy
+(``STATUS.busy`` low, which also means that no credit is on its way to
+``prim_credit``) and the sender holds no credit. The sender drops its credits
+at the edge of the restore. A credit on its way at a restore would reach the
+sender after it dropped its count, and the sender would then hold more
+credits than free entries. The engine refuses a restore while it is busy
 or holds no saved context, and sets ``ERROR.restore_refused``. A restore
 
 1. clears the hierarchical Z store,
