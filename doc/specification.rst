@@ -224,7 +224,9 @@ Walk order
 ^^^^^^^^^^
 
 The walker visits the groups of the bounding box, one group a cycle, in this
-order. The reference model follows it exactly.
+order. The start group lies on the box's north row, because it holds the top
+vertex and is clamped into the box. The reference model follows the order
+exactly.
 
 1. Walk the start row from the start group east to the box's east edge.
 2. Return to the group west of the start group, if there is one, and walk
@@ -240,8 +242,12 @@ step in x and ``4096 * B_i`` for a step in y, and the depth steps are
 ``-4096 * A_i`` to the start group's saved values.
 
 The walker sends every group of the walk, and marks the last one. An empty
-triangle sends a single group with every tile skipped and the last mark, so
-that its end reaches the quad output.
+triangle sends a single group, its start group, with every tile skipped and
+the last mark, so that its end reaches the quad output. A resume does not
+apply to an empty triangle. The walker takes a new record only when it holds
+none, so one cycle passes between the last group of a triangle and the first
+group of the next, and a triangle of one group takes two cycles, which matches
+setup.
 
 Tile classes
 ^^^^^^^^^^^^
@@ -274,8 +280,9 @@ least the stored maximum. When it passes, the stored minimum becomes
 ``min(stored max, zmax)``. With ``greater`` the tile is rejected when its
 ``zmax`` is at most the stored minimum, the stored maximum becomes
 ``max(stored max, zmax)``, and for a full tile the stored minimum becomes
-``max(stored min, zmin)``. A cleared tile holds 0 and 65535, so nothing is
-rejected until updates narrow it.
+``max(stored min, zmin)``. A cleared tile holds 0 and 65535, so before
+updates narrow it only a tile whose range lies entirely at 65535 (less) or at
+0 (greater) is rejected.
 
 The test reads a word at one edge and writes the whole word back at the next.
 A read of the word that is being written takes the written value instead of
@@ -290,9 +297,12 @@ rasterizer takes the accepted tiles of a group in tile order, top left, top
 right, bottom left, bottom right. Each tile is split into blocks of
 ``PIXELS_PER_CYCLE`` pixels, 4 x 4 pixels at 16 and 4 x 2 at 8, taken in
 row order. A block is skipped when, for some edge, all four of its corners are
-negative. The rasterizer takes one block a cycle and tests every sample of it.
-The block's quads are the lanes of one beat, in row order. A block with no
-covered sample sends no beat.
+negative. A skipped block costs no cycle, but an accepted tile whose blocks
+are all skipped costs one. The rasterizer takes one block a cycle and tests
+every sample of it. The block's quads are the lanes of one beat, in row
+order. A block with no covered sample sends no beat. The block that ends a
+primitive always reaches the quad output with its end mark, with empty lanes
+if it covers nothing, and the quad output then sends no beat for it.
 
 Quad output and retire
 ^^^^^^^^^^^^^^^^^^^^^^

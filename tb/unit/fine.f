@@ -1,0 +1,3 @@
+rtl/vrast_pkg.sv
+rtl/vrast_fine.sv
+tb/unit/fine_tb.sv

@@ -1,0 +1,426 @@
+// Hierarchical Z unit testbench
+module hiz_tb;
+  import vrast_pkg::*;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  always #5 clk = !clk;
+
+  int errors = 0;
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Stop a run that hangs
+  initial begin
+    #5000000;
+    $display("hiz_tb: watchdog expired");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+  logic        group_valid = 1'b0;
+  group_t      group;
+  logic        group_stall;
+  logic        tiles_valid;
+  tile_group_t tiles;
+  logic        queue_room = 1'b1;
+  logic        depth_greater = 1'b0;
+  logic        clear = 1'b0;
+  logic        clearing;
+  logic        stop = 1'b0;
+  logic        idle;
+  logic [2:0]  tiles_rejected;
+
+  vrast_hiz dut (
+    .clk            (clk),
+    .reset          (reset),
+    .group_valid    (group_valid),
+    .group          (group),
+    .group_stall    (group_stall),
+    .tiles_valid    (tiles_valid),
+    .tiles          (tiles),
+    .queue_room     (queue_room),
+    .depth_greater  (depth_greater),
+    .clear          (clear),
+    .clearing       (clearing),
+    .stop           (stop),
+    .idle           (idle),
+    .tiles_rejected (tiles_rejected)
+  );
+
+  // Reference bounds of every tile
+  int model_min [4096];
+  int model_max [4096];
+
+  function automatic void model_clear();
+    for (int i = 0; i < 4096; i++) begin
+      model_min[i] = 0;
+      model_max[i] = 65535;
+    end
+  endfunction
+
+  function automatic int clamp_depth(input longint value);
+    if (value < 0) return 0;
+    if (value > 65535) return 65535;
+    return int'(value);
+  endfunction
+
+  // Expected output of a group
+  typedef struct {
+    logic [3:0] accept;
+    logic [3:0] full;
+    logic       last;
+    int         x;
+    int         y;
+  } expect_t;
+
+  expect_t expected [$];
+  int      expected_rejected = 0;
+  int      seen_rejected = 0;
+
+  // Apply the specification's tile rules to a group
+  function automatic void model_group(input group_t g, input logic greater);
+    expect_t result;
+    result.accept = 4'b0000;
+    result.full = 4'b0000;
+    result.last = g.last;
+    result.x = int'(g.group_x);
+    result.y = int'(g.group_y);
+    for (int t = 0; t < 4; t++) begin
+      int tx;
+      int ty;
+      logic outside;
+      logic full;
+      longint qmin;
+      longint qmax;
+      int zmin;
+      int zmax;
+      int index;
+      tx = t % 2;
+      ty = t / 2;
+      outside = 1'b0;
+      full = 1'b1;
+      for (int e = 0; e < 3; e++) begin
+        int negative;
+        negative = 0;
+        for (int c = 0; c < 4; c++) begin
+          longint value;
+          value = longint'($signed(g.edge_value[e]))
+                + longint'(8 * (tx + c % 2)) * 256 * longint'($signed(g.edge_a[e]))
+                + longint'(8 * (ty + c / 2)) * 256 * longint'($signed(g.edge_b[e]));
+          if (value < 0) negative++;
+        end
+        if (negative == 4) outside = 1'b1;
+        if (negative != 0) full = 1'b0;
+      end
+      for (int c = 0; c < 4; c++) begin
+        longint q;
+        q = longint'($signed(g.z_value))
+          + longint'(8 * (tx + c % 2)) * longint'($signed(g.z_dx))
+          + longint'(8 * (ty + c / 2)) * longint'($signed(g.z_dy));
+        if (c == 0 || q < qmin) qmin = q;
+        if (c == 0 || q > qmax) qmax = q;
+      end
+      zmin = clamp_depth(qmin >>> 16);
+      zmax = clamp_depth((qmax + 65535) >>> 16);
+      index = (2 * int'(g.group_y) + ty) * 64 + 2 * int'(g.group_x) + tx;
+      if (g.tile_skip[t] || outside) begin
+        continue;
+      end
+      if (g.tile_no_test[t]) begin
+        result.accept[t] = 1'b1;
+        result.full[t] = full;
+        continue;
+      end
+      if (greater) begin
+        if (zmax <= model_min[index]) begin
+          expected_rejected++;
+          continue;
+        end
+        if (zmax > model_max[index]) model_max[index] = zmax;
+        if (full && zmin > model_min[index]) model_min[index] = zmin;
+      end else begin
+        if (zmin >= model_max[index]) begin
+          expected_rejected++;
+          continue;
+        end
+        if (zmin < model_min[index]) model_min[index] = zmin;
+        if (full && zmax < model_max[index]) model_max[index] = zmax;
+      end
+      result.accept[t] = 1'b1;
+      result.full[t] = full;
+    end
+    if (result.accept != 4'b0000 || result.last) begin
+      expected.push_back(result);
+    end
+  endfunction
+
+  // Make a random group near a few words, so that reads and writes meet
+  function automatic group_t random_group(input int spread);
+    group_t g;
+    longint depth;
+    g = '0;
+    g.slot = SLOT_W'($urandom);
+    g.tag = TAG_W'($urandom);
+    g.last = $urandom_range(0, 3) == 0;
+    g.group_x = GROUP_W'($urandom_range(0, spread));
+    g.group_y = GROUP_W'($urandom_range(0, spread / 2));
+    if ($urandom_range(0, 9) == 0) g.tile_skip = 4'($urandom);
+    if ($urandom_range(0, 19) == 0) g.tile_no_test = 4'($urandom) & ~g.tile_skip;
+    g.resume_block = 3'($urandom);
+    for (int e = 0; e < 3; e++) begin
+      longint value;
+      g.edge_a[e] = STEP_W'($urandom_range(0, 32767) - 16384);
+      g.edge_b[e] = STEP_W'($urandom_range(0, 32767) - 16384);
+      case ($urandom_range(0, 3))
+        0: value = longint'($urandom_range(0, 1 << 30)) * 1024 - (longint'(1) << 39);
+        default: value = longint'($urandom_range(0, 1 << 27)) - (longint'(1) << 26) + (longint'(1) << 24);
+      endcase
+      g.edge_value[e] = EDGE_W'(value);
+    end
+    depth = longint'($urandom_range(0, 70000)) - 2000;
+    g.z_value = ZQ_W'(depth * 65536 + longint'($urandom_range(0, 65535)));
+    g.z_dx = ZSLOPE_W'(longint'($urandom_range(0, 1 << 24)) - (longint'(1) << 23));
+    g.z_dy = ZSLOPE_W'(longint'($urandom_range(0, 1 << 24)) - (longint'(1) << 23));
+    return g;
+  endfunction
+
+  // Groups waiting to be sent
+  group_t pending [$];
+  int     gap_percent = 10;
+  int     room_percent = 100;
+  int     taken = 0;
+  int     stalls = 0;
+  int     forwards = 0;
+
+  // Send groups as the walker does, holding each while stalled
+  always @(posedge clk) begin
+    if (reset) begin
+      group_valid <= 1'b0;
+    end else begin
+      if (group_valid && !group_stall) begin
+        model_group(group, depth_greater);
+        taken++;
+        void'(pending.pop_front());
+      end
+      if (group_valid && group_stall) begin
+        group_valid <= 1'b1;
+      end else if (pending.size() > 0 && $urandom_range(0, 99) >= gap_percent) begin
+        group_valid <= 1'b1;
+        group <= pending[0];
+      end else begin
+        group_valid <= 1'b0;
+      end
+      queue_room <= $urandom_range(0, 99) < room_percent;
+      if (group_valid && group_stall && dut.room && !clearing) stalls++;
+      if (group_valid && !group_stall && |dut.forward) forwards++;
+    end
+  end
+
+  // Compare the groups that leave
+  int groups_seen = 0;
+  always @(posedge clk) begin
+    if (!reset) begin
+      seen_rejected += int'(tiles_rejected);
+    end
+    if (!reset && tiles_valid) begin
+      if (expected.size() == 0) begin
+        $display("hiz_tb: unexpected group at cycle %0d", cycle);
+        errors++;
+      end else begin
+        expect_t x;
+        x = expected.pop_front();
+        if (tiles.accept !== x.accept || tiles.full !== x.full || tiles.last !== x.last
+            || int'(tiles.group_x) != x.x || int'(tiles.group_y) != x.y) begin
+          if (errors < 10) begin
+            $display("hiz_tb: group (%0d,%0d) at cycle %0d: accept %b full %b last %0b, expected (%0d,%0d) %b %b %0b",
+                     tiles.group_x, tiles.group_y, cycle, tiles.accept, tiles.full, tiles.last,
+                     x.x, x.y, x.accept, x.full, x.last);
+          end
+          errors++;
+        end
+        groups_seen++;
+      end
+    end
+  end
+
+  // Check that a low room holds the walker from the second cycle on
+  logic room_last;
+  always @(posedge clk) begin
+    room_last <= queue_room;
+    if (!reset && !room_last && dut.room) begin
+      $display("hiz_tb: room register out of step at cycle %0d", cycle);
+      errors++;
+    end
+    if (!reset && group_valid && !dut.room && !group_stall) begin
+      $display("hiz_tb: group taken without room at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
+  task automatic wait_drained();
+    int timeout;
+    timeout = 0;
+    while ((pending.size() > 0 || group_valid || !idle) && timeout < 100000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Count the cycles with clearing high
+  int clear_cycles = 0;
+  always @(posedge clk) begin
+    if (clearing) begin
+      clear_cycles++;
+      if (!group_stall) begin
+        $display("hiz_tb: walker not stalled while clearing");
+        errors++;
+      end
+    end
+  end
+
+  // Clear the store and check every word
+  task automatic run_clear();
+    clear_cycles = 0;
+    clear <= 1'b1;
+    @(posedge clk);
+    clear <= 1'b0;
+    repeat (2) @(posedge clk);
+    while (clearing) @(posedge clk);
+    if (clear_cycles != 256) begin
+      $display("hiz_tb: clearing lasted %0d cycles, expected 256", clear_cycles);
+      errors++;
+    end
+    for (int a = 0; a < 256; a++) begin
+      logic [7:0][63:0] words;
+      words[0] = dut.u_bank0.u_sram_0.u_macro.memory[a];
+      words[1] = dut.u_bank0.u_sram_1.u_macro.memory[a];
+      words[2] = dut.u_bank1.u_sram_0.u_macro.memory[a];
+      words[3] = dut.u_bank1.u_sram_1.u_macro.memory[a];
+      words[4] = dut.u_bank2.u_sram_0.u_macro.memory[a];
+      words[5] = dut.u_bank2.u_sram_1.u_macro.memory[a];
+      words[6] = dut.u_bank3.u_sram_0.u_macro.memory[a];
+      words[7] = dut.u_bank3.u_sram_1.u_macro.memory[a];
+      for (int m = 0; m < 8; m++) begin
+        if (words[m] !== 64'hffff0000ffff0000) begin
+          if (errors < 10) $display("hiz_tb: word %0d of macro %0d not cleared: %h", a, m, words[m]);
+          errors++;
+        end
+      end
+    end
+    model_clear();
+  endtask
+
+  // Compare the whole store with the model
+  task automatic check_store();
+    int mismatches;
+    mismatches = 0;
+    for (int index = 0; index < 4096; index++) begin
+      int tx;
+      int ty;
+      int gx;
+      int gy;
+      int bank;
+      int macro;
+      int address;
+      logic [63:0] word;
+      logic [31:0] half;
+      tx = index % 64;
+      ty = index / 64;
+      gx = tx / 2;
+      gy = ty / 2;
+      bank = 2 * (ty % 2) + tx % 2;
+      macro = (gx + gy) % 2;
+      address = gy * 8 + gx / 4;
+      case (bank * 2 + macro)
+        0: word = dut.u_bank0.u_sram_0.u_macro.memory[address];
+        1: word = dut.u_bank0.u_sram_1.u_macro.memory[address];
+        2: word = dut.u_bank1.u_sram_0.u_macro.memory[address];
+        3: word = dut.u_bank1.u_sram_1.u_macro.memory[address];
+        4: word = dut.u_bank2.u_sram_0.u_macro.memory[address];
+        5: word = dut.u_bank2.u_sram_1.u_macro.memory[address];
+        6: word = dut.u_bank3.u_sram_0.u_macro.memory[address];
+        default: word = dut.u_bank3.u_sram_1.u_macro.memory[address];
+      endcase
+      half = ((gx / 2) % 2 == 1) ? word[63:32] : word[31:0];
+      if (int'(half[15:0]) != model_min[index] || int'(half[31:16]) != model_max[index]) begin
+        if (mismatches < 5) begin
+          $display("hiz_tb: tile (%0d,%0d) holds %0d..%0d, model %0d..%0d",
+                   tx, ty, half[15:0], half[31:16], model_min[index], model_max[index]);
+        end
+        mismatches++;
+      end
+    end
+    errors += mismatches;
+  endtask
+
+  initial begin
+    model_clear();
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    @(posedge clk);
+
+    $display("hiz_tb: clear after reset");
+    run_clear();
+
+    // Depth test less, tight spread, so words meet often
+    $display("hiz_tb: depth less");
+    depth_greater <= 1'b0;
+    for (int i = 0; i < 4000; i++) begin
+      pending.push_back(random_group(i < 2000 ? 7 : 31));
+    end
+    wait_drained();
+    check_store();
+    $display("hiz_tb: %0d groups taken, %0d sent, %0d stalls, %0d forwards", taken, groups_seen, stalls, forwards);
+
+    // Back-to-back groups with the room toggling
+    $display("hiz_tb: room toggling");
+    gap_percent = 0;
+    room_percent = 70;
+    for (int i = 0; i < 2000; i++) begin
+      pending.push_back(random_group(5));
+    end
+    wait_drained();
+    check_store();
+    room_percent = 100;
+
+    // Depth test greater after a clear
+    $display("hiz_tb: depth greater");
+    run_clear();
+    depth_greater <= 1'b1;
+    @(posedge clk);
+    for (int i = 0; i < 4000; i++) begin
+      pending.push_back(random_group(i < 2000 ? 7 : 31));
+    end
+    wait_drained();
+    check_store();
+
+    // Clear again after traffic
+    $display("hiz_tb: clear after traffic");
+    run_clear();
+
+    if (seen_rejected != expected_rejected) begin
+      $display("hiz_tb: %0d rejected tiles counted, expected %0d", seen_rejected, expected_rejected);
+      errors++;
+    end
+    if (expected.size() != 0) begin
+      $display("hiz_tb: %0d expected groups never sent", expected.size());
+      errors++;
+    end
+    if (stalls == 0 || forwards == 0) begin
+      $display("hiz_tb: stall and forward cases not reached (%0d, %0d)", stalls, forwards);
+      errors++;
+    end
+    $display("hiz_tb: %0d groups taken, %0d sent, %0d tiles rejected, %0d stalls, %0d forwards",
+             taken, groups_seen, seen_rejected, stalls, forwards);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("hiz_tb: %0d errors", errors);
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+endmodule
