@@ -186,7 +186,8 @@ Input and credits
 The sender may launch one beat for each credit that it holds, and at most one
 beat every two cycles. Each beat spends one credit. ``prim_credit`` gives the
 number of credits returned in the cycle, from 0 to 64. The sender holds no
-credit after reset, after it samples ``preempt_ack`` high, and at a restore.
+credit after reset, after it first samples ``preempt_ack`` high, and at a
+restore.
 After reset the engine clears the hierarchical Z store and then returns 64
 credits in one count.
 
@@ -253,7 +254,7 @@ Tile classes
 ^^^^^^^^^^^^
 
 For each tile of a group, the hierarchical Z stage evaluates every edge at the
-tile's four corners. A tile is outside if, for some edge, all four corner
+tile's four corners, using the stored values ``E_i`` with their bias. A tile is outside if, for some edge, all four corner
 values are negative. It is full if all twelve corner values are at least 0,
 and partial otherwise. Because samples lie inside the tile and edges are
 linear, an outside tile has no covered sample and a full tile has every
@@ -356,6 +357,7 @@ Throughput
 ----------
 
 Setup takes a triangle every two cycles, and the walker a group a cycle. The
+interval target is stated for small triangles, each inside one block. The
 fine rasterizer takes a block a cycle and skips blocks that no edge test can
 cover, so a triangle inside one block costs it one cycle. On large triangles
 nearly every block is full and the quad output sends one beat a cycle, which
@@ -405,7 +407,8 @@ Let ``T`` be the edge at which the port register first samples
    area, two cycles a record. The header's index of the first live record
    counts those that retire later. Credits freed by retires during the capture
    are not returned.
-6. ``preempt_ack`` rises at edge ``Ta``, after the copy, the clear and the
+6. The ring pointers keep their positions, so the preempting context's first
+   primitive takes the next slot. ``preempt_ack`` rises at edge ``Ta``, after the copy, the clear and the
    transfer of every numbered beat. The dispatcher sends no acknowledge
    after the edge at which it samples ``preempt_ack`` high, and drops every
    beat it has not acknowledged. Acknowledges sampled up to edge ``Ta + 2``
