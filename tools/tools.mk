@@ -1,0 +1,89 @@
+# Tool commands for vrast
+
+FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+NUM_CORES ?= 8
+
+# Design description
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
+RTL_FILES := $(call design_field,files)
+MACROS := $(call design_field,macros)
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files in $(DESIGN_JSON))
+endif
+
+# Slow libraries and LEF views of the kit
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# Synthesis
+# gatesyn writes the netlist and the stages that guide eqcheck.
+$(SYNTH_NETLIST): tools/synth.tcl constraints/vrast_func.sdc $(RTL_FILES) $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/vrast_func.sdc "$(CELL_LIBS) $(MACRO_LIBS)" "$(KIT_LEFS)" $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Flow through global placement
+# The stock flow runs on laypnr with the gatesyn netlist. Stages from the
+# floorplan on are removed first, since the flow does not see its hooks change,
+# and -o keeps it from copying the netlist again at every call.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) VRAST_NETLIST=$(abspath $(SYNTH_NETLIST))
+ORFS_RESULTS = $(abspath $(FLOW_RESULTS))
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/vrast_func.sdc flow/config.mk
+	rm -rf $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard flow/*.tcl) flow/config.mk
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	$(ORFS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/3_3_place_gp.odb
+
+$(patsubst %.def,%.odb,$(filter-out %/3_3_place_gp.def,$(STAGE_DEFS))): $(FLOW_RESULTS)/3_3_place_gp.odb ;
+
+# DEF of a stage
+# Sign-off and openroad read DEF, since laypnr's database is its own.
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb tools/write_def.tcl
+	STAGE_ODB=$< STAGE_DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $@.log 2>&1 || (cat $@.log; false)
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs beside its job, so it runs in
+# the real folder with its inputs one level down. Scan is held off, and the
+# scan outputs leave both sides.
+EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+equiv-run: $(FLOW_RESULTS)/3_3_place_gp.odb tools/equiv_netlist.tcl
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(GATESYN) ref --top vrast $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES)
+	STAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(EQUIV_DIR)/inputs/net.v \
+	  $(LAYPNR) -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || (cat $(EQUIV_DIR)/netlist.log; false)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	( echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'vrast'"; \
+	  echo "verilog_design2_top: 'vrast'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'" ) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
