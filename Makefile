@@ -1,0 +1,51 @@
+# vrast build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Implementation: synthesis to global placement, and its checks
+# ---------------------------------------------------------------------------
+
+BUILD ?= build
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/vrast.v
+FLOW_BUILD = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/base
+PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+STAGE_DEFS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.def 2_2_floorplan_macro.def \
+  2_3_floorplan_tapcell.def 2_4_floorplan_pdn.def 3_1_place_gp_skip_io.def 3_2_place_iop.def \
+  3_3_place_gp.def)
+EQUIV_DIR = $(BUILD)/equiv
+EARLY_LOG = $(BUILD)/early.log
+PICTURE = $(BUILD)/vrast_placed.png
+
+include tools/tools.mk
+
+.PHONY: synth place early equiv picture slvt check-floorplan
+
+# Synthesize the RTL
+synth: $(SYNTH_NETLIST)
+
+# Run the flow through global placement
+place: $(STAGE_DEFS)
+
+# Hold the placed design's constraints and taps to the sign-off limits
+early: $(PLACED_DEF)
+	signoff run signoff/vrast.toml --early $(PLACED_DEF) 2>&1 | tee $(EARLY_LOG); test $${PIPESTATUS[0]} -eq 0
+
+# Prove the placed netlist equal to the RTL
+equiv: equiv-run
+
+# Draw the placed layout
+picture: $(PLACED_DEF)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) PICTURE_LEFS="$(KIT_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+# Count the SLVT share of the standard cells
+slvt: $(PLACED_DEF)
+	tclsh scripts/slvt_share.tcl $(PLACED_DEF)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	tclsh scripts/check_floorplan.tcl $(PLACED_DEF) flow/config.mk "$(KIT_LEFS)"

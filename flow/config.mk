@@ -1,0 +1,63 @@
+# vrast flow settings
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = vrast
+export DESIGN_NICKNAME = vrast
+export PLATFORM = asap7
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, which passes its path.
+export SYNTH_NETLIST_FILES = $(VRAST_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/vrast_func.sdc
+export CORNER = WC
+
+# Threshold voltages
+# The first one gives the flops and the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Cells kept out of every step
+# DFFHQx4 has no scan twin, flops stay LVT, and scan flops and clock gates come
+# only from the scan swap and the RTL. The platform sets this list with =, so it
+# is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# Macros
+MACROS = fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Corners
+# The SRAMs have only a typical view, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The trial die stands until FLOORPLAN_UTILIZATION is given.
+export DIE_AREA = 0 0 480 80
+export CORE_AREA = 1.08 1.08 478.92 78.92
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 6
+export FLOORPLAN_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export TAP_DISTANCE = 25
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+# Signals stay on M1 to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,355 @@
+# Floorplan and scan check of a placed vrast
+
+if {[llength $argv] != 3} {
+  puts "usage: tclsh scripts/check_floorplan.tcl PLACED.def CONFIG.mk \"LEF files\""
+  exit 2
+}
+lassign $argv def_file config_file lef_files
+set passed 0
+set failed 0
+
+proc result {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Read the flow settings
+set settings {}
+foreach line [split [read_text $config_file] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+foreach name {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $name]} {
+    result 0 settings "$config_file sets no $name"
+    puts "$passed passed, $failed failed"
+    exit 1
+  }
+}
+
+# Read cell sizes and classes from the LEF files
+set sizes {}
+set blocks {}
+foreach lef $lef_files {
+  set master ""
+  foreach line [split [read_text $lef] "\n"] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} continue
+    if {$master ne "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      dict set sizes $master [list $width $height]
+    }
+    if {$master ne "" && [regexp {^\s*CLASS\s+BLOCK} $line]} {
+      dict set blocks $master 1
+    }
+  }
+}
+puts "check: [dict size $sizes] masters from [llength $lef_files] LEF files"
+
+# Read the DEF
+set def [read_text $def_file]
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def -> dbu]} {
+  result 0 def "no units in $def_file"
+  puts "$passed passed, $failed failed"
+  exit 1
+}
+regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def -> die_x0 die_y0 die_x1 die_y1
+foreach name {die_x0 die_y0 die_x1 die_y1} {
+  set $name [expr {double([set $name]) / $dbu}]
+}
+
+proc section {def name} {
+  set start [string first "\n$name " $def]
+  set end [string first "\nEND $name" $def $start]
+  if {$start < 0 || $end < 0} {
+    return {}
+  }
+  set body [string range $def [string first ";" $def $start]+1 $end]
+  set items {}
+  foreach item [split [string map {"\n" " "} $body] ";"] {
+    set item [string trim $item]
+    if {[string match "- *" $item]} {
+      lappend items $item
+    }
+  }
+  return $items
+}
+
+# Take the core from the rows
+set core_x0 1e9
+set core_y0 1e9
+set core_x1 -1e9
+set core_y1 -1e9
+set row_height 0.27
+foreach {-> x y count step} [regexp -all -inline {\nROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $def] {
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set core_x0 [expr {min($core_x0, $x)}]
+  set core_y0 [expr {min($core_y0, $y)}]
+  set core_x1 [expr {max($core_x1, $x + $count * double($step) / $dbu)}]
+  set core_y1 [expr {max($core_y1, $y + $row_height)}]
+}
+puts [format "check: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Collect the components
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops {}
+set scan_flops 0
+set unknown {}
+foreach item [section $def COMPONENTS] {
+  if {![regexp {^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $item -> name master x y orient]} {
+    lappend unknown $name
+    continue
+  }
+  if {![dict exists $sizes $master]} {
+    lappend unknown $master
+    continue
+  }
+  lassign [dict get $sizes $master] width height
+  if {$orient in {W E FW FE}} {
+    lassign [list $height $width] width height
+  }
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  set area [expr {$width * $height}]
+  if {[dict exists $blocks $master]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros [list $name $master $orient {*}$box]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFF* $master]} {
+    lappend plain_flops $name
+  } elseif {[string match SDF* $master]} {
+    incr scan_flops
+  }
+}
+result [expr {[llength $unknown] == 0}] components "[llength $unknown] unreadable or unknown, such as [lindex $unknown 0]"
+
+# Utilization
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target [dict get $settings FLOORPLAN_UTILIZATION]
+result [expr {abs($utilization - $target) <= 3.0}] utilization \
+  [format "%.1f%% of the core (cells %.1f, macros %.1f um2), target %s%% within 3 points" $utilization $cell_area $macro_area $target]
+
+# Outline
+set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+set target [dict get $settings FLOORPLAN_ASPECT]
+result [expr {abs($aspect / $target - 1) < 0.005}] outline [format "aspect %.4f, target %s:1" $aspect $target]
+
+# Macros inside the core
+set outside {}
+foreach macro $macros {
+  lassign $macro name master orient x0 y0 x1 y1
+  if {$x0 < $core_x0 - 0.001 || $y0 < $core_y0 - 0.001 || $x1 > $core_x1 + 0.001 || $y1 > $core_y1 + 0.001} {
+    lappend outside $name
+  }
+}
+result [expr {[llength $macros] == 16 && [llength $outside] == 0}] macros_in_core \
+  "[llength $macros] macros, [llength $outside] outside the core [lindex $outside 0]"
+
+# Pin edge of a macro whose pins are on its west side at R0
+proc pin_side {orient} {
+  dict get {N west FS west S east FN east W south FW south E north FE north} $orient
+}
+
+proc group_of {master} {
+  global macros
+  lmap macro $macros { if {[lindex $macro 1] ne $master} continue; set macro }
+}
+
+proc span {group index} {
+  set values [lmap macro $group { lindex $macro $index }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Macros in data-flow order against the south edge
+set store [group_of fakeram7_64x256]
+set banks [group_of fakeram_256x64]
+set replay [group_of fakeram7_128x64]
+set save [group_of fakeram_256x128]
+set counts [list [llength $store] [llength $banks] [llength $replay] [llength $save]]
+if {$counts ne {2 8 4 2}} {
+  result 0 macro_order "macro counts $counts, expected 2 8 4 2"
+} else {
+  set store_x1 [lindex [span $store 5] 1]
+  set banks_x [list [lindex [span $banks 3] 0] [lindex [span $banks 5] 1]]
+  set replay_x [list [lindex [span $replay 3] 0] [lindex [span $replay 5] 1]]
+  set south_ok 1
+  foreach group [list $store $banks $replay] {
+    if {abs([lindex [span $group 4] 0] - $core_y0) > 0.01} {
+      set south_ok 0
+    }
+  }
+  set order_ok [expr {$store_x1 < [lindex $banks_x 0] && [lindex $banks_x 1] < [lindex $replay_x 0]}]
+  result [expr {$south_ok && $order_ok}] macro_order \
+    [format "store to %.1f, Z banks %.1f to %.1f, replay %.1f to %.1f um, against the south edge: %s" \
+      $store_x1 {*}$banks_x {*}$replay_x [expr {$south_ok ? "yes" : "no"}]]
+
+  # Orientations
+  set upright_ok 1
+  foreach macro [concat $store $banks $replay] {
+    if {[lindex $macro 2] ni {N S FN FS}} {
+      set upright_ok 0
+    }
+  }
+  set lying_ok 1
+  foreach macro $save {
+    lassign $macro name master orient x0 y0 x1 y1
+    if {[pin_side $orient] ne "south" || abs($y1 - $core_y1) > $row_height + 0.001 \
+        || $x0 < [lindex $banks_x 0] - 1.0 || $x1 > [lindex $banks_x 1] + 1.0} {
+      set lying_ok 0
+    }
+  }
+  result [expr {$upright_ok && $lying_ok}] macro_orientation \
+    "store, Z banks and replay upright: [expr {$upright_ok ? "yes" : "no"}], save area on its side at the north edge over the banks, pins south: [expr {$lying_ok ? "yes" : "no"}]"
+}
+
+# Channels between facing pin edges
+# Each pin edge is held to the nearest macro that it faces. Channels between
+# side-by-side macros must also lie under a soft placement blockage.
+set blockages [lmap item [section $def BLOCKAGES] {
+  if {![regexp {PLACEMENT.*SOFT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $item -> x0 y0 x1 y1]} continue
+  lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $dbu} }
+}]
+set channels {}
+foreach macro $macros {
+  lassign $macro name - orient x0 y0 x1 y1
+  set side [pin_side $orient]
+  set nearest ""
+  set gap 1e9
+  foreach other $macros {
+    lassign $other other_name - - ox0 oy0 ox1 oy1
+    if {$other_name eq $name} continue
+    switch $side {
+      east { set overlap [expr {min($y1, $oy1) - max($y0, $oy0)}]; set distance [expr {$ox0 - $x1}] }
+      west { set overlap [expr {min($y1, $oy1) - max($y0, $oy0)}]; set distance [expr {$x0 - $ox1}] }
+      north { set overlap [expr {min($x1, $ox1) - max($x0, $ox0)}]; set distance [expr {$oy0 - $y1}] }
+      south { set overlap [expr {min($x1, $ox1) - max($x0, $ox0)}]; set distance [expr {$y0 - $oy1}] }
+    }
+    if {$overlap > 0 && $distance > -0.001 && $distance < $gap} {
+      set nearest $other
+      set gap $distance
+    }
+  }
+  if {$nearest eq ""} continue
+  lassign $nearest other_name - - ox0 oy0 ox1 oy1
+  if {$side eq "east"} {
+    set box [list $x1 [expr {max($y0, $oy0)}] $ox0 [expr {min($y1, $oy1)}]]
+  } elseif {$side eq "west"} {
+    set box [list $ox1 [expr {max($y0, $oy0)}] $x0 [expr {min($y1, $oy1)}]]
+  } else {
+    set box {}
+  }
+  dict set channels [lsort [list $name $other_name]] [list $gap $box]
+}
+set narrow {}
+set unblocked {}
+dict for {pair channel} $channels {
+  lassign $channel gap box
+  if {$gap < 8.0} {
+    lappend narrow "$pair [format %.2f $gap]"
+  }
+  if {$box eq ""} continue
+  lassign $box cx0 cy0 cx1 cy1
+  set covered 0
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    if {$bx0 <= $cx0 + 0.01 && $bx1 >= $cx1 - 0.01 && $by0 <= $cy0 + 0.01 && $by1 >= $cy1 - 0.01} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend unblocked $pair
+  }
+}
+result [expr {[dict size $channels] > 0 && [llength $narrow] == 0}] channels \
+  "[dict size $channels] facing pin edges, [llength $narrow] under 8 um [lindex $narrow 0]"
+result [expr {[dict size $channels] > 0 && [llength $unblocked] == 0}] keep_outs \
+  "[llength $blockages] soft blockages, [llength $unblocked] channels without one [lindex $unblocked 0]"
+
+# Pins by edge and layer
+set edges {}
+set wrong {}
+set layers_by_edge {}
+foreach item [section $def PINS] {
+  if {![regexp {^- (\S+) } $item -> name]} continue
+  if {[regexp {USE (POWER|GROUND)} $item]} continue
+  if {![regexp {LAYER (\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $item -> layer x y]} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  if {abs($x - $die_x0) < 0.5} {
+    set edge west
+  } elseif {abs($x - $die_x1) < 0.5} {
+    set edge east
+  } elseif {abs($y - $die_y1) < 0.5} {
+    set edge north
+  } else {
+    set edge south
+  }
+  switch -glob -- $name {
+    prim_* - attr_in* { set planned west }
+    quad_* - ack_* - attr_out* { set planned east }
+    default { set planned north }
+  }
+  if {$edge ne $planned} {
+    lappend wrong "$name on the $edge edge"
+  }
+  if {($edge eq "north" && $layer ne "M5") || ($edge in {west east} && $layer ni {M4 M6})} {
+    lappend wrong "$name on $layer"
+  }
+  dict lappend edges $edge [list $y $x $layer $name]
+}
+foreach edge {west east} {
+  if {![dict exists $edges $edge]} continue
+  set previous ""
+  foreach pin [lsort -real -index 0 [dict get $edges $edge]] {
+    if {[lindex $pin 2] eq $previous} {
+      lappend wrong "[lindex $pin 3] on $previous beside a pin on the same layer"
+    }
+    set previous [lindex $pin 2]
+  }
+}
+set middle [expr {($die_x0 + $die_x1) / 2}]
+foreach pin [expr {[dict exists $edges north] ? [dict get $edges north] : {}}] {
+  if {[lindex $pin 3] eq "clk" && abs([lindex $pin 1] - $middle) > 1.0} {
+    lappend wrong "clk at [lindex $pin 1] um, not at the middle"
+  }
+}
+set south [expr {[dict exists $edges south] ? [llength [dict get $edges south]] : 0}]
+set sides_used [expr {[dict exists $edges west] && [dict exists $edges east] && [dict exists $edges north]}]
+result [expr {$sides_used && [llength $wrong] == 0}] pins \
+  "[join [lmap edge {west east north south} { format "%s %d" $edge [expr {[dict exists $edges $edge] ? [llength [dict get $edges $edge]] : 0}] }] {, }]; [llength $wrong] misplaced [lindex $wrong 0]"
+result [expr {$south == 0}] no_south_pins "$south signal pins on the south edge"
+
+# Routing layers
+set low [dict get $settings MIN_ROUTING_LAYER]
+set high [dict get $settings MAX_ROUTING_LAYER]
+result [expr {[regexp {^M[1-7]$} $low] && $high eq "M7"}] routing_layers "signals from $low to $high"
+
+# Scan flops
+result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] scan_flops \
+  "$scan_flops scan flops, [llength $plain_flops] plain flops [lindex $plain_flops 0]"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
