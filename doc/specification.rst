@@ -155,7 +155,7 @@ edge  unit              result registered
 5     vrast_prim_store  SRAM write, record bypassed to the walker
 6     vrast_walker      first group and its edge values
 7     vrast_hiz         Z read issued, tile classes and depth ranges
-8     vrast_hiz         test and update, write back
+8     vrast_hiz         test and update, write back, block masks
 9     vrast_hiz         tile bus station
 10    vrast_fine        tile queue output (bypassed when empty)
 11    vrast_fine        pixel edge values of the first block

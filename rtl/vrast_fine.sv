@@ -52,8 +52,7 @@ module vrast_fine
     logic [GROUP_W-1:0]         group_x;
     logic [GROUP_W-1:0]         group_y;
     logic [3:0]                 left;
-    logic [3:0]                 resume_tile;
-    logic [BLOCK_INDEX_W-1:0]   resume_block;
+    logic [3:0][BLOCKS-1:0]     block_mask;
     logic [2:0][STEP_W-1:0]     edge_a;
     logic [2:0][STEP_W-1:0]     edge_b;
     logic [2:0][BASE_W-1:0]     base;
@@ -67,6 +66,16 @@ module vrast_fine
       return {1'b1, {(BASE_W-1){1'b0}}};
     end else begin
       return {1'b0, {(BASE_W-1){1'b1}}};
+    end
+  endfunction
+
+  // Find the first block of a mask
+  function automatic logic [BLOCK_INDEX_W-1:0] first_block(input logic [BLOCKS-1:0] mask);
+    first_block = '0;
+    for (int k = BLOCKS - 1; k >= 0; k--) begin
+      if (mask[k]) begin
+        first_block = BLOCK_INDEX_W'(k);
+      end
     end
   endfunction
 
@@ -94,8 +103,7 @@ module vrast_fine
     incoming.group_x = tiles.group_x;
     incoming.group_y = tiles.group_y;
     incoming.left = tiles.accept;
-    incoming.resume_tile = tiles.resume_tile;
-    incoming.resume_block = tiles.resume_block;
+    incoming.block_mask = tiles.block_mask;
     incoming.edge_a = tiles.edge_a;
     incoming.edge_b = tiles.edge_b;
     for (int e = 0; e < 3; e++) begin
@@ -139,45 +147,11 @@ module vrast_fine
   assign tile_x = tile_index[0];
   assign tile_y = tile_index[1];
 
-  // Find the blocks of the tile that an edge can cover
-  // A block is skipped when some edge is negative at the block corner where it is largest.
+  // Take the blocks of the tile from the mask that hierarchical Z found
+  // The mask of a tile that is not accepted is empty, so a group with no tile left gives none.
   logic [BLOCKS-1:0] block_mask;
 
-  always_comb begin
-    for (int k = 0; k < BLOCKS; k++) begin
-      int block_x;
-      int block_y;
-      block_x = k % 2;
-      block_y = k / 2;
-      block_mask[k] = |head.left;
-      for (int e = 0; e < 3; e++) begin
-        logic [26:0] base;
-        logic [26:0] a;
-        logic [26:0] b;
-        logic        a_rises;
-        logic        b_rises;
-        logic [26:0] corner;
-        base = {head.base[e][BASE_W-1], head.base[e][BASE_W-1:3]};
-        a = {{7{head.edge_a[e][STEP_W-1]}}, head.edge_a[e]};
-        b = {{7{head.edge_b[e][STEP_W-1]}}, head.edge_b[e]};
-        a_rises = !head.edge_a[e][STEP_W-1] && |head.edge_a[e];
-        b_rises = !head.edge_b[e][STEP_W-1] && |head.edge_b[e];
-        corner = base
-               + (tile_x ? (a << 3) : 27'd0)
-               + 27'(block_x * 4) * a
-               + (a_rises ? (a << 2) : 27'd0)
-               + (tile_y ? (b << 3) : 27'd0)
-               + 27'(block_y * BLOCK_ROWS) * b
-               + (b_rises ? 27'(BLOCK_ROWS) * b : 27'd0);
-        if (corner[26]) begin
-          block_mask[k] = 1'b0;
-        end
-      end
-      if (head.resume_tile[tile_index] && k <= int'(head.resume_block)) begin
-        block_mask[k] = 1'b0;
-      end
-    end
-  end
+  assign block_mask = head.block_mask[tile_index];
 
   // Move the edge values to the tile corner and form the coefficient multiples
   logic [2:0][TILE_W-1:0]          tile_value;
@@ -215,6 +189,7 @@ module vrast_fine
   // Tile stage state
   logic                            tile_valid;
   logic [BLOCKS-1:0]               tile_left;
+  logic [BLOCK_INDEX_W-1:0]        tile_block;
   logic                            tile_last;
   logic [SLOT_W-1:0]               tile_slot;
   logic [TAG_W-1:0]                tile_tag;
@@ -289,17 +264,21 @@ module vrast_fine
     if (reset || stop) begin
       tile_valid <= 1'b0;
       tile_left <= '0;
+      tile_block <= '0;
       tile_last <= 1'b0;
     end else if (tile_take) begin
       tile_valid <= 1'b1;
       tile_left <= block_mask;
+      tile_block <= first_block(block_mask);
       tile_last <= head.last && group_done;
     end else if (tile_finish) begin
       tile_valid <= 1'b0;
       tile_left <= '0;
+      tile_block <= '0;
       tile_last <= 1'b0;
     end else if (tile_issue) begin
       tile_left <= tile_left_after;
+      tile_block <= first_block(tile_left_after);
     end
   end
 
@@ -315,17 +294,10 @@ module vrast_fine
     end
   end
 
-  // Choose the next block of the tile
+  // Take the next block of the tile from its register
   int block_index;
 
-  always_comb begin
-    block_index = 0;
-    for (int k = BLOCKS - 1; k >= 0; k--) begin
-      if (tile_left[k]) begin
-        block_index = k;
-      end
-    end
-  end
+  assign block_index = int'(tile_block);
 
   // Form the pixel edge values of the block
   // Each pixel keeps floor(E / 32) at its corner, clamped to 24 bits; the sample offsets are

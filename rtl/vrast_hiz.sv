@@ -150,6 +150,8 @@ module vrast_hiz
   logic                       s7_macro;
   logic [7:0]                 s7_address;
   logic                       s7_upper;
+  logic [3:0]                 s7_resume_tile;
+  logic [BLOCK_INDEX_W-1:0]   s7_resume_block;
   tile_group_t                s7_group;
 
   // Locate the group's words
@@ -208,6 +210,8 @@ module vrast_hiz
       s7_macro <= group_macro;
       s7_address <= group_address;
       s7_upper <= group.group_x[1];
+      s7_resume_tile <= group.tile_no_test;
+      s7_resume_block <= group.resume_block;
       s7_group.slot <= group.slot;
       s7_group.tag <= group.tag;
       s7_group.last <= group.last;
@@ -215,8 +219,7 @@ module vrast_hiz
       s7_group.group_y <= group.group_y;
       s7_group.accept <= 4'b0000;
       s7_group.full <= 4'b0000;
-      s7_group.resume_tile <= group.tile_no_test;
-      s7_group.resume_block <= group.resume_block;
+      s7_group.block_mask <= '0;
       s7_group.edge_a <= group.edge_a;
       s7_group.edge_b <= group.edge_b;
       s7_group.edge_value <= group.edge_value;
@@ -320,6 +323,65 @@ module vrast_hiz
     .clear_address (clear_address)
   );
 
+  // Find the blocks of each tile that an edge can cover
+  // A block is skipped when some edge is negative at the block corner where it is largest.
+  // The blocks of the group form a grid of 4 columns and 16 / BLOCK_ROWS rows.
+  localparam int BLOCK_ROWS = PIXELS_PER_CYCLE / 4;
+  localparam int TILE_BLOCK_ROWS = BLOCKS_PER_TILE / 2;
+  localparam int GROUP_BLOCK_ROWS = 2 * TILE_BLOCK_ROWS;
+
+  logic [3:0][BLOCKS_PER_TILE-1:0] block_mask;
+
+  always_comb begin
+    logic [GROUP_BLOCK_ROWS-1:0][3:0] block_inside;
+    block_inside = '1;
+    for (int e = 0; e < 3; e++) begin
+      logic [25:0]                       pixels;
+      logic [26:0]                       base;
+      logic [26:0]                       a;
+      logic [26:0]                       b;
+      logic                              a_rises;
+      logic                              b_rises;
+      logic [3:0][26:0]                  column_offset;
+      logic [GROUP_BLOCK_ROWS-1:0][26:0] row_offset;
+      pixels = pixel_units(s7_group.edge_value[e]);
+      base = {pixels[25], pixels};
+      a = {{7{s7_group.edge_a[e][STEP_W-1]}}, s7_group.edge_a[e]};
+      b = {{7{s7_group.edge_b[e][STEP_W-1]}}, s7_group.edge_b[e]};
+      a_rises = !s7_group.edge_a[e][STEP_W-1] && |s7_group.edge_a[e];
+      b_rises = !s7_group.edge_b[e][STEP_W-1] && |s7_group.edge_b[e];
+
+      // Offset each column and row to its largest corner
+      for (int c = 0; c < 4; c++) begin
+        column_offset[c] = a_rises ? 27'(4 * (c + 1)) * a : 27'(4 * c) * a;
+      end
+      for (int r = 0; r < GROUP_BLOCK_ROWS; r++) begin
+        row_offset[r] = b_rises ? 27'(BLOCK_ROWS * (r + 1)) * b : 27'(BLOCK_ROWS * r) * b;
+      end
+
+      // Test the largest corner of every block
+      for (int r = 0; r < GROUP_BLOCK_ROWS; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          logic [26:0] corner;
+          corner = base + column_offset[c] + row_offset[r];
+          if (corner[26]) begin
+            block_inside[r][c] = 1'b0;
+          end
+        end
+      end
+    end
+
+    // Gather the blocks of each tile and drop those already sent before a resume
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < BLOCKS_PER_TILE; k++) begin
+        block_mask[t][k] = block_inside[(t / 2) * TILE_BLOCK_ROWS + k / 2][2 * (t % 2) + k % 2];
+        if (s7_resume_tile[t] && k <= int'(s7_resume_block)) begin
+          block_mask[t][k] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Register stage 8 with the accepted tiles
   logic        s8_valid;
   tile_group_t s8_group;
@@ -343,6 +405,7 @@ module vrast_hiz
       s8_group <= s7_group;
       s8_group.accept <= accept;
       s8_group.full <= accept & s7_full;
+      s8_group.block_mask <= block_mask;
     end
   end
 
@@ -363,6 +426,9 @@ module vrast_hiz
   always_ff @(posedge clk) begin
     if (keep) begin
       tiles <= s8_group;
+      for (int t = 0; t < 4; t++) begin
+        tiles.block_mask[t] <= s8_group.block_mask[t] & {BLOCKS_PER_TILE{s8_group.accept[t]}};
+      end
     end
   end
 

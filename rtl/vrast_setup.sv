@@ -60,6 +60,7 @@ module vrast_setup
   assign busy = valid1 | valid2 | valid3 | record_valid;
 
   // Gate the stage clocks
+  logic clk_operand;
   logic clk1;
   logic clk2;
   logic clk3;
@@ -71,6 +72,14 @@ module vrast_setup
     .enable      (beat_valid),
     .test_enable (test_enable),
     .gated_clk   (clk1)
+  );
+
+  vrast_clock_gate u_gate_operand (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (beat_valid || valid1),
+    .test_enable (test_enable),
+    .gated_clk   (clk_operand)
   );
 
   vrast_clock_gate u_gate2 (
@@ -225,8 +234,8 @@ module vrast_setup
   // Register stage 1
   step_t              s1_edge_dx [3];
   step_t              s1_edge_dy [3];
-  step_t              s1_corner_dx [3];
-  step_t              s1_corner_dy [3];
+  step_t              s1_corner_dx [1:2];
+  step_t              s1_corner_dy [1:2];
   logic [GROUP_W-1:0] s1_box_x0;
   logic [GROUP_W-1:0] s1_box_x1;
   logic [GROUP_W-1:0] s1_box_y0;
@@ -242,8 +251,10 @@ module vrast_setup
   always_ff @(posedge clk1) begin
     s1_edge_dx <= edge_dx;
     s1_edge_dy <= edge_dy;
-    s1_corner_dx <= corner_dx;
-    s1_corner_dy <= corner_dy;
+    s1_corner_dx[1] <= corner_dx[1];
+    s1_corner_dx[2] <= corner_dx[2];
+    s1_corner_dy[1] <= corner_dy[1];
+    s1_corner_dy[2] <= corner_dy[2];
     s1_box_x0 <= box_gx0;
     s1_box_x1 <= box_gx1;
     s1_box_y0 <= box_gy0;
@@ -261,32 +272,43 @@ module vrast_setup
   // Edges 2 and 3: four shared multipliers
   // ---------------------------------------------------------------------
 
-  // Select the operands of each half
+  // Register the operands of each half
+  // The first half's operands load from the beat at edge 1 and the second half's from
+  // stage 1 at edge 2, so each multiplier starts from registers.
   // First half: the two area products and the products of edge 0.
   // Second half: the products of edges 1 and 2.
   step_t    operand_a [4];
   step_t    operand_b [4];
   product_t product [4];
 
-  always_comb begin
+  always_ff @(posedge clk_operand) begin
     if (valid1) begin
-      operand_a[0] = s1_edge_dx[0];
-      operand_b[0] = s1_edge_dy[2];
-      operand_a[1] = s1_edge_dx[2];
-      operand_b[1] = s1_edge_dy[0];
-      operand_a[2] = s1_corner_dx[0];
-      operand_b[2] = s1_edge_dy[0];
-      operand_a[3] = s1_corner_dy[0];
-      operand_b[3] = s1_edge_dx[0];
+      operand_a[0] <= s1_corner_dx[1];
+      operand_b[0] <= s1_edge_dy[1];
+      operand_a[1] <= s1_corner_dy[1];
+      operand_b[1] <= s1_edge_dx[1];
+      operand_a[2] <= s1_corner_dx[2];
+      operand_b[2] <= s1_edge_dy[2];
+      operand_a[3] <= s1_corner_dy[2];
+      operand_b[3] <= s1_edge_dx[2];
     end else begin
-      operand_a[0] = s1_corner_dx[1];
-      operand_b[0] = s1_edge_dy[1];
-      operand_a[1] = s1_corner_dy[1];
-      operand_b[1] = s1_edge_dx[1];
-      operand_a[2] = s1_corner_dx[2];
-      operand_b[2] = s1_edge_dy[2];
-      operand_a[3] = s1_corner_dy[2];
-      operand_b[3] = s1_edge_dx[2];
+      operand_a[0] <= edge_dx[0];
+      operand_b[0] <= edge_dy[2];
+      operand_a[1] <= edge_dx[2];
+      operand_b[1] <= edge_dy[0];
+      operand_a[2] <= corner_dx[0];
+      operand_b[2] <= edge_dy[0];
+      operand_a[3] <= corner_dy[0];
+      operand_b[3] <= edge_dx[0];
+    end
+  end
+
+  // Check the beat spacing
+  // The operand registers hold one half a cycle, so beats must come at least two cycles apart.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(beat_valid && valid1))
+        else $error("vrast_setup: beat in the cycle after a beat");
     end
   end
 

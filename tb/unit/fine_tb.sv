@@ -108,6 +108,21 @@ module fine_tb;
     return 1'b0;
   endfunction
 
+  // Block mask from the corner values
+  // A block is skipped when, for some edge, all four of its corners are negative.
+  function automatic logic block_reachable(input triangle_t t, input int block_px, input int block_py);
+    for (int i = 0; i < 3; i++) begin
+      int negative;
+      negative = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (edge_value(t, i, longint'(block_px + 4 * (c % 2)) * 256,
+                       longint'(block_py + BLOCK_ROWS * (c / 2)) * 256) < 0) negative++;
+      end
+      if (negative == 4) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Expected beat
   typedef struct {
     logic [QUAD_LANES-1:0][QUAD_RECORD_W-1:0] lanes;
@@ -196,11 +211,23 @@ module fine_tb;
       if (resume_group < 0) resume_group = 0;
       resume_tile = $urandom_range(0, 3);
       resume_block = $urandom_range(0, 64 / PIXELS_PER_CYCLE - 1);
-      groups[resume_group].resume_tile[resume_tile] = 1'b1;
-      groups[resume_group].resume_block = 3'(resume_block);
       for (int k = 0; k < resume_tile; k++) groups[resume_group].accept[k] = 1'b0;
       for (int i = 0; i < resume_group; i++) void'(groups.pop_front());
       resume_group = 0;
+    end
+
+    // Block masks as hierarchical Z gives them, with the blocks before a resume dropped
+    for (int i = 0; i < groups.size(); i++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int blk = 0; blk < 64 / PIXELS_PER_CYCLE; blk++) begin
+          int block_px;
+          int block_py;
+          block_px = (2 * int'(groups[i].group_x) + k % 2) * 8 + 4 * (blk % 2);
+          block_py = (2 * int'(groups[i].group_y) + k / 2) * 8 + BLOCK_ROWS * (blk / 2);
+          groups[i].block_mask[k][blk] = groups[i].accept[k] && block_reachable(t, block_px, block_py)
+                                      && !(i == resume_group && k == resume_tile && blk <= resume_block);
+        end
+      end
     end
 
     // Mark the last group and send those with work
@@ -220,7 +247,7 @@ module fine_tb;
           logic any;
           int block_px;
           int block_py;
-          if (groups[i].resume_tile[k] && blk <= int'(groups[i].resume_block)) continue;
+          if (i == resume_group && k == resume_tile && blk <= resume_block) continue;
           block_px = (2 * int'(groups[i].group_x) + k % 2) * 8 + 4 * (blk % 2);
           block_py = (2 * int'(groups[i].group_y) + k / 2) * 8 + BLOCK_ROWS * (blk / 2);
           any = 1'b0;

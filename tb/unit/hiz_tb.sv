@@ -69,10 +69,40 @@ module hiz_tb;
   typedef struct {
     logic [3:0] accept;
     logic [3:0] full;
+    logic [3:0][BLOCKS_PER_TILE-1:0] block_mask;
     logic       last;
     int         x;
     int         y;
   } expect_t;
+
+  // Blocks of an accepted tile that an edge can cover, less those before a resume
+  // A block is skipped when, for some edge, all four of its corners are negative.
+  function automatic logic [BLOCKS_PER_TILE-1:0] model_block_mask(input group_t g, input int t);
+    logic [BLOCKS_PER_TILE-1:0] mask;
+    int rows;
+    rows = PIXELS_PER_CYCLE / 4;
+    for (int k = 0; k < BLOCKS_PER_TILE; k++) begin
+      int px;
+      int py;
+      px = 8 * (t % 2) + 4 * (k % 2);
+      py = 8 * (t / 2) + rows * (k / 2);
+      mask[k] = 1'b1;
+      for (int e = 0; e < 3; e++) begin
+        int negative;
+        negative = 0;
+        for (int c = 0; c < 4; c++) begin
+          longint value;
+          value = longint'($signed(g.edge_value[e]))
+                + longint'(px + 4 * (c % 2)) * 256 * longint'($signed(g.edge_a[e]))
+                + longint'(py + rows * (c / 2)) * 256 * longint'($signed(g.edge_b[e]));
+          if (value < 0) negative++;
+        end
+        if (negative == 4) mask[k] = 1'b0;
+      end
+      if (g.tile_no_test[t] && k <= int'(g.resume_block)) mask[k] = 1'b0;
+    end
+    return mask;
+  endfunction
 
   expect_t expected [$];
   int      expected_rejected = 0;
@@ -83,6 +113,7 @@ module hiz_tb;
     expect_t result;
     result.accept = 4'b0000;
     result.full = 4'b0000;
+    result.block_mask = '0;
     result.last = g.last;
     result.x = int'(g.group_x);
     result.y = int'(g.group_y);
@@ -130,6 +161,7 @@ module hiz_tb;
       if (g.tile_no_test[t]) begin
         result.accept[t] = 1'b1;
         result.full[t] = full;
+        result.block_mask[t] = model_block_mask(g, t);
         continue;
       end
       if (greater) begin
@@ -149,6 +181,7 @@ module hiz_tb;
       end
       result.accept[t] = 1'b1;
       result.full[t] = full;
+      result.block_mask[t] = model_block_mask(g, t);
     end
     if (result.accept != 4'b0000 || result.last) begin
       expected.push_back(result);
@@ -230,12 +263,13 @@ module hiz_tb;
       end else begin
         expect_t x;
         x = expected.pop_front();
-        if (tiles.accept !== x.accept || tiles.full !== x.full || tiles.last !== x.last
+        if (tiles.accept !== x.accept || tiles.full !== x.full || tiles.block_mask !== x.block_mask
+            || tiles.last !== x.last
             || int'(tiles.group_x) != x.x || int'(tiles.group_y) != x.y) begin
           if (errors < 10) begin
-            $display("hiz_tb: group (%0d,%0d) at cycle %0d: accept %b full %b last %0b, expected (%0d,%0d) %b %b %0b",
-                     tiles.group_x, tiles.group_y, cycle, tiles.accept, tiles.full, tiles.last,
-                     x.x, x.y, x.accept, x.full, x.last);
+            $display("hiz_tb: group (%0d,%0d) at cycle %0d: accept %b full %b blocks %h last %0b, expected (%0d,%0d) %b %b %h %0b",
+                     tiles.group_x, tiles.group_y, cycle, tiles.accept, tiles.full, tiles.block_mask, tiles.last,
+                     x.x, x.y, x.accept, x.full, x.block_mask, x.last);
           end
           errors++;
         end
