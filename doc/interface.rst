@@ -168,7 +168,9 @@ address   name          access fields
 ========= ============= ====== ========================================================
 
 ``STATUS.busy`` is high while setup holds a beat, any primitive is live in
-the store, or a freed credit is on its way to ``prim_credit``. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
+the store, or a freed credit is on its way to ``prim_credit``. It stays high
+for up to 6 cycles after the last acknowledge, so poll it rather than read it
+once. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
 and held back because a saved context waits for its restore, or a restore
 runs. ``STATUS.saved`` is high from the end of a capture until a restore ends,
 a discard or a reset. ``STATUS.capturing`` is high from the start of a capture

@@ -311,7 +311,10 @@ Quad output and retire
 The quad output numbers each beat and writes its lanes into the replay window
 (four fakeram7_128x64 macros, lane ``k`` in macro ``k`` at address
 ``seq[6:0]``). At most 128 beats can be outstanding, so numbering stalls while
-128 beats await acknowledgement.
+128 beats await acknowledgement. The beat that makes 128 outstanding overwrites
+the window entry of the held acknowledge, which the checkpoint still needs, so
+the quad output first keeps that entry's block position in a register. This
+costs one cycle, only at the limit.
 
 A primitive is done at the edge at which the quad output numbers its last
 beat, or, when it sends no beat, at the edge at which its end mark reaches
@@ -326,7 +329,7 @@ acknowledged. Any prefix of the ring can retire in one cycle, and
 within a window of 2^15.
 
 An acknowledge is accepted when its number lies between the held acknowledge
-and the last beat sent, both included, modulo 2^16. Any other acknowledge is
+and the last beat transferred at the east port, both included, modulo 2^16. Any other acknowledge is
 ignored and sets ``ERROR.ack_range``.
 
 Memories
@@ -349,9 +352,11 @@ save area          u_sram_0, 1   fakeram_256x128    records and header, bits
                                                     127:0 and 255:128
 ================== ============= ================== =============================
 
-The save area holds a record in two words (256 bits each at one address pair)
-and the header in the last words, so 64 records and the header fit in 33,792
-of its 65,536 bits.
+The save area holds record ``i`` at addresses ``2i`` (bits 255:0) and
+``2i + 1`` (bits 511:256), and the header at address 255. The header's bits
+6:0 hold the record count, bits 13:7 the index of the first live record, and
+bits 29:14 the checkpoint as a resume point (valid, group x, group y, tile,
+block). So 64 records and the header fit in 33,024 of the 65,536 bits.
 
 Throughput
 ----------
@@ -424,7 +429,8 @@ Let ``T`` be the edge at which the port register first samples
 The engine takes primitives again once step 7 has returned the credits,
 while ``preempt_ack`` is still high, and lowers ``preempt_ack`` only after
 step 7 and after it samples ``preempt_req`` low. The walker and the
-numbering start again when ``preempt_ack`` falls.
+numbering start again when ``preempt_ack`` falls, so primitives accepted
+before then wait in the store.
 
 The header holds the number of saved records, the index of the first one that
 is still live, and the checkpoint (inside or at the start, group, tile and
@@ -456,7 +462,11 @@ or holds no saved context, and sets ``ERROR.restore_refused``. A restore
    continue the live count,
 4. walks the first record from the checkpoint, and the others from their
    start,
-5. returns 64 - N credits and clears ``STATUS.saved``.
+5. returns 64 - N credits one edge after the reload and clears
+   ``STATUS.saved``.
+
+A restore does not wait for the Z clear to end. The walker stalls until it
+does, and ``STATUS.clearing`` shows it.
 
 At the checkpoint, the walker replays the walk of the first record without
 sending groups up to the checkpoint group. In the checkpoint group it skips

@@ -167,8 +167,11 @@ module vrast_prim_store
 
   // Advance the walk pointer and the count of records waiting in the macros
   always_ff @(posedge clk) begin
-    if (reset || ctx_free_all) begin
+    if (reset) begin
       walk_pointer <= '0;
+      pending <= 7'd0;
+    end else if (ctx_free_all) begin
+      walk_pointer <= tail;
       pending <= 7'd0;
     end else if (ctx_reload_done) begin
       walk_pointer <= '0;
@@ -182,10 +185,15 @@ module vrast_prim_store
   end
 
   // Allocate at the tail and retire at the head, edge 3 of the acknowledge path
+  // Freeing every entry at a capture keeps the ring's position, so the next primitive takes
+  // the slot after the last one saved.
   always_ff @(posedge clk) begin
-    if (reset || ctx_free_all) begin
+    if (reset) begin
       head <= '0;
       tail <= '0;
+      live <= 7'd0;
+    end else if (ctx_free_all) begin
+      head <= tail;
       live <= 7'd0;
     end else if (ctx_reload_done) begin
       head <= '0;

@@ -1,0 +1,3 @@
+-f rtl/files.f
+-f sim/files.f
+tb/unit/ctx_tb.sv

@@ -1,0 +1,5 @@
+rtl/vrast_pkg.sv
+rtl/vrast_sram_128x64.sv
+rtl/vrast_quad_out.sv
+sim/fakeram7_128x64.sv
+tb/unit/quad_out_tb.sv

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Unit testbenches in both simulators
+set -u
+
+cd "$(dirname "$0")/../.."
+build=${UNIT_BUILD:-build/unit}
+mkdir -p "$build"
+passed=0
+failed=0
+
+# Build and run one testbench in Verilator and in Poppy
+run_unit() {
+  local name=$1
+  local list=tb/unit/$name.f
+  local log=$build/$name
+
+  echo "unit $name: verilator"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -f "$list" \
+      --top-module "${name}_tb" -Mdir "$log.verilator" -o "${name}_tb" > "$log.build.log" 2>&1 \
+    && "$log.verilator/${name}_tb" > "$log.verilator.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.verilator.log"; then
+    echo "unit $name: verilator pass"
+    passed=$((passed + 1))
+  else
+    echo "unit $name: verilator FAIL (see $log.build.log and $log.verilator.log)"
+    failed=$((failed + 1))
+  fi
+
+  echo "unit $name: poppy"
+  if poppy sim -f "$list" --top "${name}_tb" > "$log.poppy.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.poppy.log"; then
+    echo "unit $name: poppy pass"
+    passed=$((passed + 1))
+  else
+    echo "unit $name: poppy FAIL (see $log.poppy.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Input, setup, store, register port, attribute pipe and top
+run_unit prim_in
+run_unit setup
+run_unit store
+run_unit regs
+run_unit attr
+run_unit walker
+run_unit hiz
+run_unit fine
+run_unit top
+run_unit quad_out
+run_unit ctx
+
+# Fine rasterizer at 8 pixels a cycle, and the size 12 that must not elaborate
+mkdir -p "$build/size"
+sed 's/PIXELS_PER_CYCLE = 16;/PIXELS_PER_CYCLE = 8;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_8.sv"
+sed 's/PIXELS_PER_CYCLE = 16;/PIXELS_PER_CYCLE = 12;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_12.sv"
+echo "unit fine at 8 pixels: verilator"
+if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "$build/size/vrast_pkg_8.sv" rtl/vrast_fine.sv \
+    tb/unit/fine_tb.sv --top-module fine_tb -Mdir "$build/size/fine8" -o fine_tb > "$build/size/fine8.build.log" 2>&1 \
+  && "$build/size/fine8/fine_tb" > "$build/size/fine8.log" 2>&1 \
+  && grep -q "^UNIT PASS" "$build/size/fine8.log"; then
+  echo "unit fine at 8 pixels: pass"
+  passed=$((passed + 1))
+else
+  echo "unit fine at 8 pixels: FAIL (see $build/size/fine8.log)"
+  failed=$((failed + 1))
+fi
+echo "unit fine at 12 pixels: elaboration must fail"
+if verilator --lint-only "$build/size/vrast_pkg_12.sv" rtl/vrast_fine.sv --top-module vrast_fine \
+    > "$build/size/fine12.log" 2>&1; then
+  echo "unit fine at 12 pixels: FAIL, elaborated"
+  failed=$((failed + 1))
+elif grep -q "only 16 and 8 are supported" "$build/size/fine12.log"; then
+  echo "unit fine at 12 pixels: refused as expected"
+  passed=$((passed + 1))
+else
+  echo "unit fine at 12 pixels: FAIL, stopped for another reason (see $build/size/fine12.log)"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
