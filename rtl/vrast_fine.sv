@@ -23,7 +23,7 @@ module vrast_fine
   // Queue size
   // Up to four groups are already in the Z pipeline when the room is seen to fall,
   // so the room is granted only while five entries are free.
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 8;
   localparam int ROOM_LEVEL = 5;
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);

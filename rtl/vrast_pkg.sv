@@ -2,7 +2,7 @@
 package vrast_pkg;
 
   // Size
-  localparam int PIXELS_PER_CYCLE = 16;
+  localparam int PIXELS_PER_CYCLE = 8;
   localparam int QUAD_LANES = PIXELS_PER_CYCLE / 4;
   localparam int BLOCKS_PER_TILE = 64 / PIXELS_PER_CYCLE;
   localparam int BLOCK_INDEX_W = 3;

@@ -433,23 +433,39 @@ module vrast_quad_out
   end
 
   // Count the retiring prefix of the ring, edge 2
-  logic [SLOTS-1:0] rotated;
-  logic [6:0]       prefix;
-  logic [6:0]       retiring;
+  // The prefix ends at the first entry that cannot retire, found at or after the head and,
+  // failing that, from slot 0, so no rotation and no running sum sit in the head's loop.
+  logic [SLOTS-1:0]  blocked;
+  logic [SLOTS-1:0]  blocked_ahead;
+  logic [SLOT_W-1:0] first_ahead;
+  logic [SLOT_W-1:0] first_any;
+  logic [SLOT_W-1:0] first_blocked;
+  logic [6:0]        prefix;
+  logic [6:0]        retiring;
+
+  assign blocked = ~compare;
+  assign blocked_ahead = blocked & ({SLOTS{1'b1}} << head);
 
   always_comb begin
-    rotated = (compare >> head) | (compare << (7'd64 - {1'b0, head}));
-  end
-
-  always_comb begin
-    logic running;
-    running = 1'b1;
-    prefix = 7'd0;
-    for (int i = 0; i < SLOTS; i++) begin
-      running = running && rotated[i];
-      prefix = prefix + 7'(running);
+    first_ahead = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (blocked_ahead[i]) begin
+        first_ahead = SLOT_W'(i);
+      end
     end
   end
+
+  always_comb begin
+    first_any = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (blocked[i]) begin
+        first_any = SLOT_W'(i);
+      end
+    end
+  end
+
+  assign first_blocked = (blocked_ahead != '0) ? first_ahead : first_any;
+  assign prefix = (blocked == '0) ? 7'd64 : {1'b0, first_blocked - head};
 
   assign retiring = (prefix > ring_count) ? ring_count : prefix;
 

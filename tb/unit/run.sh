@@ -15,7 +15,7 @@ run_unit() {
   local log=$build/$name
 
   echo "unit $name: verilator"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -f "$list" \
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f "$list" \
       --top-module "${name}_tb" -Mdir "$log.verilator" -o "${name}_tb" > "$log.build.log" 2>&1 \
     && "$log.verilator/${name}_tb" > "$log.verilator.log" 2>&1 \
     && grep -q "^UNIT PASS" "$log.verilator.log"; then
@@ -50,19 +50,19 @@ run_unit top
 run_unit quad_out
 run_unit ctx
 
-# Fine rasterizer at 8 pixels a cycle, and the size 12 that must not elaborate
+# Fine rasterizer at 16 pixels a cycle, and the size 12 that must not elaborate
 mkdir -p "$build/size"
-sed 's/PIXELS_PER_CYCLE = 16;/PIXELS_PER_CYCLE = 8;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_8.sv"
-sed 's/PIXELS_PER_CYCLE = 16;/PIXELS_PER_CYCLE = 12;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_12.sv"
-echo "unit fine at 8 pixels: verilator"
-if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "$build/size/vrast_pkg_8.sv" rtl/vrast_fine.sv \
-    tb/unit/fine_tb.sv --top-module fine_tb -Mdir "$build/size/fine8" -o fine_tb > "$build/size/fine8.build.log" 2>&1 \
-  && "$build/size/fine8/fine_tb" > "$build/size/fine8.log" 2>&1 \
-  && grep -q "^UNIT PASS" "$build/size/fine8.log"; then
-  echo "unit fine at 8 pixels: pass"
+sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 16;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_16.sv"
+sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 12;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_12.sv"
+echo "unit fine at 16 pixels: verilator"
+if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "$build/size/vrast_pkg_16.sv" rtl/vrast_fine.sv \
+    tb/unit/fine_tb.sv --top-module fine_tb -Mdir "$build/size/fine16" -o fine_tb > "$build/size/fine16.build.log" 2>&1 \
+  && "$build/size/fine16/fine_tb" > "$build/size/fine16.log" 2>&1 \
+  && grep -q "^UNIT PASS" "$build/size/fine16.log"; then
+  echo "unit fine at 16 pixels: pass"
   passed=$((passed + 1))
 else
-  echo "unit fine at 8 pixels: FAIL (see $build/size/fine8.log)"
+  echo "unit fine at 16 pixels: FAIL (see $build/size/fine16.log)"
   failed=$((failed + 1))
 fi
 echo "unit fine at 12 pixels: elaboration must fail"
