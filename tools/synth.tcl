@@ -11,7 +11,8 @@ foreach lib_file $lib_files {
 }
 read_lef $lef_files
 
-set_thread_count 8
+# Use the thread count that make passes
+set_thread_count $::env(SYNTH_THREADS)
 
 # Keep registers as written
 # Registers keep their names and polarity, so the equivalence check and the

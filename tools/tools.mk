@@ -26,7 +26,7 @@ KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/l
 $(SYNTH_NETLIST): tools/synth.tcl constraints/vrast_func.sdc $(RTL_FILES) $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/vrast_func.sdc "$(CELL_LIBS) $(MACRO_LIBS)" "$(KIT_LEFS)" $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	SYNTH_THREADS=$(NUM_CORES) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/vrast_func.sdc "$(CELL_LIBS) $(MACRO_LIBS)" "$(KIT_LEFS)" $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Flow through global placement
 # The stock flow runs on laypnr with the gatesyn netlist. Stages from the
@@ -56,7 +56,16 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb tools/write_def.tcl
 # eqcheck refuses paths through links and inputs beside its job, so it runs in
 # the real folder with its inputs one level down. Scan is held off, and the
 # scan outputs leave both sides.
+#
+# The reference holds x where the RTL leaves a value open, such as the read of
+# the tile queue past its sixth entry. Under golden_x: free the netlist would
+# have to match every value of such an x, which no netlist does, and the proof
+# stays open. The job therefore takes an x of the reference as any value. An
+# undriven net or z would pass that way too, so a finding of either stops the
+# check before eqcheck runs. Any exit of eqcheck but 0 fails the target.
 EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+EQUIV_THREADS ?= 6
+EQUIV_BUDGET_S ?= 600
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -66,6 +75,9 @@ equiv-run: $(FLOW_RESULTS)/3_3_place_gp.odb tools/equiv_netlist.tcl
 	mkdir -p $(EQUIV_DIR)/inputs
 	$(GATESYN) ref --top vrast $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES)
+	@echo "equiv: x in the reference"; grep -E '^x ' $(EQUIV_DIR)/inputs/ref.findings || echo "equiv: none"
+	@if grep -E '^(undriven|z) ' $(EQUIV_DIR)/inputs/ref.findings; then \
+	  echo "equiv: the reference has undriven nets or z"; false; fi
 	STAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(EQUIV_DIR)/inputs/net.v \
 	  $(LAYPNR) -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || (cat $(EQUIV_DIR)/netlist.log; false)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
@@ -76,14 +88,51 @@ equiv-run: $(FLOW_RESULTS)/3_3_place_gp.odb tools/equiv_netlist.tcl
 	  echo "verilog_design2_top: 'vrast'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['inputs/stages']"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'" ) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
 
+
+# ---------------------------------------------------------------------------
+# Back end: placement repair, clock tree, routing and final layout
+# ---------------------------------------------------------------------------
+# Each step starts from the previous stage's saved database: its own stages
+# are removed first, and -o keeps the flow from redoing the earlier ones.
+ORFS_KEEP_SYNTH = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# Repair and legalize the placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/3_3_place_gp.odb \
+	  $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
+
+# Clock tree and timing repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_repair.tcl
+	rm -f $(FLOW_RESULTS)/4_*
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc \
+	  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc
+
+# Global routing, hold and antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/route_repair.tcl
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/route.guide
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc \
+	  $(ORFS_RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/5_1_grt.odb -o $(ORFS_RESULTS)/5_1_grt.sdc \
+	  $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc
+
+# Final database, report, DEF and merged GDS
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_BUILD)/logs/asap7/vrast/base/6_*
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
+# ---------------------------------------------------------------------------
