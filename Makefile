@@ -49,3 +49,48 @@ slvt: $(PLACED_DEF)
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	tclsh scripts/check_floorplan.tcl $(PLACED_DEF) flow/config.mk "$(KIT_LEFS)"
+
+# ---------------------------------------------------------------------------
+# Back end: clock tree, routing and final layout
+# ---------------------------------------------------------------------------
+
+CTS_DEF = $(FLOW_RESULTS)/4_cts.def
+GRT_DEF = $(FLOW_RESULTS)/5_1_grt.def
+ROUTE_DEF = $(FLOW_RESULTS)/5_route.def
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+CLOCK_REPORT = $(BUILD)/clock_report.txt
+ROUTED_PICTURE = $(BUILD)/vrast_routed.png
+
+.PHONY: cts global-route route final clock-report picture-routed
+
+# Build the clock tree and repair timing
+cts: $(CTS_DEF)
+
+# Route globally, to judge congestion before detailed routing
+global-route: $(GRT_DEF)
+
+# Route in detail
+route: $(ROUTE_DEF)
+
+# Fill, write the final database, DEF and GDS
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# Report insertion delay and port register arrivals of the latest layout
+# CLOCK_DEF picks another stage, CLOCK_SPEF gives its parasitics, and
+# CLOCK_LIMIT_PS tightens the port register limit.
+CLOCK_DEF ?= $(lastword $(wildcard $(CTS_DEF) $(ROUTE_DEF) $(FINAL_DEF)))
+CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_DEF)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
+CLOCK_LIMIT_PS ?=
+clock-report:
+	test -n "$(CLOCK_DEF)"
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/vrast_func.sdc CLOCK_LEFS="$(KIT_LEFS)" \
+	  CLOCK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_RC=$(ASAP7)/setRC.tcl CLOCK_RULES=$(ASAP7)/rcx_patterns.rules \
+	  openroad -exit -threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT); \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Draw the routed layout
+picture-routed: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_LEFS="$(KIT_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl

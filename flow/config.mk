@@ -46,6 +46,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_tracks.tcl
 export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE = 25
@@ -61,3 +62,30 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# Scan stitching
+# The pins are placed with the floorplan, so the flow skips its placement
+# without pins, and the chains are stitched after the first full global placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Timing is repaired in the hook after the tree, once the constraints are read
+# again against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export VRAST_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+# The flow's setup repair at global route is left out while the clock is missed
+# by far, because detailed routing of such a repaired placement has been seen to
+# fail. The hook after global routing repairs hold and antennas.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -95,25 +95,25 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set east [find_macro $block fakeram_256x64 [list u_hiz u_bank$bank u_sram_1 u_macro]]
   set channel_x0 [lindex [put_macro $west $x $core_y0 MY] 1]
   lassign [put_macro $east [expr {$channel_x0 + $bank_channel}] $core_y0 R0] channel_x1 x
+  set x [expr {$x + 0.5}]
   block_channel $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + [macro_height $east]}]
 }
 set z_end $x
 set bank_height [macro_height $east]
 
-# Save area on its side against the north edge over the Z banks
-# R90 turns the west pin edge to the south, towards the band above the banks.
-set x $z_start
-foreach index {0 1} {
-  set save [find_macro $block fakeram_256x128 [list u_ctx u_sram_$index u_macro]]
-  set y [expr {$core_y1 - [macro_width $save]}]
-  set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
-  if {$y - $core_y0 - $bank_height < $bank_channel} {
-    error "macros: the core is too low for the save area over the Z banks"
-  }
-  set x [lindex [put_macro $save $x $y R90] 1]
-}
-if {$x > $z_end + 1.0} {
-  error "macros: the save area ends at $x um, past the Z banks at $z_end um"
+# Save area upright at the west end
+# On their side the save-area macros give the router no access to their pins
+# (DRT-0073 on every pin), and upright in the middle they wall off the strip's
+# buses (GRT-0116), so they stand at the west end, where only the west pins
+# cross them on M6.
+set save_west [find_macro $block fakeram_256x128 {u_ctx u_sram_0 u_macro}]
+set save_east [find_macro $block fakeram_256x128 {u_ctx u_sram_1 u_macro}]
+set save_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - [macro_height $save_west]) / 2 / $row_height) * $row_height}]
+set channel_x0 [lindex [put_macro $save_west [expr {$core_x0 + 8}] $save_y MY] 1]
+lassign [put_macro $save_east [expr {$channel_x0 + $bank_channel}] $save_y R0] channel_x1 save_end
+block_channel $channel_x0 $save_y $channel_x1 [expr {$save_y + [macro_height $save_east]}]
+if {$save_end > [lindex [[$store_west getBBox] xMin] 0] / double($dbu) - 4} {
+  error "macros: the save area at the west end reaches the store"
 }
 
 # Replay window at the east end
@@ -131,5 +131,5 @@ foreach {west_lane east_lane} {0 1 2 3} {
   set channel_x0 [lindex [put_macro $west $replay_start $y MY] 1]
   set channel_x1 [lindex [put_macro $east [expr {$channel_x0 + $replay_channel}] $y R0] 0]
   block_channel $channel_x0 $y $channel_x1 [expr {$y + [macro_height $east]}]
-  set y [expr {$y + [macro_height $east]}]
+  set y [expr {$y + [macro_height $east] + 0.5}]
 }

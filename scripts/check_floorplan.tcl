@@ -210,16 +210,20 @@ if {$counts ne {2 8 4 2}} {
       set upright_ok 0
     }
   }
-  set lying_ok 1
+  set save_ok 1
+  set store_x0 [lindex [span $store 3] 0]
   foreach macro $save {
     lassign $macro name master orient x0 y0 x1 y1
-    if {[pin_side $orient] ne "south" || abs($y1 - $core_y1) > $row_height + 0.001 \
-        || $x0 < [lindex $banks_x 0] - 1.0 || $x1 > [lindex $banks_x 1] + 1.0} {
-      set lying_ok 0
+    if {$orient ni {N S FN FS} || $x1 > $store_x0 - 1.0} {
+      set save_ok 0
     }
   }
-  result [expr {$upright_ok && $lying_ok}] macro_orientation \
-    "store, Z banks and replay upright: [expr {$upright_ok ? "yes" : "no"}], save area on its side at the north edge over the banks, pins south: [expr {$lying_ok ? "yes" : "no"}]"
+  set save_pins [lsort -unique [lmap macro $save { pin_side [lindex $macro 2] }]]
+  if {$save_pins ne {east west}} {
+    set save_ok 0
+  }
+  result [expr {$upright_ok && $save_ok}] macro_orientation \
+    "store, Z banks and replay upright: [expr {$upright_ok ? "yes" : "no"}], save area upright west of the store with pins facing each other: [expr {$save_ok ? "yes" : "no"}]"
 }
 
 # Channels between facing pin edges

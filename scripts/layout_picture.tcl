@@ -5,7 +5,11 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole die at 8 pixels a micron without the supply nets
-save_image -resolution 0.125 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Draw the whole die without the supply nets
+set resolution 0.125
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

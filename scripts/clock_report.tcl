@@ -1,0 +1,194 @@
+# Clock tree report of a vrast layout
+
+# Read the kit at the slow corner and the layout
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+puts "clock: layout $::env(CLOCK_DEF)"
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Read, extract or estimate the parasitics
+# A routed layout takes the flow's SPEF when one is given, else it is extracted
+# here. Placed clock wires are estimated on M5, where the tree's trunks run.
+source $::env(CLOCK_RC)
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  puts "clock: parasitics from $::env(CLOCK_SPEF)"
+} elseif {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+  puts "clock: routed layout, parasitics extracted"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock: placed layout, parasitics estimated"
+}
+
+# Set the limits of the specification
+set clock [get_clocks core_clk]
+set period [get_property $clock period]
+set insertion_limit 300.0
+set port_limit [expr {0.05 * $period}]
+if {[info exists ::env(CLOCK_LIMIT_PS)] && $::env(CLOCK_LIMIT_PS) ne ""} {
+  set port_limit $::env(CLOCK_LIMIT_PS)
+}
+
+# Map the timer's instance names to the layout's
+# The layout keeps the escapes of bus indices, the timer drops them.
+set layout_insts {}
+foreach inst [$block getInsts] {
+  dict set layout_insts [string map {\\ {}} [$inst getName]] $inst
+}
+
+# Collect the arrival at every register
+# The arrival is midway between the early and the late one. Macros and clock
+# gates are not registers of the tree.
+set arrivals {}
+set macro_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {[string match ICG* $master]} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    error "clock: no arrival at [get_full_name $pin]"
+  }
+  set arrival [expr {($late + $early) / 2.0}]
+  if {![dict exists $layout_insts [get_full_name $cell]]} {
+    error "clock: no instance [get_full_name $cell] in the layout"
+  }
+  if {[[[dict get $layout_insts [get_full_name $cell]] getMaster] isBlock]} {
+    dict set macro_arrivals [get_full_name $cell] $arrival
+  } else {
+    dict set arrivals [get_full_name $cell] [list $arrival $late]
+  }
+}
+if {[dict size $arrivals] == 0} {
+  error "clock: no register reached by core_clk"
+}
+
+# Sum up insertion delay and skew
+set total 0.0
+set earliest {}
+set latest {}
+set insertion 0.0
+set late_insertion 0.0
+dict for {name times} $arrivals {
+  lassign $times arrival late
+  set total [expr {$total + $arrival}]
+  if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+  if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  set late_insertion [expr {max($late_insertion, $late)}]
+}
+set insertion $latest
+set mean [expr {$total / [dict size $arrivals]}]
+puts [format "clock: %d registers, arrival mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps" \
+  [dict size $arrivals] $mean $earliest $latest [expr {$latest - $earliest}]]
+puts [format "clock: insertion delay %.1f ps at the slow corner (%.1f ps with the late derate), limit %.1f ps" \
+  $insertion $late_insertion $insertion_limit]
+dict for {name arrival} $macro_arrivals {
+  puts [format "clock: SRAM %s at %+.1f ps from the mean" $name [expr {$arrival - $mean}]]
+}
+
+# Find the port registers
+# These are the registers that a port reaches or that reach a port, found by
+# walking the netlist through logic. scan_en reaches every flop, so it is left out.
+proc is_register {inst} {
+  string match SDF* [[$inst getMaster] getName]
+}
+
+proc walk_from_port {block bterm forward} {
+  set found {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$forward && [$iterm isInputSignal]} {
+        if {[is_register $inst]} {
+          dict set found [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {!$forward && [$iterm isOutputSignal]} {
+        if {[is_register $inst]} {
+          dict set found [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk scan_en} || [$bterm getSigType] in {POWER GROUND}} continue
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach register [walk_from_port $block $bterm $forward] {
+    if {[dict exists $arrivals $register]} {
+      dict lappend port_registers $register $name
+    }
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "clock: no port register found"
+}
+
+# Hold every port register to the mean
+set over 0
+set worst 0.0
+set worst_name ""
+dict for {name ports} $port_registers {
+  set offset [expr {[lindex [dict get $arrivals $name] 0] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+    set worst_name $name
+  }
+  if {abs($offset) > $port_limit} {
+    incr over
+    puts [format "clock: FAIL port register %s (%s) at %+.1f ps from the mean" $name [lindex $ports 0] $offset]
+  }
+}
+puts [format "clock: %d port registers, worst %s at %+.1f ps from the mean, limit %.1f ps" \
+  [dict size $port_registers] $worst_name $worst $port_limit]
+
+# Give the verdict
+set failed 0
+if {$insertion > $insertion_limit} {
+  puts "clock: FAIL insertion delay over the limit"
+  set failed 1
+}
+if {$over > 0} {
+  puts "clock: FAIL $over port registers over the limit"
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "clock: PASS"
