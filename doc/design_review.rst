@@ -6,9 +6,13 @@ design work started. Each review was given only the requirements and the plan,
 worked concrete cases through it by hand and ran no flow. Rows DR-1 to DR-11
 come from the first reviews, and rows R2-1 to R2-6 from a second review of the
 same plan. Every case held for the plan and is settled in the
-specification. Rows C-1 to C-4 list the changes that the specification makes
-to the plan's architecture, each with the case that it answers. No
-requirement was eased.
+specification. Rows C-1 to C-5 list the changes that the specification makes
+to the plan's architecture, each with the case that it answers, and rows M-1
+to M-6 the faults that the protocol models found in the specification's first
+wording. No requirement was eased. The changes in rows C-1 to C-5 were
+checked against the cases that they answer, by the bench, the models or a
+flow run, but have not yet had a review of their own by reviewers who had no
+part in them.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -46,7 +50,7 @@ so far says so.
        every entry each cycle, so any prefix retires at once, and a
        primitive with no beat retires once it is done and all before it have
        retired.
-     - ``+test=acks``, with ``ack_credit_cycles`` for a multi-primitive
+     - ``+test=retire``, with ``ack_credit_cycles`` for a multi-primitive
        acknowledge, long runs of rejected triangles and a deadlock watchdog.
    * - DR-3
      - Triangle (104,0), (0,208), (208,208). A serpentine walk from the box
@@ -84,7 +88,7 @@ so far says so.
      - The dispatcher sends no acknowledge after it samples ``preempt_ack``
        high and drops every beat that it has not acknowledged. The engine
        counts every acknowledge up to that point and writes the header last.
-     - The message model, and ``+test=preempt_acks`` with acknowledges in
+     - The message model, and ``+test=preempt_edges`` with acknowledges in
        every cycle around ``preempt_ack``.
    * - DR-7
      - A triangle still in setup, or one whose tiles were all rejected so far,
@@ -94,7 +98,7 @@ so far says so.
      - The checkpoint is the position after the last acknowledged beat and
        can be the start of a primitive. Setup drains into the store, every
        primitive not yet retired is saved, and the packer restarts empty.
-     - ``+test=preempt_setup``, preempting in setup and after whole
+     - ``+test=preempt_points``, preempting in setup and after whole
        rejection, and the retire and capture model.
    * - DR-8
      - The preempted context was acknowledged to 4,990 and the preempting one
@@ -103,7 +107,7 @@ so far says so.
      - medium
      - Sequence numbers are not reloaded. Replayed beats continue the
        numbering, and the held acknowledge is set to the last beat numbered.
-     - ``+test=preempt_wrap``, with more than 20,000 beats in the preempting
+     - ``+test=preempt_long``, with more than 20,000 beats in the preempting
        context and a run across the 16-bit wrap.
    * - DR-9
      - Four 64-bit quad records fill the 256-bit port and leave no room for
@@ -138,7 +142,7 @@ so far says so.
      - Acknowledges sampled up to ``Ta + 2`` count. Only then is the
        checkpoint found, the header written and the preempting context
        started.
-     - ``+test=preempt_acks``, and the message model.
+     - ``+test=preempt_edges``, and the message model.
    * - R2-2
      - Beats up to 110 were sent and 105 acknowledged when the capture
        started. The held acknowledge stays at 105 until a restore, and the
@@ -147,7 +151,7 @@ so far says so.
      - high
      - At the end of the capture the held acknowledge is set to the last
        beat numbered and the replay window is emptied.
-     - ``+test=preempt_cases``, with 64 invisible triangles after the
+     - ``+test=preempt_pending``, with 64 invisible triangles after the
        capture, and the message model.
    * - R2-3
      - The sender holds 20 credits when ``preempt_req`` rises and, having no
@@ -157,7 +161,7 @@ so far says so.
      - high
      - The sender launches nothing after it samples ``preempt_req`` high,
        and the engine accepts and saves every beat sampled up to ``T + 2``.
-     - ``+test=preempt_cases``, with beats at ``T``, ``T + 1`` and
+     - ``+test=preempt_pending``, with beats at ``T``, ``T + 1`` and
        ``T + 2``, and the message model.
    * - R2-4
      - Beat 111 waits at the east port with ``quad_ready`` low when
@@ -168,7 +172,7 @@ so far says so.
      - The engine numbers no more beats and transfers every numbered beat
        before ``preempt_ack`` rises. The dispatcher keeps taking beats until
        it samples ``preempt_ack`` high.
-     - ``+test=preempt_cases``, with ``quad_ready`` low when
+     - ``+test=preempt_pending``, with ``quad_ready`` low when
        ``preempt_req`` rises, and the message model.
    * - R2-5
      - A second preemption comes before the first context is restored. Its
@@ -178,7 +182,7 @@ so far says so.
      - A request stays pending with ``preempt_ack`` low while a saved context
        waits or a restore runs, shown by ``STATUS.preempt_pending``.
        ``COMMAND.discard`` drops a saved context.
-     - ``+test=preempt_cases``, and the message model.
+     - ``+test=preempt_pending``, and the message model.
    * - R2-6
      - The engine alone is reset with beats 100 to 109 unacknowledged. After
        reset it sends beats 0 to 3, and the dispatcher's late acknowledge of
@@ -228,5 +232,33 @@ so far says so.
      - An acknowledge is accepted only between the held acknowledge and the
        last beat transferred, modulo 2^16. Any other is ignored and sets
        ``ERROR.ack_range``.
-     - ``+test=acks``, with acknowledges on either side of the range, and
+     - ``+test=retire``, with acknowledges on either side of the range, and
        ``+test=reset``.
+   * - C-5
+     - The plan laid the two save-area macros on their side against the north
+       edge. In that orientation their M4 pins turn across the M4 tracks next
+       to the macros' own supply stripes, and global routing found no access
+       to any of their 267 pins (DRT-0073). Upright in the middle of the
+       strip they left 884 horizontal tracks for 1,366 nets (GRT-0116).
+     - high
+     - The save area stands upright at the west end, pins facing a shared
+       channel, where only the west pins cross it on M6. The save-area bus
+       runs from the sequencer at the middle to the west end and is
+       pipelined, with no latency bound.
+     - The routed trial run recorded in runs/, with no router violation,
+       and the floorplan check in CI.
+   * - M-1 to M-6
+     - The protocol models found six faults in the first wording of the
+       specification: the checkpoint read before the last acknowledge that
+       counts had retired its primitive, a credit in flight at a restore, a
+       second request stalling the preempting context, a restored primitive
+       captured again before its first beat, and a primitive marked done
+       before its last beat was numbered.
+     - high
+     - The checkpoint is read at Ta + 5, busy covers the credit path, a
+       request must wait for STATUS.saved to fall, a restored record keeps its
+       checkpoint as its start, and done is set when the last beat is
+       numbered. Each counterexample is a run that must fail in the models.
+     - The message model and the retire and capture model (``make model``),
+       and ``+test=preempt_edges``, ``+test=preempt_pending`` and
+       ``+test=preempt_points``.

@@ -506,10 +506,15 @@ The block is a 6:1 rectangle whose long north and south edges face the shader
 rows. The trial die is 480 x 80 um. At RTL freeze the outline is recomputed
 so that the standard cells, with taps, and the macros (12,984 um2) fill 52% of
 the core. Macros stand against the south core edge in data-flow order, west
-to east: the store at 50 to 128 um, the four Z banks from 150 to 318 um, and
-the replay window at 430 to 464 um. The two save-area macros lie on their side
-against the north edge over the Z banks, pins facing south. Facing pin edges
-keep channels of at least 8 um. West and east pins alternate between M4 and
+to east: the save area at the west end, then the store, the four Z banks
+and, at the east end, the replay window in two stacked pairs. The two
+save-area macros stand upright with their pins facing a shared channel.
+The plan laid them on their side against the north edge over the Z banks,
+but in that orientation the router reaches none of their pins, whose M4
+shapes turn across the M4 tracks next to the macros' own supply stripes, and
+upright in the middle they would leave too few horizontal tracks for the
+strip's buses. Facing pin edges keep channels of at least 8 um, and
+neighbouring macros keep a gap of 0.5 um. West and east pins alternate between M4 and
 M6, north pins are on M5, and the south edge has none. Signals route on M1 to
 M7, and M8 and M9 carry power only.
 
