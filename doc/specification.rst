@@ -466,7 +466,10 @@ or holds no saved context, and sets ``ERROR.restore_refused``. A restore
    ``STATUS.saved``.
 
 A restore does not wait for the Z clear to end. The walker stalls until it
-does, and ``STATUS.clearing`` shows it.
+does, and ``STATUS.clearing`` shows it. A capture that starts while that clear
+still runs shares it, so its ``preempt_ack`` can come sooner than 256 cycles
+after ``T``. Nothing of the restored context reached the store before the
+clear ended, so the store is still clear for the preempting context.
 
 At the checkpoint, the walker replays the walk of the first record without
 sending groups up to the checkpoint group. In the checkpoint group it skips
