@@ -94,3 +94,29 @@ clock-report:
 picture-routed: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_LEFS="$(KIT_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------------------
+# Verification: unit benches, top-level bench, protocol models
+# ---------------------------------------------------------------------------
+
+.PHONY: unit bench model mutants ci
+
+# Run the unit benches in both simulators
+unit:
+	UNIT_BUILD=$(BUILD)/unit bash tb/unit/run.sh
+
+# Run the top-level bench through sign-off, with the lock and design checks
+bench:
+	signoff run signoff/vrast.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+# Run the mutants through sign-off
+mutants:
+	signoff run signoff/vrast.toml --only mutants -j 8 --out $(BUILD)/signoff/mutants
+
+# Check the preemption protocol models (outside CI)
+model:
+	$(MAKE) -C model/murphi
+
+# Run every check of continuous integration, and count the results
+ci:
+	bash scripts/ci_checks.sh

@@ -3,7 +3,9 @@
 # Lower the reserve on M2, M4 and M6
 # The SRAM obstructions cover M1 to M4, so every bus that crosses a macro climbs
 # to M6, the only horizontal signal layer above them, and the macros' channel
-# mouths crowd M2 and M4. The vertical layers keep the platform's reserve.
-set_global_routing_layer_adjustment M2 0.18
-set_global_routing_layer_adjustment M4 0.18
-set_global_routing_layer_adjustment M6 0.05
+# mouths crowd M2 and M4. Over the upright save area about a thousand nets
+# cross on M6 alone, so M6 keeps no reserve. The vertical layers keep the
+# platform's reserve.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.0

@@ -47,8 +47,44 @@ run_unit walker
 run_unit hiz
 run_unit fine
 run_unit top
-run_unit quad_out
-run_unit ctx
+# Quad output and sequencer at 16 pixels a cycle
+# Their benches expect four lanes a beat, so they run with the package at 16.
+mkdir -p "$build/size"
+sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 16;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_16.sv"
+sed "s|^rtl/vrast_pkg.sv$|$build/size/vrast_pkg_16.sv|" rtl/files.f > "$build/size/files_16.f"
+for name in quad_out ctx; do
+  sed -e "s|^rtl/vrast_pkg.sv$|$build/size/vrast_pkg_16.sv|" -e "s|^-f rtl/files.f$|-f $build/size/files_16.f|" \
+    "tb/unit/$name.f" > "$build/size/$name.f"
+done
+run_unit_list() {
+  local name=$1
+  local list=$2
+  local log=$build/$name
+
+  echo "unit $name: verilator"
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f "$list" \
+      --top-module "${name}_tb" -Mdir "$log.verilator" -o "${name}_tb" > "$log.build.log" 2>&1 \
+    && "$log.verilator/${name}_tb" > "$log.verilator.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.verilator.log"; then
+    echo "unit $name: verilator pass"
+    passed=$((passed + 1))
+  else
+    echo "unit $name: verilator FAIL (see $log.build.log and $log.verilator.log)"
+    failed=$((failed + 1))
+  fi
+
+  echo "unit $name: poppy"
+  if poppy sim -f "$list" --top "${name}_tb" > "$log.poppy.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.poppy.log"; then
+    echo "unit $name: poppy pass"
+    passed=$((passed + 1))
+  else
+    echo "unit $name: poppy FAIL (see $log.poppy.log)"
+    failed=$((failed + 1))
+  fi
+}
+run_unit_list quad_out "$build/size/quad_out.f"
+run_unit_list ctx "$build/size/ctx.f"
 
 # Fine rasterizer at 16 pixels a cycle, and the size 12 that must not elaborate
 mkdir -p "$build/size"
