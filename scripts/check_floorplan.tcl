@@ -180,6 +180,11 @@ proc span {group index} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# Allow for the move onto routing tracks
+# The floorplan moves each macro by less than a track pitch, after its
+# blockages are made, so that its pins sit on routing tracks.
+set track_slack 0.3
+
 # Macros in data-flow order against the south edge
 set store [group_of fakeram7_64x256]
 set banks [group_of fakeram_256x64]
@@ -194,7 +199,7 @@ if {$counts ne {2 8 4 2}} {
   set replay_x [list [lindex [span $replay 3] 0] [lindex [span $replay 5] 1]]
   set south_ok 1
   foreach group [list $store $banks $replay] {
-    if {abs([lindex [span $group 4] 0] - $core_y0) > 0.01} {
+    if {abs([lindex [span $group 4] 0] - $core_y0) > $track_slack} {
       set south_ok 0
     }
   }
@@ -276,7 +281,8 @@ dict for {pair channel} $channels {
   set covered 0
   foreach blockage $blockages {
     lassign $blockage bx0 by0 bx1 by1
-    if {$bx0 <= $cx0 + 0.01 && $bx1 >= $cx1 - 0.01 && $by0 <= $cy0 + 0.01 && $by1 >= $cy1 - 0.01} {
+    if {$bx0 <= $cx0 + $track_slack && $bx1 >= $cx1 - $track_slack \
+        && $by0 <= $cy0 + $track_slack && $by1 >= $cy1 - $track_slack} {
       set covered 1
     }
   }
