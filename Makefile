@@ -105,9 +105,9 @@ picture-routed: $(FINAL_DEF)
 unit:
 	UNIT_BUILD=$(BUILD)/unit bash tb/unit/run.sh
 
-# Run the top-level bench through sign-off, with the lock and design checks
+# Run the top-level bench through sign-off, with the lock, design and coverage checks
 bench:
-	signoff run signoff/vrast.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+	signoff run signoff/vrast.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/bench
 
 # Run the mutants through sign-off
 mutants:
