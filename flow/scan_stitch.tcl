@@ -7,7 +7,7 @@ set chain_count 16
 set row_height [expr {round(0.27 * $dbu)}]
 set band_height [expr {8 * $row_height}]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set leaf_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set leaf_buffer_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set tree_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 # Find the center of an instance in database units
@@ -246,9 +246,9 @@ puts "scan: removed $removed buffers and inverters from scan_en"
 puts "scan: scan_en reaches [llength $readers] pins"
 
 # Build the scan_en tree in two levels
-# Columns of 200 readers are cut into leaves of 50, and each group of 16
+# Columns of 200 readers are cut into leaves of 25, and each group of 16
 # leaves along the strip gets a driver. The root sits at the port.
-set leaf_size 50
+set leaf_size 25
 set column_size 200
 set group_size 16
 set root_net [odb::dbNet_create $block scan_en_root]
