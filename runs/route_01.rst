@@ -1,0 +1,73 @@
+First routed layouts and the first whole sign-off run
+=====================================================
+
+Save area and routing
+---------------------
+
+The first run to GDS (route_00) took an RTL snapshot from before
+``PIXELS_PER_CYCLE`` was set to 8 through scan stitching, the clock tree,
+routing, fill and the GDS merge. The plan's floorplan did not route. With the
+save-area macros on their side, global routing found no access to any of
+their pins::
+
+    [ERROR DRT-0073] No access point for u_ctx.u_sram_0.u_macro/...
+
+The turned M4 pin shapes cross the M4 tracks 0.024 um from the macros' own
+supply stripes. Upright in the middle of the strip the macros left 884
+horizontal tracks for 1,366 nets (GRT-0116). Upright at the west end, with
+their pins facing a shared channel, the design routed with no router
+violation, setup 361.5 ps short at SS and hold met at FF.
+
+The same floorplan on commit ff4ff77 (route_fail) stopped in global routing
+with 498 overflowing tracks at the west end::
+
+    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to
+    (46.7, 89.9) um: 1016 nets must cross its edge, and at these settings the
+    router counts 1055 tracks across it.
+
+Over the upright save area M6 is the only horizontal signal layer. Giving M6
+no global-routing reserve, and M2 and M4 a reserve of 0.10 in place of 0.18,
+left one overflowing gcell edge (run route_01, commit 581f43b). A run with
+placement density 0.55 as well gave the same, so the density stayed at 0.60.
+
+The power grid of route_01 was an intermediate one. The flow read a drop of
+62% on the grid before it; the grid of commit "Mend the power grid" stacks
+M6 straight up to M9 and reads 1.01% on VDD and 0.88% on VSS in sign-off's
+grid, ir and power checks, run on a layout of its own with the same netlist.
+
+Whole sign-off run on route_01
+------------------------------
+
+``signoff run signoff/vrast.toml`` on route_01 took about 45 minutes.
+
+======= ========== ============== ============== ===============
+mode    corner     setup WNS      hold WNS       source
+======= ========== ============== ============== ===============
+func    SS         +15.2 ps       +20.6 ps       sign-off timing
+func    FF         +231.1 ps      +6.9 ps        sign-off timing
+func    TT         +160.8 ps      +13.2 ps       sign-off timing
+shift   SS         +6,519.8 ps    +20.6 ps       sign-off timing
+======= ========== ============== ============== ===============
+
+The worst setup path at SS runs from a Z bank's read data to its write data,
+the read-modify-write that the specification puts in one cycle.
+
+These checks passed: lock, design, placement, size, grid, lvs (traced
+through the cells' pins, since ASAP7 has no LVS deck), equiv, rtl, slack,
+corners, crossings, coverage, power, ir, routing, macros, exceptions,
+constrained and sdc. These failed:
+
+- structure: 29 unread inputs, ``reg_wdata[31:3]``, which no register
+  holds. They are now listed with that reason, and structure passes on a
+  later layout.
+- electrical: 51 ``SE`` pins on the ``scan_en`` tree over the 320 ps slew
+  limit at SS, worst 365 ps. The tree's leaves drove 50 pins each from a
+  BUFx4; they now drive 25 from a BUFx6f.
+- clocks: 52 clock pins over the 60 ps slew limit at TT, worst 67.4 ps at
+  ``u_ctx.high_word[130]``, near where the SRAM clock pins hang on the
+  register tree's leaves.
+- gatesim: every run failed at time 0 on ``reg_ack`` from a random start,
+  before the reset had acted. The bench judged the handshake too early; it
+  now starts after the first reset has reached the registers.
+
+What failed or went unchecked is listed in ``signoff/pending``.

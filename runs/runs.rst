@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+(SS) for setup and at the corner named for hold, in ps. Overflow counts the
+global router's overflowing gcell edges, DRC the detailed router's
+violations, and area the standard-cell area in um2 without fill and taps.
+A dash means the stage did not produce the figure.
+
+=========== ========= ================ ========= ========== =============== ========= ===== ========
+run         commit    stage reached    WNS       TNS        hold            overflow  DRC   area
+=========== ========= ================ ========= ========== =============== ========= ===== ========
+place_01    ee894d0   global placement -385      -28,950    +19 (SS, ideal) -         -     11,711
+cts_01      847deef   clock tree       +4.2      0          +22.7 (SS)      -         -     -
+route_00    snapshot  GDS              -361.5    -568,719   +2.6 (FF)       25        0     -
+route_fail  ff4ff77   global route     -         -          -               465       -     -
+route_01    581f43b   GDS, sign-off    met       0          met             1         0     see record
+=========== ========= ================ ========= ========== =============== ========= ===== ========
+
+route_00 ran on an RTL snapshot taken before ``PIXELS_PER_CYCLE`` was set to 8
+and before the retire prefix was rewritten, with the save area already moved
+to the west end. Its records are place_01.rst (place_01 and cts_01) and
+route_01.rst (route_00, route_fail and route_01).
