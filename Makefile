@@ -120,3 +120,14 @@ model:
 # Run every check of continuous integration, and count the results
 ci:
 	bash scripts/ci_checks.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Rebuild to GDS, then run the whole sign-off and the clock report
+signoff: final
+	$(MAKE) clock-report
+	signoff run signoff/vrast.toml -j 4

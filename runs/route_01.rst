@@ -38,7 +38,15 @@ grid, ir and power checks, run on a layout of its own with the same netlist.
 Whole sign-off run on route_01
 ------------------------------
 
-``signoff run signoff/vrast.toml`` on route_01 took about 45 minutes.
+``signoff run signoff/vrast.toml`` on route_01 took 50 minutes and ended
+``SIGNOFF FAIL vrast (not signed off): 23 passed; failed: gatesim,
+structure, drc, clocks, electrical, record``. Its figures::
+
+    bench_first_quad_cycles=16 bench_ack_credit_cycles=5 bench_attr_cycles=4
+    bench_triangle_interval_cycles=2 bench_quad_rate=1.98 bench_quad_lanes=2
+    synth_cells=74816 die_area_um2=48503 core_area_um2=47148
+    cell_area_um2=12276 power_mw=120.53 setup_slack_ns=0.015154
+    hold_slack_ns=0.006914 quad_lane_efficiency=0.99
 
 ======= ========== ============== ============== ===============
 mode    corner     setup WNS      hold WNS       source
@@ -53,9 +61,10 @@ The worst setup path at SS runs from a Z bank's read data to its write data,
 the read-modify-write that the specification puts in one cycle.
 
 These checks passed: lock, design, placement, size, grid, lvs (traced
-through the cells' pins, since ASAP7 has no LVS deck), equiv, rtl, slack,
-corners, crossings, coverage, power, ir, routing, macros, exceptions,
-constrained and sdc. These failed:
+through the cells' pins, since ASAP7 has no LVS deck), equiv, rtl (1,116 of
+41,367 compare points rest on random cycles), slack, corners, crossings,
+coverage, mutants, power, ir, routing, macros, exceptions, constrained, sdc
+and goals. These failed:
 
 - structure: 29 unread inputs, ``reg_wdata[31:3]``, which no register
   holds. They are now listed with that reason, and structure passes on a
@@ -69,5 +78,15 @@ constrained and sdc. These failed:
 - gatesim: every run failed at time 0 on ``reg_ack`` from a random start,
   before the reset had acted. The bench judged the handshake too early; it
   now starts after the first reset has reached the registers.
+
+- drc: 337 markers of M7.W.2 (M7 wider than 640 nm horizontally) and
+  3,513 of V6.S.1-2-3 (V6 closer than 45 nm), all in the power grid's via
+  stacks from the M6 straps up to M9, whose M7 pads take the 1.6 um width of
+  the M9 straps. The deck ran on 98 of the die's 486 windows.
+- record: ``runs/signoff.csv`` had no row yet.
+
+A later layout of the same RTL with the halved scan_en leaves and the listed
+inputs (run route_02, sign-off's structure, electrical and slack checks
+only) passed all three, with setup +20.1 ps and hold +3.5 ps.
 
 What failed or went unchecked is listed in ``signoff/pending``.

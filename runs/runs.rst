@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at the slow corner
 (SS) for setup and at the corner named for hold, in ps. Overflow counts the
 global router's overflowing gcell edges, DRC the detailed router's
-violations, and area the standard-cell area in um2 without fill and taps.
+violations (sign-off's deck finds more, see route_01.rst), and area the standard-cell area in um2 without fill and taps.
 A dash means the stage did not produce the figure.
 
 =========== ========= ================ ========= ========== =============== ========= ===== ========
@@ -14,7 +14,7 @@ place_01    ee894d0   global placement -385      -28,950    +19 (SS, ideal) -   
 cts_01      847deef   clock tree       +4.2      0          +22.7 (SS)      -         -     -
 route_00    snapshot  GDS              -361.5    -568,719   +2.6 (FF)       25        0     -
 route_fail  ff4ff77   global route     -         -          -               465       -     -
-route_01    581f43b   GDS, sign-off    met       0          met             1         0     see record
+route_01    581f43b   GDS, sign-off    +15.2     0          +6.9 (FF)       1         0     12,276
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 route_00 ran on an RTL snapshot taken before ``PIXELS_PER_CYCLE`` was set to 8
