@@ -85,8 +85,19 @@ and goals. These failed:
   the M9 straps. The deck ran on 98 of the die's 486 windows.
 - record: ``runs/signoff.csv`` had no row yet.
 
-A later layout of the same RTL with the halved scan_en leaves and the listed
-inputs (run route_02, sign-off's structure, electrical and slack checks
-only) passed all three, with setup +20.1 ps and hold +3.5 ps.
+A later layout of the same RTL with the halved scan_en leaves, the listed
+inputs and the mended power grid (run route_02, commit a605653) passed
+sign-off's structure, electrical and slack checks, with setup +20.1 ps and
+hold +3.5 ps, and its gatesim check with the mended bench: all twelve runs
+on the synthesized and on the final netlist, from three random starts and
+from all ones. On the final netlist the workload run printed the same
+figures as on the RTL::
+
+    FIGURE first_quad_cycles 16
+    FIGURE ack_credit_cycles 5
+    FIGURE attr_cycles 4
+    FIGURE triangle_interval_cycles 2.000
+    FIGURE quad_rate 1.980
+    FIGURE quad_lanes 2
 
 What failed or went unchecked is listed in ``signoff/pending``.

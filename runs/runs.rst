@@ -15,6 +15,7 @@ cts_01      847deef   clock tree       +4.2      0          +22.7 (SS)      -   
 route_00    snapshot  GDS              -361.5    -568,719   +2.6 (FF)       25        0     -
 route_fail  ff4ff77   global route     -         -          -               465       -     -
 route_01    581f43b   GDS, sign-off    +15.2     0          +6.9 (FF)       1         0     12,276
+route_02    a605653   GDS, checks      +20.1     0          +3.5 (worst)    15        0     -
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 route_00 ran on an RTL snapshot taken before ``PIXELS_PER_CYCLE`` was set to 8
