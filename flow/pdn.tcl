@@ -20,6 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.312 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.374
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 3.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.266
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 3.0
 
@@ -28,12 +29,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Stack the M6 straps up to M9, and M8 to M9
+# Climb from the M6 straps through M7 and M8 to M9
 # Stacks from M5 to M8 would leave M6 pads across the gaps between the M6
 # straps, where the long east-west buses run, so the mesh is reached from M6.
+# Narrow M7 straps under the M9 straps carry the climb, because a direct stack
+# from M6 to M9 leaves M7 pads as wide as an M9 strap (rule M7.W.2, 640 nm).
 # pdngen's default via arrays break the spacing rules of V6 (45 nm) and V8, so
 # the cuts are spaced.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Upright macros

@@ -101,3 +101,21 @@ figures as on the RTL::
     FIGURE quad_lanes 2
 
 What failed or went unchecked is listed in ``signoff/pending``.
+
+Power grid via stacks
+---------------------
+
+The DRC markers of route_01 lay in the grid's stacks from the M6 straps
+straight up to M9, whose M7 pads take the 1.6 um width of an M9 strap. Run
+route_03 (commit a605653 with the grid of the next commit) adds M7 straps of
+0.544 um under the M9 straps and climbs M6 to M7 to M8 to M9. Sign-off's
+drc, grid, routing and ir checks passed on it, with a drop of 1.28% and
+1.73%, but its slack check found one hold miss::
+
+    fail hold/func/FF: -0.010504 ns (at least 0), scan_in[2] to
+    u_setup.s1_z0[23]$_DFF_P_/SI; 1 of 27570 endpoints miss
+
+The flow through global placement, the floorplan, SLVT, early and
+equivalence checks passed with the new grid. The hold miss waits for an ECO
+stage and stands in the pending list. The clock-pin slew at TT was not
+checked on route_03.

@@ -16,9 +16,11 @@ route_00    snapshot  GDS              -361.5    -568,719   +2.6 (FF)       25  
 route_fail  ff4ff77   global route     -         -          -               465       -     -
 route_01    581f43b   GDS, sign-off    +15.2     0          +6.9 (FF)       1         0     12,276
 route_02    a605653   GDS, checks      +20.1     0          +3.5 (worst)    15        0     -
+route_03    a605653+  GDS, checks      +10.3     0          -10.5 (FF)      3         0     -
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 route_00 ran on an RTL snapshot taken before ``PIXELS_PER_CYCLE`` was set to 8
 and before the retire prefix was rewritten, with the save area already moved
-to the west end. Its records are place_01.rst (place_01 and cts_01) and
+to the west end. route_03 is commit a605653 with the M7 grid of the commit
+after it. Its records are place_01.rst (place_01 and cts_01) and
 route_01.rst (route_00, route_fail and route_01).
