@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 NUM_CORES ?= 8
 
 # Design description
@@ -41,7 +42,9 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/vrast_func.sdc flow/co
 	rm -rf $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard flow/*.tcl) flow/config.mk
+PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl macro_tracks.tcl \
+  taps.tcl pdn.tcl scan_stitch.tcl)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/1_synth.odb $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(ORFS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/3_3_place_gp.odb
 
@@ -136,3 +139,65 @@ $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/5_rou
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_BUILD)/logs/asap7/vrast/base/6_*
 	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
 # ---------------------------------------------------------------------------
+
+# ECO on the routed layout
+# The ECO works in a flow variant of its own, so the routed layout before it
+# stays. The flow then writes the ECO variant's final database, report and GDS
+# from the repaired routes.
+ECO_HOLD_MARGIN ?= 0
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS_ABS = $(abspath $(ECO_RESULTS))
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/vrast/eco $(FLOW_BUILD)/reports/asap7/vrast/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco_input.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_eco_input.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $@
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/5_route.odb flow/final_report.tcl
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) -o $(ECO_RESULTS_ABS)/1_2_yosys.v -o $(ECO_RESULTS_ABS)/1_2_yosys.sdc \
+	  -o $(ECO_RESULTS_ABS)/5_route.odb -o $(ECO_RESULTS_ABS)/5_route.sdc finish
+
+# Gate-level simulation of the routed netlist
+# Poppy runs the netlist in four states from an unknown start, with the kit's
+# cell models and without specify blocks, so every cell has zero delay. The
+# SRAM and clock gate models of sim/ are read as sources, and a source takes
+# precedence over a -v library, so the kit's own ICGx1 model is not used.
+FINALSIM_TIMEOUT ?= 600
+FINALSIM_THREADS ?= 2
+FINALSIM_SIM = timeout $(FINALSIM_TIMEOUT) $(POPPY) sim -nospecify --timescale 1ns/1ps \
+  --threads $(FINALSIM_THREADS) --build-threads $(FINALSIM_THREADS) -f sim/files.f $(addprefix -v ,$(FINALSIM_MODELS))
+
+finalsim-scan:
+	$(FINALSIM_SIM) +incdir+$(FINALSIM_SCAN_DIR) --top scan_shift_tb tb/scan_shift_tb.sv \
+	  $(FINAL_NETLIST) 2>&1 | tee $(FINALSIM_SCAN_DIR)/scan.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^SCAN PASS' $(FINALSIM_SCAN_DIR)/scan.log
+
+finalsim-reset:
+	mkdir -p $(FINALSIM_RESET_DIR)
+	$(FINALSIM_SIM) --top reset_x_tb tb/reset_x_tb.sv $(FINALSIM_RESET_NETLIST) \
+	  2>&1 | tee $(FINALSIM_RESET_DIR)/reset.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^RESET PASS' $(FINALSIM_RESET_DIR)/reset.log
+
+finalsim-workload:
+	mkdir -p $(FINALSIM_LATENCY_DIR)
+	$(FINALSIM_SIM) --top vrast_tb $(filter %_pkg.sv,$(RTL_FILES)) model/vrast_model_pkg.sv tb/vrast_tb.sv \
+	  $(FINAL_NETLIST) +test=workload 2>&1 | tee $(FINALSIM_LATENCY_DIR)/workload.log; test $${PIPESTATUS[0]} -eq 0
+
+# Unit benches in the four-state simulator
+UNIT_SIM = $(POPPY) sim
+
+# Tools that the checks need
+TOOL_COMMANDS = signoff verilator openroad $(POPPY) $(GATESYN) $(LAYPNR) $(EQCHECK)
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  if ! command -v $$tool > /dev/null; then echo "ci: missing tool $$tool"; exit 1; fi; \
+	done
+	@echo "ci: every tool is present"
