@@ -37,7 +37,14 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own clock's tree
+# Give each SRAM clock pin a buffer of its own
+# An SRAM clock pin loads a leaf as much as fifty registers, which broke the
+# clock slew limit on the leaves that also drove registers. The new buffer is a
+# sibling of the nearest register leaf's buffer, driven by the same net, so the
+# SRAM is clocked with that leaf's registers. It starts beside the pin and is
+# legalized with the repair below.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -49,6 +56,8 @@ foreach entry $::sram_clock_pins {
   if {[llength $leaves] == 0} {
     error "clock repair: no register leaf under $net_name for $inst_name"
   }
+
+  # Find the nearest register leaf
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
   set pin_x [$pin_box xMin]
@@ -61,11 +70,44 @@ foreach entry $::sram_clock_pins {
       set best [list $net $distance]
     }
   }
-  lassign $best net distance
-  $pin connect $net
-  puts [format "clock repair: %s on %s, %.1f um from its driver" $inst_name [$net getName] \
-    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  lassign $best leaf_net distance
+
+  # Find the net that drives the leaf's buffer
+  set leaf_driver {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "clock repair: the leaf [$leaf_net getName] has no driver"
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  if {$parent_net eq "NULL"} {
+    error "clock repair: the leaf buffer [$leaf_driver getName] has no input net"
+  }
+
+  # Place a buffer beside the pin, on the side of the macro that the pin faces
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer_$sram_index"]
+  set macro_box [$inst getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - 4 * $micron}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $micron}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  puts [format "clock repair: %s on its own buffer, beside leaf %s of net %s" \
+    $inst_name [$leaf_net getName] [$parent_net getName]]
+  incr sram_index
 }
+global_connect
 
 # Read the constraints again with the tree built
 # Port delays then count from the mean arrival at the port registers. SDC_FILE

@@ -11,8 +11,8 @@ sdc = ["constraints/vrast_shift.sdc"]
 
 [files]
 synth = "build/synth/vrast.v"
-def = "build/flow/results/asap7/vrast/base/6_final.def"
-gds = "build/flow/results/asap7/vrast/base/6_final.gds"
+def = "build/flow/results/asap7/vrast/eco/6_final.def"
+gds = "build/flow/results/asap7/vrast/eco/6_final.gds"
 
 # Static IR drop at the slow corner with the bench's workload
 # The specification's targets hold at the slow corner, so the drop is judged
