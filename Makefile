@@ -12,6 +12,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/vrast.v
 FLOW_BUILD = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/base
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/eco
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 STAGE_DEFS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.def 2_2_floorplan_macro.def \
   2_3_floorplan_tapcell.def 2_4_floorplan_pdn.def 3_1_place_gp_skip_io.def 3_2_place_iop.def \
@@ -61,8 +62,10 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 CLOCK_REPORT = $(BUILD)/clock_report.txt
 ROUTED_PICTURE = $(BUILD)/vrast_routed.png
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
 
-.PHONY: cts global-route route final clock-report picture-routed
+.PHONY: cts global-route route final eco clock-report picture-routed
 
 # Build the clock tree and repair timing
 cts: $(CTS_DEF)
@@ -75,6 +78,9 @@ route: $(ROUTE_DEF)
 
 # Fill, write the final database, DEF and GDS
 final: $(FINAL_DEF) $(FINAL_GDS)
+
+# Repair the routed layout by ECO, then write its final database, DEF and GDS
+eco: $(ECO_DEF) $(ECO_GDS)
 
 # Report insertion delay and port register arrivals of the latest layout
 # CLOCK_DEF picks another stage, CLOCK_SPEF gives its parasitics, and
@@ -103,7 +109,7 @@ picture-routed: $(FINAL_DEF)
 
 # Run the unit benches in both simulators
 unit:
-	UNIT_BUILD=$(BUILD)/unit bash tb/unit/run.sh
+	UNIT_BUILD=$(BUILD)/unit UNIT_SIM="$(UNIT_SIM)" bash tb/unit/run.sh
 
 # Run the top-level bench through sign-off, with the lock, design and coverage checks
 bench:
@@ -122,12 +128,108 @@ ci:
 	bash scripts/ci_checks.sh
 
 # ---------------------------------------------------------------------------
+# Gate-level simulation of the routed netlist
+# ---------------------------------------------------------------------------
+
+# FINAL_RESULTS is the layout folder, holding 6_final.v and scan_chains.txt.
+FINAL_RESULTS ?= $(ECO_RESULTS)
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINALSIM_DIR = $(BUILD)/finalsim
+FINALSIM_CELLS = $(FINALSIM_DIR)/cells
+FINALSIM_SCAN_CHAINS ?= $(FINAL_RESULTS)/scan_chains.txt
+FINALSIM_SCAN_DIR ?= $(FINALSIM_DIR)/scan
+FINALSIM_RESET_NETLIST ?= $(FINAL_NETLIST)
+FINALSIM_RESET_DIR ?= $(FINALSIM_DIR)/reset
+FINALSIM_LATENCY_DIR = $(FINALSIM_DIR)/latency
+
+.PHONY: finalsim finalsim-scan finalsim-scan-table finalsim-reset finalsim-workload finalsim-latency finalsim-bad
+
+# Run the scan shift, reset and latency simulations of the routed netlist
+finalsim: finalsim-scan finalsim-reset finalsim-latency
+
+# Cell models for every threshold voltage
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so their models are the RVT ones under their own names.
+KIT_MODELS = $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+FINALSIM_MODELS = $(foreach vt,RVT LVT SLVT,$(addprefix $(FINALSIM_CELLS)/,$(subst _RVT_,_$(vt)_,$(notdir $(KIT_MODELS)))))
+$(FINALSIM_CELLS)/.models: $(KIT_MODELS)
+	test -n "$(KIT_MODELS)"
+	rm -rf $(FINALSIM_CELLS)
+	mkdir -p $(FINALSIM_CELLS)
+	for model in $(KIT_MODELS); do \
+	  name=$$(basename $$model); \
+	  cp $$model $(FINALSIM_CELLS)/$$name; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(FINALSIM_CELLS)/$${name/_RVT_/_LVT_}; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(FINALSIM_CELLS)/$${name/_RVT_/_SLVT_}; \
+	done
+	touch $@
+
+# Write the chain table of the scan shift testbench
+# It is written again at every run, since FINAL_RESULTS can name another layout.
+finalsim-scan-table:
+	mkdir -p $(FINALSIM_SCAN_DIR)
+	tclsh scripts/scan_chain_table.tcl $(FINALSIM_SCAN_CHAINS) $(FINALSIM_SCAN_DIR)/scan_chains.svh
+
+# Shift through every scan chain
+finalsim-scan: finalsim-scan-table $(FINALSIM_CELLS)/.models
+
+# Reset from an unknown start and watch the control outputs
+finalsim-reset: $(FINALSIM_CELLS)/.models
+
+# Run the workload test of the top-level bench
+finalsim-workload: $(FINALSIM_CELLS)/.models
+
+# Check the latency figures of the workload run against the specification's limits
+finalsim-latency: finalsim-workload
+	python3 scripts/latency_report.py $(FINALSIM_LATENCY_DIR)/workload.log signoff/vrast.limits.toml \
+	  $(FINALSIM_LATENCY_DIR)/latency.txt $(FINAL_NETLIST)
+
+# Show that each check fails on its bad inputs
+# Every case must end in the check's own FAIL line, so a crash does not count.
+finalsim-bad: finalsim-workload
+	for case in tests/cases/scan_*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  echo "finalsim-bad: $$name"; \
+	  mkdir -p $(FINALSIM_DIR)/$$name; \
+	  tclsh scripts/scan_case.tcl $(FINALSIM_SCAN_CHAINS) $$case $(FINALSIM_DIR)/$$name/scan_chains.txt || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finalsim-scan FINALSIM_SCAN_CHAINS=$(FINALSIM_DIR)/$$name/scan_chains.txt \
+	      FINALSIM_SCAN_DIR=$(FINALSIM_DIR)/$$name > $(FINALSIM_DIR)/$$name.log 2>&1; then \
+	    echo "finalsim-bad: $$name passed the scan check, which should fail"; exit 1; fi; \
+	  grep '^chain.*FAILED' $(FINALSIM_DIR)/$$name/scan.log; \
+	  grep '^SCAN FAIL' $(FINALSIM_DIR)/$$name/scan.log || exit 1; \
+	done
+	for case in tests/cases/reset_*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  echo "finalsim-bad: $$name"; \
+	  mkdir -p $(FINALSIM_DIR)/$$name; \
+	  tclsh scripts/reset_case.tcl $(FINAL_NETLIST) $$case $(FINALSIM_DIR)/$$name/6_final.v || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finalsim-reset FINALSIM_RESET_NETLIST=$(FINALSIM_DIR)/$$name/6_final.v \
+	      FINALSIM_RESET_DIR=$(FINALSIM_DIR)/$$name > $(FINALSIM_DIR)/$$name.log 2>&1; then \
+	    echo "finalsim-bad: $$name passed the reset check, which should fail"; exit 1; fi; \
+	  grep -m 2 'ERROR unknown control' $(FINALSIM_DIR)/$$name/reset.log; \
+	  grep 'control outputs unknown in' $(FINALSIM_DIR)/$$name/reset.log; \
+	  grep '^RESET FAIL' $(FINALSIM_DIR)/$$name/reset.log || exit 1; \
+	done
+	mkdir -p $(FINALSIM_DIR)/latency_bad
+	grep -v '^FIGURE ack_credit_cycles' $(FINALSIM_LATENCY_DIR)/workload.log > $(FINALSIM_DIR)/latency_bad/missing.log
+	sed 's/^FIGURE first_quad_cycles .*/FIGURE first_quad_cycles 18/' $(FINALSIM_LATENCY_DIR)/workload.log \
+	  > $(FINALSIM_DIR)/latency_bad/over.log
+	for log in missing over; do \
+	  echo "finalsim-bad: latency_$$log"; \
+	  if python3 scripts/latency_report.py $(FINALSIM_DIR)/latency_bad/$$log.log signoff/vrast.limits.toml \
+	      $(FINALSIM_DIR)/latency_bad/$$log.txt $(FINAL_NETLIST) > $(FINALSIM_DIR)/latency_bad/$$log.out; then \
+	    echo "finalsim-bad: latency_$$log passed the latency check, which should fail"; exit 1; fi; \
+	  grep 'miss:' $(FINALSIM_DIR)/latency_bad/$$log.out; \
+	done
+	@echo "finalsim-bad: every check failed on its bad inputs"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 .PHONY: signoff
 
-# Rebuild to GDS, then run the whole sign-off and the clock report
-signoff: final
-	$(MAKE) clock-report
-	signoff run signoff/vrast.toml -j 4
+# Rebuild to GDS through the ECO stage, then run the project's checks of the
+# final layout and the whole sign-off
+signoff: eco
+	FINAL_RESULTS=$(ECO_RESULTS) bash scripts/signoff_checks.sh

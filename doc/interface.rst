@@ -193,6 +193,10 @@ the RTL and in any netlist before stitching, ``scan_out`` is tied low and
 clock gates. Keep ``scan_en`` low in the functional mode. In scan shift you
 raise ``scan_en`` and clock ``clk`` at 10 ns.
 
+Outside scan shift, ``scan_out[i]`` shows the last flop of chain ``i``. Many
+of these flops hold data that the reset does not clear, so ``scan_out`` can be
+unknown after a reset. Read it only in scan shift.
+
 Preemption
 ----------
 

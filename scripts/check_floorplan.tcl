@@ -44,6 +44,7 @@ foreach name {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MIN_ROUTING_LAYER MAX_ROUTI
 # Read cell sizes and classes from the LEF files
 set sizes {}
 set blocks {}
+set spacers {}
 foreach lef $lef_files {
   set master ""
   foreach line [split [read_text $lef] "\n"] {
@@ -53,6 +54,9 @@ foreach lef $lef_files {
     }
     if {$master ne "" && [regexp {^\s*CLASS\s+BLOCK} $line]} {
       dict set blocks $master 1
+    }
+    if {$master ne "" && [regexp {^\s*CLASS\s+CORE\s+SPACER} $line]} {
+      dict set spacers $master 1
     }
   }
 }
@@ -108,6 +112,7 @@ puts [format "check: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
+set spacer_area 0.0
 set plain_flops {}
 set scan_flops 0
 set unknown {}
@@ -131,6 +136,8 @@ foreach item [section $def COMPONENTS] {
   if {[dict exists $blocks $master]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros [list $name $master $orient {*}$box]
+  } elseif {[dict exists $spacers $master]} {
+    set spacer_area [expr {$spacer_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -143,11 +150,13 @@ foreach item [section $def COMPONENTS] {
 result [expr {[llength $unknown] == 0}] components "[llength $unknown] unreadable or unknown, such as [lindex $unknown 0]"
 
 # Utilization
+# Filler and decap cells of a routed layout fill the free rows and are left out.
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings FLOORPLAN_UTILIZATION]
 result [expr {abs($utilization - $target) <= 3.0}] utilization \
-  [format "%.1f%% of the core (cells %.1f, macros %.1f um2), target %s%% within 3 points" $utilization $cell_area $macro_area $target]
+  [format "%.1f%% of the core (cells %.1f, macros %.1f um2, fill %.1f um2 left out), target %s%% within 3 points" \
+    $utilization $cell_area $macro_area $spacer_area $target]
 
 # Outline
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]

@@ -4,11 +4,15 @@ set -u
 
 cd "$(dirname "$0")/../.."
 build=${UNIT_BUILD:-build/unit}
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "unit: UNIT_SIM names no four-state simulator command"
+  exit 1
+fi
 mkdir -p "$build"
 passed=0
 failed=0
 
-# Build and run one testbench in Verilator and in Poppy
+# Build and run one testbench in Verilator and in the four-state simulator
 run_unit() {
   local name=$1
   local list=tb/unit/$name.f
@@ -26,13 +30,13 @@ run_unit() {
     failed=$((failed + 1))
   fi
 
-  echo "unit $name: poppy"
-  if poppy sim -f "$list" --top "${name}_tb" > "$log.poppy.log" 2>&1 \
-    && grep -q "^UNIT PASS" "$log.poppy.log"; then
-    echo "unit $name: poppy pass"
+  echo "unit $name: four-state"
+  if $UNIT_SIM -f "$list" --top "${name}_tb" > "$log.four_state.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.four_state.log"; then
+    echo "unit $name: four-state pass"
     passed=$((passed + 1))
   else
-    echo "unit $name: poppy FAIL (see $log.poppy.log)"
+    echo "unit $name: four-state FAIL (see $log.four_state.log)"
     failed=$((failed + 1))
   fi
 }
@@ -73,13 +77,13 @@ run_unit_list() {
     failed=$((failed + 1))
   fi
 
-  echo "unit $name: poppy"
-  if poppy sim -f "$list" --top "${name}_tb" > "$log.poppy.log" 2>&1 \
-    && grep -q "^UNIT PASS" "$log.poppy.log"; then
-    echo "unit $name: poppy pass"
+  echo "unit $name: four-state"
+  if $UNIT_SIM -f "$list" --top "${name}_tb" > "$log.four_state.log" 2>&1 \
+    && grep -q "^UNIT PASS" "$log.four_state.log"; then
+    echo "unit $name: four-state pass"
     passed=$((passed + 1))
   else
-    echo "unit $name: poppy FAIL (see $log.poppy.log)"
+    echo "unit $name: four-state FAIL (see $log.four_state.log)"
     failed=$((failed + 1))
   fi
 }
