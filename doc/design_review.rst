@@ -9,10 +9,14 @@ same plan. Every case held for the plan and is settled in the
 specification. Rows C-1 to C-5 list the changes that the specification makes
 to the plan's architecture, each with the case that it answers, and rows M-1
 to M-6 the faults that the protocol models found in the specification's first
-wording. No requirement was eased. The changes in rows C-1 to C-5 were
-checked against the cases that they answer, by the bench, the models or a
-flow run, but have not yet had a review of their own by reviewers who had no
-part in them.
+wording. No target was eased. The save area holds no depth bounds, although
+the requirements list Z bounds among the saved state, for the reason given in
+RC-1. The changes in rows C-1 to C-5 were then reviewed on their own against
+the requirements and the plan, by the same method as the plan. Each change was
+worked through concrete cases and corner cases, its cost was recomputed from
+the RTL and the run records, and its coverage was checked. Rows RC-1 to RC-8
+give what that review found. It found no fault in the RTL of the five
+changes, and it found gaps in their coverage and faults in the documents.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -212,8 +216,9 @@ so far says so.
      - The walker replays the first record's walk without sending groups up
        to the checkpoint group, which costs at most one cycle for each group
        of that record. Setup gets no extra input.
-     - ``+test=preempt_full``. The bound of one cycle a group is not covered
-       yet.
+     - ``+test=preempt_full`` and ``+test=preempt_long``, whose checkpoints
+       lie deep in large triangles, and the walker's unit bench with random
+       resume points. The restore time is not covered yet (RC-3).
    * - C-3
      - The plan saved the checkpoint tile's tested Z bounds. The store is
        cleared at restore and the checkpoint tile goes to the fine rasterizer
@@ -232,8 +237,9 @@ so far says so.
      - An acknowledge is accepted only between the held acknowledge and the
        last beat transferred, modulo 2^16. Any other is ignored and sets
        ``ERROR.ack_range``.
-     - ``+test=retire``, with acknowledges on either side of the range, and
-       ``+test=reset``.
+     - The quad output's unit bench, with acknowledges beyond the last beat
+       transferred, behind the held one, equal to it and for a beat still
+       offered, and ``+test=reset`` with a stale acknowledge after reset.
    * - C-5
      - The plan laid the two save-area macros on their side against the north
        edge. In that orientation their M4 pins turn across the M4 tracks next
@@ -243,10 +249,10 @@ so far says so.
      - high
      - The save area stands upright at the west end, pins facing a shared
        channel, where only the west pins cross it on M6. The save-area bus
-       runs from the sequencer at the middle to the west end and is
-       pipelined, with no latency bound.
-     - The routed trial run recorded in runs/, with no router violation,
-       and the floorplan check in CI.
+       has no latency bound. Its stations are given in the bus plan (RC-7).
+     - The routed runs recorded in runs/, which have no violation from the
+       detailed router, and the floorplan check in CI, which requires the
+       save area upright, west of the store, with its pins facing each other.
    * - M-1 to M-6
      - The protocol models found six faults in the first wording of the
        specification: the checkpoint read before the last acknowledge that
@@ -262,3 +268,103 @@ so far says so.
      - The message model and the retire and capture model (``make model``),
        and ``+test=preempt_edges``, ``+test=preempt_pending`` and
        ``+test=preempt_points``.
+   * - RC-1
+     - The requirements list in-progress tile coverage, Z bounds and partly
+       filled quads among the state written to the save area. After C-1 and
+       C-3 the save area holds none of them as such, and the specification
+       did not say how each item is met.
+     - medium
+     - The specification maps each item. The walker cursor is the checkpoint
+       group, whose values the replay regenerates exactly. The checkpoint
+       tile and block give the tile's delivered coverage. A partly filled
+       quad cannot occur, because a beat is one block. Z bounds are not
+       saved. The store is cleared at restore and the checkpoint tile is not
+       tested again, so saved bounds would never be read, and a missing update
+       can only cost rejections. Writing them back would put a second source
+       on a Z bank's write data, the worst setup path.
+     - The specification, sections Checkpoint and Restore.
+   * - RC-2
+     - A primitive's last beat is acknowledged while its end mark waits at
+       the outstanding limit, and the capture drops the end mark. The
+       checkpoint then follows the last block, and the restored walk must send
+       only the end mark. A capture at the limit takes its checkpoint from the
+       evicted window entry. No run of the bench reached either case, and the
+       quad output's unit bench runs the second only at 16 pixels a cycle.
+     - medium
+     - None in the RTL, which handles both by reading. Two runs are added at
+       the chosen size.
+     - ``+test=preempt_points``, with two runs whose end mark waits at the
+       outstanding limit, acknowledged at T + 2 and at Ta + 2, and two
+       captures at the limit at 8 pixels a cycle whose checkpoint comes from
+       the evicted entry. Each replay is compared with the model.
+   * - RC-3
+     - A restore of 64 records whose checkpoint lies in the last group of a
+       window-sized triangle sends its first beat about 1,168 cycles after the
+       restore by reading the RTL, against about 265 when the clear hides the
+       walk. The specification gave no bound, and it said that the walker
+       stalls until the clear ends, while it fast-forwards during the clear.
+     - low
+     - The specification says that the walker fast-forwards during the clear
+       and holds only its first group. No requirement bounds the restore
+       time. The bench measures it.
+     - ``+test=preempt_long`` prints ``FIGURE restore_first_beat_cycles``.
+       On the RTL of commit ee894d0 it read 1,072 cycles for a restore of 64
+       records whose checkpoint lies 924 groups deep, and 268 to 317 cycles
+       for the other restores, which the clear sets.
+   * - RC-4
+     - A capture arrives while the walker still fast-forwards to the
+       checkpoint of a restored record. The record has sent no beat, so the
+       checkpoint must be the restore point.
+     - low
+     - None in the RTL. The stop clears the walk, the sequencer drops the
+       resume point, and the quad output gives the restore point as the
+       record's start.
+     - ``+test=preempt_long``, which restores a context whose checkpoint
+       lies 924 groups deep and captures again 227 and 627 cycles after the
+       restore, before any replayed beat, then restores once more and
+       compares the replay with the model.
+   * - RC-5
+     - The C-4 row named ``+test=retire`` for acknowledges out of range, but
+       that run sends none. No run of the bench checked that
+       ``ERROR.ack_range`` stays low through the preemption runs, which would
+       show that a legal acknowledge is never refused.
+     - low
+     - The C-4 row names the benches that contain the cases. Every
+       preemption and retire run reads ``ERROR`` at its end and requires
+       zero.
+     - Every run of the bench but ``+test=reset`` reads ``ERROR`` at its
+       end and requires zero. ``+test=reset`` and the quad output's unit
+       bench send acknowledges out of range.
+   * - RC-6
+     - The specification set the held acknowledge to "the live count minus
+       one" at the end of a capture and at a restore, and ``STATUS`` uses the
+       same words for the number of live primitives.
+     - low
+     - The specification says the number of the last beat numbered, as the
+       interface guide and the RTL do.
+     - The specification, sections Capture and Restore.
+   * - RC-7
+     - The C-5 row called the save-area bus pipelined. The RTL drives the
+       save-area macros' address, enable and write data straight from the
+       sequencer's registers near the middle of the strip, so one cycle spans
+       more than half the strip. The requirements ask for the stations and
+       routed delays of every bus over a quarter of the strip.
+     - medium
+     - The bus plan gives the save-area bus with its stations and the routed
+       delay of each segment against the period. If that leaves too little
+       margin, one register station stands beside the macros, which costs a
+       cycle for each copy word and reload read and meets no latency bound.
+     - Not covered yet.
+   * - RC-8
+     - Upright at the west end, the save area leaves 1,055 tracks for 1,016
+       crossing nets only with no global-routing reserve on M6. The runs end
+       with a few overflowing global-routing edges. The macros are 84 um tall
+       in an 87.75 um core, so they fit only while the standard cells stay
+       above about 9,500 um2. The specification placed them against the
+       south edge, while the flow centres them.
+     - low
+     - The specification's floorplan gives the save area's position, centred
+       and 8 um from the west core edge, the core-height condition and the
+       routing margin. The history of the choice stays in row C-5.
+     - The specification, section Floorplan, the floorplan check in CI and
+       the routed runs in runs/.

@@ -316,9 +316,11 @@ the window entry of the held acknowledge, which the checkpoint still needs, so
 the quad output first keeps that entry's block position in a register. This
 costs one cycle, only at the limit.
 
-A primitive is done at the edge at which the quad output numbers its last
-beat, or, when it sends no beat, at the edge at which its end mark reaches
-the quad output. Marking it done when its last block leaves the fine
+A primitive is done at the edge at which the quad output takes the block
+that carries its end mark. When that block covers a sample, this is the edge
+that numbers the primitive's last beat. When it covers none, the quad output
+sends no beat for it, and any earlier beat of the primitive was numbered
+before. Marking it done when its last block leaves the fine
 rasterizer would let the compare retire it before its last beat is numbered. For
 each store slot the quad output keeps whether the primitive is done, whether
 it has sent a beat, and the sequence numbers of its first and last beats.
@@ -386,6 +388,15 @@ beat keeps that checkpoint and sends no block twice. Because a beat is exactly o
 falls on a block boundary, and no partly delivered block or quad needs
 saving.
 
+The requirements list edge records, walker cursors, in-progress tile
+coverage, Z bounds and partly filled quads as the state to save. The save area
+holds the edge records as they are. The walker cursor is the checkpoint
+group, and the replay regenerates the walker's values exactly from the
+record. The in-progress tile coverage is the checkpoint tile and block, and
+the rest of that tile is rasterized again. A partly filled quad cannot occur,
+because a beat is one block. Z bounds are not saved, for the reason given
+under Restore.
+
 Capture
 ^^^^^^^
 
@@ -421,7 +432,7 @@ Let ``T`` be the edge at which the port register first samples
 7. The held acknowledge takes the last acknowledge that counts at
    ``Ta + 3`` and the retire head follows at ``Ta + 4``. At ``Ta + 5`` the
    sequencer finds the checkpoint, then writes the header last, sets the held
-   acknowledge to the live count minus one, empties the replay window, frees
+   acknowledge to the number of the last beat numbered, empties the replay window, frees
    every store entry and returns 64 credits one edge after the header. Reading
    the checkpoint earlier places it behind an acknowledge that still counts,
    and a quad is then sent twice.
@@ -458,15 +469,16 @@ or holds no saved context, and sets ``ERROR.restore_refused``. A restore
 1. clears the hierarchical Z store,
 2. reloads the N live records into store slots 0 to N - 1 and rebuilds the
    retire state with them, not done and with no beat sent,
-3. sets the held acknowledge to the live count minus one, so replayed beats
-   continue the live count,
+3. sets the held acknowledge to the number of the last beat numbered, so
+   replayed beats continue the numbering,
 4. walks the first record from the checkpoint, and the others from their
    start,
 5. returns 64 - N credits one edge after the reload and clears
    ``STATUS.saved``.
 
-A restore does not wait for the Z clear to end. The walker stalls until it
-does, and ``STATUS.clearing`` shows it. A capture that starts while that clear
+A restore does not wait for the Z clear to end. The walker fast-forwards to
+the checkpoint while the clear runs, and holds its first sent group until the
+clear ends, which ``STATUS.clearing`` shows. A capture that starts while that clear
 still runs shares it, so its ``preempt_ack`` can come sooner than 256 cycles
 after ``T``. Nothing of the restored context reached the store before the
 clear ended, so the store is still clear for the preempting context.
@@ -477,8 +489,15 @@ the tiles before the checkpoint tile. The checkpoint tile goes to the fine
 rasterizer without a depth test, and its blocks up to and including the
 checkpoint block are not rasterized again. The hierarchical Z store is clear,
 so no replayed tile is rejected by bounds that its own first pass wrote. The
-store keeps no depth bounds of the checkpoint tile for the same reason.
-The fast-forward costs at most one cycle for each group of the first record.
+save area holds no depth bounds, and the replay writes none for the
+checkpoint tile, because that tile is not tested again. A missing update can
+only cost rejections, never cause a wrong one. The fast-forward costs one
+cycle for each group of the first record that comes before the checkpoint
+group, so the first replayed beat leaves after the later of the clear and the
+fast-forward. No requirement bounds the restore time. The bench prints
+it as ``FIGURE restore_first_beat_cycles``, counted from the edge at which
+the register port samples the ``COMMAND.restore`` write to the edge at which
+the dispatcher samples the first replayed beat.
 
 Clocking, reset and test
 ------------------------
@@ -508,15 +527,16 @@ Floorplan
 The block is a 6:1 rectangle whose long north and south edges face the shader
 rows. The trial die is 480 x 80 um. At RTL freeze the outline is recomputed
 so that the standard cells, with taps, and the macros (12,984 um2) fill 52% of
-the core. Macros stand against the south core edge in data-flow order, west
-to east: the save area at the west end, then the store, the four Z banks
-and, at the east end, the replay window in two stacked pairs. The two
-save-area macros stand upright with their pins facing a shared channel.
-The plan laid them on their side against the north edge over the Z banks,
-but in that orientation the router reaches none of their pins, whose M4
-shapes turn across the M4 tracks next to the macros' own supply stripes, and
-upright in the middle they would leave too few horizontal tracks for the
-strip's buses. Facing pin edges keep channels of at least 8 um, and
+the core. Macros stand in data-flow order, west to east: the save area at
+the west end, then the store, the four Z banks and, at the east end, the
+replay window in two stacked pairs. The store, the Z banks and the replay
+window stand against the south core edge. The two save-area macros stand
+upright, 8 um from the west core edge, centred in the core's height, with
+their pins facing a shared channel. They are 84 um tall, so the core must
+stay at least 84.3 um tall, which the 52% rule gives while the standard cells
+take more than about 9,500 um2. Over them M6 is the only horizontal signal
+layer, and the global router keeps no reserve on it. Row C-5 of the design
+review gives the history of this choice. Facing pin edges keep channels of at least 8 um, and
 neighbouring macros keep a gap of 0.5 um. West and east pins alternate between M4 and
 M6, north pins are on M5, and the south edge has none. Signals route on M1 to
 M7, and M8 and M9 carry power only.
@@ -524,4 +544,6 @@ M7, and M8 and M9 carry power only.
 The clock enters at the middle of the north edge. The tree is a spine along
 the strip with balanced branches, its insertion delay at most 300 ps at the
 slow corner, and every port register within 5% of the period of the mean
-arrival. SRAM clock pins join the register tree.
+arrival. Each SRAM clock pin has a clock buffer of its own beside the pin,
+driven by the same net as the nearest register leaf's buffer, so the SRAM is
+clocked with those registers.
