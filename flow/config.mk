@@ -63,6 +63,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 
+# Stations
+# The attribute stages and the port registers of both ends are held in
+# columns of the core before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stations.tcl
+
 # Scan stitching
 # The pins are placed with the floorplan, so the flow skips its placement
 # without pins, and the chains are stitched after the first full global placement.
