@@ -224,6 +224,44 @@ finalsim-bad: finalsim-workload
 	@echo "finalsim-bad: every check failed on its bad inputs"
 
 # ---------------------------------------------------------------------------
+# Reports of the routed layout: buses and scan shift timing
+# ---------------------------------------------------------------------------
+
+.PHONY: bus-report shift-timing
+
+# Report stations, segment delays and layers of every long bus
+# BUS_RESULTS picks another layout folder, and BUS_EXTRA a file of changed stations.
+BUS_RESULTS ?= $(FINAL_RESULTS)
+BUS_EXTRA ?=
+BUS_REPORT = $(BUILD)/bus_report.txt
+bus-report:
+	BUS_DEF=$(BUS_RESULTS)/6_final.def BUS_SPEF=$(BUS_RESULTS)/6_final.spef \
+	  BUS_SDC=constraints/vrast_func.sdc BUS_LEFS="$(KIT_LEFS)" BUS_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	  BUS_EXTRA=$(BUS_EXTRA) openroad -exit -threads 2 scripts/bus_report.tcl 2>&1 | tee $(BUS_REPORT); \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Time the scan shift paths at the shift period and the paths between flops at 943 ps
+# Setup is timed at the slow corner and hold at the fast one, in a session
+# each, with the SRAMs' typical view at both. SHIFT_RESULTS picks another
+# layout folder and SHIFT_PERIOD_PS the period for the paths between flops.
+SHIFT_RESULTS ?= $(FINAL_RESULTS)
+SHIFT_PERIOD_PS ?= 943
+SHIFT_REPORT = $(BUILD)/shift_timing
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
+shift-timing:
+	mkdir -p $(SHIFT_REPORT)
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(CELL_LIBS) $(MACRO_LIBS)"; else libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
+	  SHIFT_CORNER=$$corner SHIFT_LIBS="$$libs" SHIFT_LEFS="$(KIT_LEFS)" \
+	    SHIFT_DEF=$(SHIFT_RESULTS)/6_final.def SHIFT_SPEF=$(SHIFT_RESULTS)/6_final.spef \
+	    SHIFT_SDC=constraints/vrast_shift.sdc SHIFT_PERIOD_PS=$(SHIFT_PERIOD_PS) \
+	    openroad -exit -threads 2 scripts/shift_timing.tcl 2>&1 | tee $(SHIFT_REPORT)/$$corner.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
