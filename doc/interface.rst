@@ -19,8 +19,11 @@ an input.
 Ports
 -----
 
-All ports are synchronous to ``clk``. Every port is registered next to its
-pin, except the attribute bus, which has flops only. The south edge has no
+All ports are synchronous to ``clk``. Every port goes straight to or from a
+register, with only buffers between the pin and the register. The attribute
+bus has flops only. On the west edge the save area stands between the pins
+and the logic, so the west port registers and the credit register stand just
+east of it, and the budgets below include the wire across it. The south edge has no
 signal pins. Pins on the short edges alternate between M4 and M6, and pins on
 the north edge are on M5.
 

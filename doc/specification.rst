@@ -177,8 +177,11 @@ edge  unit              result registered
 4     vrast_prim_in     prim_credit port register
 ===== ================= ==============================================
 
-The attribute pipe has four flop stages near 2, 160, 320 and 478 um, so
-``attr_out`` is sampled at edge 4. It has no reset and no enable.
+The attribute pipe has four flop stages, so ``attr_out`` is sampled at edge
+4. It has no reset and no enable. The first stage stands just east of the
+save area, the second and third at a third and two thirds of the strip, and
+the fourth at the east edge, beside the quad and acknowledge port registers.
+The credit register stands with the first stage, near its pins.
 
 Input and credits
 ^^^^^^^^^^^^^^^^^
