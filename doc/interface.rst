@@ -266,7 +266,10 @@ credit back, which shows that every primitive has retired and no credit is on
 its way, then stop the sender and clear its count as you write the command.
 
 While the restore runs, ``prim_credit`` is zero and a beat that arrives is
-dropped and sets ``ERROR.beat_dropped``. The engine clears the hierarchical Z
+dropped and sets ``ERROR.beat_dropped``. The input closes a few cycles after
+the register port samples the write, so a beat sent just before or after the
+write can still be taken. Stop the sender before you write the command, as
+the rule above requires. The engine clears the hierarchical Z
 store, reloads the N records and returns 64 - N credits, which ends the
 restore and clears ``STATUS.saved``. The first record resumes at the
 checkpoint, and the others from their start. Replayed beats continue the

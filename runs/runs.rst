@@ -5,7 +5,9 @@ Each row is one run that decided something. Timing is at the slow corner
 (SS) for setup and at the corner named for hold, in ps. Overflow counts the
 global router's overflowing gcell edges, DRC the detailed router's
 violations (sign-off's deck finds more, see route_01.rst), and area the standard-cell area in um2 without fill and taps.
-A dash means the stage did not produce the figure.
+A dash means the stage did not produce the figure. From route_05 on, WNS and
+hold come from sign-off on the layout after the ECO stage, and area is
+sign-off's standard-cell area.
 
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 run         commit    stage reached    WNS       TNS        hold            overflow  DRC   area
@@ -17,10 +19,22 @@ route_fail  ff4ff77   global route     -         -          -               465 
 route_01    581f43b   GDS, sign-off    +15.2     0          +6.9 (FF)       1         0     12,276
 route_02    a605653   GDS, checks      +20.1     0          +3.5 (worst)    15        0     -
 route_03    a605653+  GDS, checks      +10.3     0          -10.5 (FF)      3         0     -
+route_05    f8da821   GDS, ECO,        +9.8      0          +8.1 (FF)       3         0     12,206
+                      sign-off
+stations_f  trial     detailed route   -53.7     -          -               -         986   -
+route_06    7b1f980   GDS, ECO,        +14.3     0          +7.0 (FF)       1         0     12,272
+                      sign-off
 =========== ========= ================ ========= ========== =============== ========= ===== ========
+
+stations_f is the trial of the station hook that also held the primitive
+input registers west of the save area, and its WNS is the flow's at global
+routing. ``runs/signoff.csv`` holds the figures of the last whole run,
+written by ``signoff run --record``.
 
 route_00 ran on an RTL snapshot taken before ``PIXELS_PER_CYCLE`` was set to 8
 and before the retire prefix was rewritten, with the save area already moved
 to the west end. route_03 is commit a605653 with the M7 grid of the commit
-after it. Its records are place_01.rst (place_01 and cts_01) and
-route_01.rst (route_00, route_fail and route_01).
+after it. Sign-off 1.6d read route_03 again with hold met, +7.7 ps at FF.
+The records are place_01.rst (place_01 and cts_01),
+route_01.rst (route_00, route_fail, route_01 to route_03), route_05.rst
+and route_06.rst (stations_f and route_06).

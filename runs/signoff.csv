@@ -4,17 +4,18 @@ vrast,bench_attr_cycles,4
 vrast,bench_first_quad_cycles,16
 vrast,bench_quad_lanes,2
 vrast,bench_quad_rate,1.98
+vrast,bench_restore_first_beat_cycles,1072
 vrast,bench_triangle_interval_cycles,2
-vrast,cell_area_um2,12206.3
+vrast,cell_area_um2,12272.5
 vrast,core_area_um2,47148.1
 vrast,die_area_um2,48502.8
 vrast,excepted_endpoints,0
 vrast,exceptions,2
-vrast,hold_slack_ns,0.008115
+vrast,hold_slack_ns,0.006984
 vrast,period_ns,0.943
-vrast,power_mw,120.431
+vrast,power_mw,121.193
 vrast,quad_lane_efficiency,0.99
-vrast,setup_slack_ns,0.009806
+vrast,setup_slack_ns,0.014283
 vrast,synth_cells,74816
 vrast,timed_endpoints,56024
-vrast,wire_length_um,764227
+vrast,wire_length_um,798907
