@@ -84,7 +84,25 @@ VDD and 1.71% on VSS against 3%. Power on the workload at SS was 121.2 mW.
 The record check had nothing to compare, since the run wrote
 ``runs/signoff.csv``.
 
-The DRC deck ran on a sample of the die's windows, as sign-off draws it, and
-84,469 markers in 15 rules that stock blocks also break were not judged.
+The DRC deck ran on a sample of 98 of the die's 486 windows, as sign-off
+draws it, and 84,469 markers in 15 rules that stock blocks also break were
+not judged. Four more draws of the DRC check alone, ``--only drc --seed N``
+for N from 2 to 5, passed on the same layout. The draws may overlap, so
+they do not cover every window.
 The macros are black boxes with their LEF pins, and ASAP7 has no LVS deck,
 so LVS traced the metal to the cells' pins without extracting devices.
+
+Rebuild from a fresh checkout
+-----------------------------
+
+``make signoff`` in a fresh checkout of commit d405e73, with an empty build
+folder, rebuilt synthesis, the flow and the ECO stage in about 5 minutes. The
+final DEF and netlist equalled those of route_06 line for line, leaving out
+their headers. The project's own checks passed, and the whole sign-off run
+passed with the record check::
+
+    signoff: failed: none
+    9 passed, 0 failed
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vrast: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
