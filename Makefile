@@ -23,7 +23,7 @@ PICTURE = $(BUILD)/vrast_placed.png
 
 include tools/tools.mk
 
-.PHONY: synth place early equiv picture slvt check-floorplan
+.PHONY: synth place early equiv picture slvt check-floorplan check-floorplan-bad
 
 # Synthesize the RTL
 synth: $(SYNTH_NETLIST)
@@ -50,6 +50,28 @@ slvt: $(PLACED_DEF)
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	tclsh scripts/check_floorplan.tcl $(PLACED_DEF) flow/config.mk "$(KIT_LEFS)"
+
+# Show that the floorplan check fails on its bad inputs
+# Each case must end in the named FAIL lines, so a crash does not count.
+FLOORPLAN_BAD_DIR = $(BUILD)/floorplan_bad
+check-floorplan-bad: $(PLACED_DEF)
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	sed -f tests/cases/floorplan_moved.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/moved.def
+	grep -q '^DIEAREA ( 0 0 ) ( 540000 90000 )' $(FLOORPLAN_BAD_DIR)/moved.def
+	set -e; \
+	for case in "tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk frozen_outline frozen_orientations frozen_pin_sides no_south_pins routing_layers" \
+	    "$(FLOORPLAN_BAD_DIR)/moved.def flow/config.mk frozen_outline frozen_orientations" \
+	    "$(PLACED_DEF) tests/cases/floorplan_outline.mk frozen_settings"; do \
+	  set -- $$case; def=$$1; settings=$$2; shift 2; \
+	  echo "check-floorplan-bad: $$(basename $$def) with $$(basename $$settings)"; \
+	  if tclsh scripts/check_floorplan.tcl $$def $$settings "$(KIT_LEFS)" > $(FLOORPLAN_BAD_DIR)/case.log 2>&1; then \
+	    cat $(FLOORPLAN_BAD_DIR)/case.log; echo "check-floorplan-bad: passed, which it should not"; exit 1; fi; \
+	  for name in "$$@"; do \
+	    grep "^FAIL $$name:" $(FLOORPLAN_BAD_DIR)/case.log || { cat $(FLOORPLAN_BAD_DIR)/case.log; \
+	      echo "check-floorplan-bad: no FAIL line for $$name"; exit 1; }; \
+	  done; \
+	done
+	@echo "check-floorplan-bad: every case failed as expected"
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing and final layout

@@ -36,9 +36,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The trial die stands until FLOORPLAN_UTILIZATION is given.
-export DIE_AREA = 0 0 480 80
-export CORE_AREA = 1.08 1.08 478.92 78.92
+# The outline was frozen at RTL freeze and no longer follows the netlist. It is
+# the 6:1 die whose core held the scan netlist, its taps and the macros at 52%.
+# The floorplan hook only reports how full the frozen core is.
+export DIE_AREA = 0 0 539.460 89.910
+export CORE_AREA = 1.080 1.080 538.380 88.830
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 6
 export FLOORPLAN_MARGIN = 1.08

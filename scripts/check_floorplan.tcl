@@ -163,6 +163,33 @@ set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 set target [dict get $settings FLOORPLAN_ASPECT]
 result [expr {abs($aspect / $target - 1) < 0.005}] outline [format "aspect %.4f, target %s:1" $aspect $target]
 
+# Frozen outline
+# The die and core were frozen at RTL freeze. The flow settings and the layout
+# must both give exactly these.
+set frozen_die {0.000 0.000 539.460 89.910}
+set frozen_core {1.080 1.080 538.380 88.830}
+proc same_box {box frozen} {
+  if {[llength $box] != 4} {
+    return 0
+  }
+  foreach value $box expected $frozen {
+    if {![string is double -strict $value] || abs($value - $expected) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set layout_die [list $die_x0 $die_y0 $die_x1 $die_y1]
+set layout_core [list $core_x0 $core_y0 $core_x1 $core_y1]
+set settings_die [expr {[dict exists $settings DIE_AREA] ? [dict get $settings DIE_AREA] : {}}]
+set settings_core [expr {[dict exists $settings CORE_AREA] ? [dict get $settings CORE_AREA] : {}}]
+result [expr {[same_box $layout_die $frozen_die] && [same_box $layout_core $frozen_core]}] frozen_outline \
+  [format "die %s, core %s in the layout, frozen die %s, core %s" \
+    [join [lmap value $layout_die { format %.3f $value }]] [join [lmap value $layout_core { format %.3f $value }]] \
+    $frozen_die $frozen_core]
+result [expr {[same_box $settings_die $frozen_die] && [same_box $settings_core $frozen_core]}] frozen_settings \
+  "DIE_AREA {$settings_die}, CORE_AREA {$settings_core} in $config_file"
+
 # Macros inside the core
 set outside {}
 foreach macro $macros {
@@ -239,6 +266,35 @@ if {$counts ne {2 8 4 2}} {
   result [expr {$upright_ok && $save_ok}] macro_orientation \
     "store, Z banks and replay upright: [expr {$upright_ok ? "yes" : "no"}], save area upright west of the store with pins facing each other: [expr {$save_ok ? "yes" : "no"}]"
 }
+
+# Frozen macro orientations
+# Each pair faces its pins inward, the west macro flipped (FN) and the east one
+# upright (N).
+set frozen_orientations {
+  u_ctx.u_sram_0.u_macro FN u_ctx.u_sram_1.u_macro N
+  u_prim_store.u_sram_0.u_macro FN u_prim_store.u_sram_1.u_macro N
+  u_hiz.u_bank0.u_sram_0.u_macro FN u_hiz.u_bank0.u_sram_1.u_macro N
+  u_hiz.u_bank1.u_sram_0.u_macro FN u_hiz.u_bank1.u_sram_1.u_macro N
+  u_hiz.u_bank2.u_sram_0.u_macro FN u_hiz.u_bank2.u_sram_1.u_macro N
+  u_hiz.u_bank3.u_sram_0.u_macro FN u_hiz.u_bank3.u_sram_1.u_macro N
+  u_quad_out.u_sram_lane0.u_macro FN u_quad_out.u_sram_lane1.u_macro N
+  u_quad_out.u_sram_lane2.u_macro FN u_quad_out.u_sram_lane3.u_macro N
+}
+set turned {}
+set found {}
+foreach macro $macros {
+  lassign $macro name - orient
+  dict set found $name $orient
+}
+dict for {name orient} $frozen_orientations {
+  if {![dict exists $found $name]} {
+    lappend turned "$name missing"
+  } elseif {[dict get $found $name] ne $orient} {
+    lappend turned "$name [dict get $found $name], frozen $orient"
+  }
+}
+result [expr {[llength $turned] == 0}] frozen_orientations \
+  "[dict size $frozen_orientations] macros held to their frozen orientation, [llength $turned] differ [lindex $turned 0]"
 
 # Channels between facing pin edges
 # Each pin edge is held to the nearest macro that it faces. Channels between
@@ -360,6 +416,13 @@ set sides_used [expr {[dict exists $edges west] && [dict exists $edges east] && 
 result [expr {$sides_used && [llength $wrong] == 0}] pins \
   "[join [lmap edge {west east north south} { format "%s %d" $edge [expr {[dict exists $edges $edge] ? [llength [dict get $edges $edge]] : 0}] }] {, }]; [llength $wrong] misplaced [lindex $wrong 0]"
 result [expr {$south == 0}] no_south_pins "$south signal pins on the south edge"
+
+# Frozen pin sides
+set frozen_counts {west 392 east 403 north 120}
+set counts [dict map {edge count} $frozen_counts {
+  expr {[dict exists $edges $edge] ? [llength [dict get $edges $edge]] : 0}
+}]
+result [expr {$counts eq $frozen_counts}] frozen_pin_sides "pins by edge {$counts}, frozen {$frozen_counts}"
 
 # Routing layers
 set low [dict get $settings MIN_ROUTING_LAYER]

@@ -34,6 +34,7 @@ check mutants make mutants
 # Implementation: flow through global placement and its checks
 check place make place
 check check-floorplan make check-floorplan
+check check-floorplan-bad make check-floorplan-bad
 check slvt make slvt
 check early make early
 check equiv make equiv
