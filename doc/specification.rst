@@ -458,6 +458,17 @@ saved context is restored or discarded, so the requester must raise
 ``preempt_req`` only while ``STATUS.saved`` is low. Writing ``COMMAND.discard`` drops a saved
 context. A reset also drops it.
 
+The save area holds no Z bounds, which differs from the requirements, since
+they list Z bounds among the state that the capture writes. The store is
+cleared at every restore and the checkpoint tile goes to the fine rasterizer
+without a depth test, so saved bounds would never be read. Writing them back
+would also put a second source on a Z bank's write data, which is the worst
+setup path. The cost is throughput, never a wrong image. After a restore the
+resumed context has lost the rejections that its earlier bounds gave, until
+its own tiles refill the store, and each tile that those bounds would have
+rejected is rasterized and sent, to be discarded by the per-pixel depth test
+downstream.
+
 Restore
 ^^^^^^^
 
@@ -528,9 +539,25 @@ Floorplan
 ---------
 
 The block is a 6:1 rectangle whose long north and south edges face the shader
-rows. The trial die is 480 x 80 um. At RTL freeze the outline is recomputed
-so that the standard cells, with taps, and the macros (12,984 um2) fill 52% of
-the core. Macros stand in data-flow order, west to east: the save area at
+rows. Its outline was frozen at RTL freeze and is given to the flow as fixed
+values.
+
+=========== ======================= ===================
+item        size (um)               area (um2)
+=========== ======================= ===================
+die         539.460 x 89.910        48,503
+core        537.300 x 87.750        47,148
+=========== ======================= ===================
+
+The core lies 1.08 um inside the die on every side and holds 325 rows of
+0.27 um. The outline comes from the 52% rule. At RTL freeze the scan netlist's
+standard cells took 11,172 um2, the taps 223 um2 and the macros 12,984 um2.
+The smallest 6:1 die whose core holds them at 52% with a whole number of rows
+is the one above, and with its rows rounded up the core is 51.7% full. The
+flow's floorplan step still reports that arithmetic for the current netlist,
+but it no longer changes the outline. The floorplan check fails when the
+outline, the number of pins on each edge or the orientation of a macro
+differs from the frozen one. Macros stand in data-flow order, west to east: the save area at
 the west end, then the store, the four Z banks and, at the east end, the
 replay window in two stacked pairs. The store, the Z banks and the replay
 window stand against the south core edge. The two save-area macros stand
@@ -550,3 +577,65 @@ slow corner, and every port register within 5% of the period of the mean
 arrival. Each SRAM clock pin has a clock buffer of its own beside the pin,
 driven by the same net as the nearest register leaf's buffer, so the SRAM is
 clocked with those registers.
+
+Power grid
+----------
+
+The grid is a mesh from the M1 and M2 rails up to M9. M8 and M9 carry power
+only, and the M9 straps are the block's supply pins, where the cluster grid
+lands on bumps. The table gives each layer's shapes. Offsets are from the
+die's south-west corner to the centre of the first strap of each net. The
+pitch is the distance between two straps of the same net.
+
+======= =========== ========= =========== =============== ===============
+layer   direction   width     pitch       first VDD       first VSS
+======= =========== ========= =========== =============== ===============
+M1, M2  along rows  0.018     0.54        every other row every other row
+M5      north-south 0.216     5.4         x 4.31          x 3.78
+M6      east-west   0.288     5.4         y 3.84          y 3.45
+M7      north-south 0.544     6.0         x 7.61          x 4.61
+M8      east-west   1.600     10.8        y 11.75         y 6.35
+M9      north-south 1.600     6.0         x 7.08          x 4.08
+======= =========== ========= =========== =============== ===============
+
+The M5 straps stop at the macros' edges, and over the macros they cross and
+connect the macros' M4 supply pins, so their pitch varies a little around
+the macros.
+The M6 straps of the two nets run in pairs 0.384 um apart, so that the long
+east-west buses keep the tracks between the pairs. The climb from M6 to M9
+goes through narrow M7 straps under the M9 straps. A direct stack from M6 to
+M9 would leave M7 pads as wide as an M9 strap, which breaks the M7 width rule
+(M7.W.2, 640 nm), and stacks from M5 to M8 would leave M6 pads in the gaps
+where the buses run. Each M8 strap lies in the gap between two M6 pairs,
+because the grid generator drops a via stack that would pass a strap of the
+other net. The cuts from M6 to M9 are spaced wider than the default via arrays
+to meet the V6 and V8 spacing rules.
+
+The IR analysis feeds the grid only at the cluster's bump sites, on each M9
+strap at y 20 um and y 70 um, 50 um apart along the strap. It runs at the
+slow corner (0.63 V) with the bench's workload and the macro powers of the
+requirements. The total power is then 121 mW, of which the macros draw 96 mW,
+so the block draws 192 mA, or 4.0 nA/um2 over the die.
+
+The M9 pitch follows from that current and the limit. A strap of pitch ``p``
+carries ``J p`` per um of its length, where ``J`` is the current density, and
+its worst point lies 25 um from the nearest bump. With the strap's resistance
+``r`` of 0.25 ohm/um (0.4 ohm a square over 1.6 um), the drop there is
+``J p r a^2 / 2`` with ``a`` = 25 um, that is 0.31 mV per um of pitch. At the
+pitch of 6 um this is 1.9 mV, or 0.3% of the supply, which leaves most of the
+block's share for the lower layers and the macro feeds. A pitch of 10 um would
+take half of a 1.5% share on M9 alone.
+
+=================== =========== =========== ==========================
+rail                worst drop  share       left for the cluster grid
+=================== =========== =========== ==========================
+VDD                 8.1 mV      1.28%       1.72%
+VSS                 10.8 mV     1.71%       1.29%
+=================== =========== =========== ==========================
+
+The figures come from the sign-off run of route_06. The average drop is
+1.4 mV on VDD and 1.5 mV on VSS. The worst points lie at the supply pins of
+the replay window's macros, where the M4 pins of each macro are fed through
+the M5 straps that cross them. The drops of the block and of the cluster grid
+add, so the cluster grid must keep its own drop to the bump below 1.29% of the
+supply, the share that the worse rail leaves.
