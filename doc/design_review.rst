@@ -289,14 +289,17 @@ so far says so.
        checkpoint then follows the last block, and the restored walk must send
        only the end mark. A capture at the limit takes its checkpoint from the
        evicted window entry. No run of the bench reached either case, and the
-       quad output's unit bench runs the second only at 16 pixels a cycle.
+       quad output's unit bench ran the second only at 16 pixels a cycle.
      - medium
      - None in the RTL, which handles both by reading. Two runs are added at
        the chosen size.
      - ``+test=preempt_points``, with two runs whose end mark waits at the
        outstanding limit, acknowledged at T + 2 and at Ta + 2, and two
        captures at the limit at 8 pixels a cycle whose checkpoint comes from
-       the evicted entry. Each replay is compared with the model.
+       the evicted entry. Each replay is compared with the model. The quad
+       output's unit bench (``make unit``) runs the capture at the limit at 8
+       and at 16 pixels a cycle, and checks that the window entry holds the
+       newer beat and that the checkpoint comes from the evicted copy.
    * - RC-3
      - A restore of 64 records whose checkpoint lies in the last group of a
        window-sized triangle sends its first beat about 1,168 cycles after the

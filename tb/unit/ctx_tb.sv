@@ -167,25 +167,29 @@ module ctx_tb;
   endtask
 
   // Beat position and content without the slot
+  // A block is two quads wide and QUAD_LANES / 2 quad rows high, and its blocks are numbered
+  // along the rows of the tile.
   function automatic resume_t position_of(logic [255:0] beat);
-    logic [59:0] merged;
-    resume_t r;
+    quad_record_t merged;
+    resume_t      r;
+    int           block_row;
     merged = '0;
     for (int q = 0; q < QUAD_LANES; q++) begin
       merged |= beat[16 + 60 * q +: 60];
     end
+    block_row = int'(merged.quad_y[1:0]) / (QUAD_LANES / 2);
     r.valid = 1'b1;
-    r.group_x = merged[23:19];
-    r.group_y = merged[31:27];
-    r.tile = {merged[26], merged[18]};
-    r.block = {1'b0, merged[25], merged[17]};
+    r.group_x = merged.quad_x[7:3];
+    r.group_y = merged.quad_y[7:3];
+    r.tile = {merged.quad_y[2], merged.quad_x[2]};
+    r.block = BLOCK_INDEX_W'(2 * block_row + int'(merged.quad_x[1]));
     return r;
   endfunction
 
   function automatic logic [239:0] content(logic [255:0] beat);
     logic [239:0] c;
     c = beat[255:16];
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < QUAD_LANES; q++) begin
       c[60 * q + 32 +: 6] = '0;
     end
     return c;
@@ -367,6 +371,7 @@ module ctx_tb;
     little = triangle(300, 300, 330, 302, 304, 331, 0, 16'h05A1);
 
     // Reset, start-up clear and credits
+    $display("ctx_tb: %0d quad lanes a beat", QUAD_LANES);
     $display("ctx_tb: reset and start-up");
     repeat (8) @(negedge clk);
     if (prim_credit !== 0 || preempt_ack !== 0 || quad_valid !== 0 || reg_ack !== 0) begin

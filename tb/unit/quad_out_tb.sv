@@ -84,6 +84,20 @@ module quad_out_tb;
     int           quads;
   } beat_t;
 
+  // Block shape, from the package
+  // A block holds QUAD_LANES quads in rows of two, so QUAD_ROWS quad rows.
+  localparam int QUAD_ROWS = QUAD_LANES / 2;
+  localparam int BLOCKS = BLOCKS_PER_TILE;
+
+  typedef logic [QUAD_LANES-1:0] lane_mask_t;
+
+  localparam lane_mask_t ALL_LANES = '1;
+  localparam lane_mask_t FIRST_LANE = lane_mask_t'(1);
+  localparam lane_mask_t SECOND_LANE = lane_mask_t'(2);
+  localparam lane_mask_t LAST_LANE = lane_mask_t'(1) << (QUAD_LANES - 1);
+  localparam lane_mask_t LOW_HALF = lane_mask_t'((1 << (QUAD_LANES / 2)) - 1);
+  localparam lane_mask_t ONE_EMPTY = ~(lane_mask_t'(1) << (QUAD_LANES - 2));
+
   block_t    block_queue[$];
   beat_t     expected[$];
   int        next_expected = 0;
@@ -98,21 +112,22 @@ module quad_out_tb;
     r.tag = 16'(16'hA000 + slot);
     r.slot = SLOT_W'(slot);
     r.quad_x = 8'(gx * 8 + (tile % 2) * 4 + (blk % 2) * 2 + q % 2);
-    r.quad_y = 8'(gy * 8 + (tile / 2) * 4 + (blk / 2) * 2 + q / 2);
+    r.quad_y = 8'(gy * 8 + (tile / 2) * 4 + (blk / 2) * QUAD_ROWS + q / 2);
     r.coverage = coverage;
     return (coverage == 16'd0) ? '0 : r;
   endfunction
 
-  function automatic block_t make_block(int slot, logic last, logic [3:0] mask, int position);
+  // Number the blocks within a tile first, then the tiles, groups and group rows
+  function automatic block_t make_block(int slot, logic last, lane_mask_t mask, int position);
     block_t b;
     int gx;
     int gy;
     int tile;
     int blk;
-    gx = (position / 16) % 32;
-    gy = (position / 512) % 32;
-    tile = (position / 4) % 4;
-    blk = position % 4;
+    gx = (position / (4 * BLOCKS)) % 32;
+    gy = (position / (128 * BLOCKS)) % 32;
+    tile = (position / BLOCKS) % 4;
+    blk = position % BLOCKS;
     b.slot = SLOT_W'(slot);
     b.last = last;
     for (int q = 0; q < QUAD_LANES; q++) begin
@@ -124,11 +139,16 @@ module quad_out_tb;
   function automatic resume_t position_of(int position);
     resume_t r;
     r.valid = 1'b1;
-    r.group_x = GROUP_W'((position / 16) % 32);
-    r.group_y = GROUP_W'((position / 512) % 32);
-    r.tile = 2'((position / 4) % 4);
-    r.block = BLOCK_INDEX_W'(position % 4);
+    r.group_x = GROUP_W'((position / (4 * BLOCKS)) % 32);
+    r.group_y = GROUP_W'((position / (128 * BLOCKS)) % 32);
+    r.tile = 2'((position / BLOCKS) % 4);
+    r.block = BLOCK_INDEX_W'(position % BLOCKS);
     return r;
+  endfunction
+
+  // Cycle through the masks with at least one lane covered
+  function automatic lane_mask_t covered_lanes(int n);
+    return lane_mask_t'(n % ((1 << QUAD_LANES) - 1) + 1);
   endfunction
 
   function automatic int quads_of(block_t b);
@@ -186,10 +206,10 @@ module quad_out_tb;
     if (!reset) begin
       // Check that a held beat stays steady
       if (hold_seen && !quad_valid) begin
-        fail("quad_valid fell start_count the beat was taken");
+        fail("quad_valid fell before the beat was taken");
       end
       if (hold_seen && quad_valid && quad_data !== hold_data) begin
-        fail("quad_data changed start_count the beat was taken");
+        fail("quad_data changed before the beat was taken");
       end
       hold_seen <= quad_valid && !quad_ready;
       hold_data <= quad_data;
@@ -308,10 +328,12 @@ module quad_out_tb;
       fail("held acknowledge or next number wrong after reset");
     end
 
+    $display("quad_out_tb: %0d quad lanes a beat, %0d blocks a tile", QUAD_LANES, BLOCKS);
+
     // First beat and numbering
     $display("quad_out_tb: numbering, lanes and first-beat edges");
     enter(slot);
-    block_queue.push_back(make_block(slot, 1'b0, 4'b1011, 0));
+    block_queue.push_back(make_block(slot, 1'b0, ONE_EMPTY, 0));
     wait_cycles(8);
     if (take_cycle < 0 || first_beat_cycle < 0) begin
       fail("first beat not sent");
@@ -320,7 +342,7 @@ module quad_out_tb;
                      take_cycle, first_beat_cycle));
     end
     for (int i = 1; i < 12; i++) begin
-      block_queue.push_back(make_block(slot, i == 11, 4'(i), i));
+      block_queue.push_back(make_block(slot, i == 11, covered_lanes(i), i));
     end
     wait_quiet(100);
     wait_cycles(2);
@@ -343,7 +365,7 @@ module quad_out_tb;
     for (int p = 0; p < 6; p++) begin
       enter(slot);
       for (int i = 0; i < 40; i++) begin
-        block_queue.push_back(make_block(slot, i == 39, 4'($urandom_range(15)), i));
+        block_queue.push_back(make_block(slot, i == 39, lane_mask_t'($urandom_range((1 << QUAD_LANES) - 1)), i));
       end
     end
     wait_quiet(2000);
@@ -365,12 +387,12 @@ module quad_out_tb;
     start_count = retired;
     for (int p = 0; p < 4; p++) begin
       enter(slots[p]);
-      block_queue.push_back(make_block(slots[p], 1'b1, 4'b0001, p));
+      block_queue.push_back(make_block(slots[p], 1'b1, FIRST_LANE, p));
     end
     wait_quiet(100);
     wait_cycles(5);
     if (retired != start_count) begin
-      fail("primitives retired start_count their acknowledge");
+      fail("primitives retired before their acknowledge");
     end
     ack(last_received, edge_number);
     while (cycle < edge_number + 2) @(negedge clk);
@@ -386,11 +408,11 @@ module quad_out_tb;
     $display("quad_out_tb: primitives without a beat");
     start_count = retired;
     enter(slots[0]);
-    block_queue.push_back(make_block(slots[0], 1'b1, 4'b0100, 3));
+    block_queue.push_back(make_block(slots[0], 1'b1, LAST_LANE, 3));
     enter(slots[1]);
-    block_queue.push_back(make_block(slots[1], 1'b1, 4'b0000, 0));
+    block_queue.push_back(make_block(slots[1], 1'b1, '0, 0));
     enter(slots[2]);
-    block_queue.push_back(make_block(slots[2], 1'b1, 4'b0000, 0));
+    block_queue.push_back(make_block(slots[2], 1'b1, '0, 0));
     wait_quiet(100);
     wait_cycles(5);
     if (retired != start_count) begin
@@ -402,7 +424,7 @@ module quad_out_tb;
       fail($sformatf("retire_count %0d, expected 3 in one count", retire_count));
     end
     enter(slots[3]);
-    block_queue.push_back(make_block(slots[3], 1'b1, 4'b0000, 0));
+    block_queue.push_back(make_block(slots[3], 1'b1, '0, 0));
     wait_cycles(8);
     if (retired != start_count + 4) begin
       fail("a primitive without a beat did not retire on its own");
@@ -412,7 +434,7 @@ module quad_out_tb;
     $display("quad_out_tb: acknowledges out of range");
     start_count = retired;
     enter(slots[0]);
-    block_queue.push_back(make_block(slots[0], 1'b1, 4'b0001, 0));
+    block_queue.push_back(make_block(slots[0], 1'b1, FIRST_LANE, 0));
     wait_quiet(100);
     ack(last_received + 1, edge_number);
     wait_cycles(2);
@@ -438,7 +460,7 @@ module quad_out_tb;
     // A beat offered but not taken cannot be acknowledged
     enter(slots[0]);
     quad_ready = 1'b0;
-    block_queue.push_back(make_block(slots[0], 1'b1, 4'b0001, 0));
+    block_queue.push_back(make_block(slots[0], 1'b1, FIRST_LANE, 0));
     wait_cycles(8);
     ack(last_received + 1, edge_number);
     wait_cycles(2);
@@ -457,17 +479,17 @@ module quad_out_tb;
     $display("quad_out_tb: outstanding limit and evicted window entry");
     start_count = retired;
     enter(slots[0]);
-    block_queue.push_back(make_block(slots[0], 1'b0, 4'b1111, 100));
+    block_queue.push_back(make_block(slots[0], 1'b0, ALL_LANES, 100));
     wait_quiet(100);
     ack(last_received, edge_number);
     begin
       int held_beat;
       held_beat = last_received;
       for (int i = 1; i <= 128; i++) begin
-        block_queue.push_back(make_block(slots[0], i == 128, 4'b0011, 100 + i));
+        block_queue.push_back(make_block(slots[0], i == 128, LOW_HALF, 100 + i));
       end
       enter(slots[1]);
-      block_queue.push_back(make_block(slots[1], 1'b1, 4'b0000, 0));
+      block_queue.push_back(make_block(slots[1], 1'b1, '0, 0));
       wait_cycles(200);
       if (16'(dut.next_seq - dut.held - 1) !== 16'd128 || block_ready !== 1'b0) begin
         fail($sformatf("%0d beats outstanding at the limit, expected 128", 16'(dut.next_seq - dut.held - 1)));
@@ -481,6 +503,12 @@ module quad_out_tb;
       read_checkpoint(point);
       if (point !== position_of(100)) begin
         fail($sformatf("checkpoint %p, expected the evicted beat's block %p", point, position_of(100)));
+      end
+
+      // Check that the window entry was overwritten and the evicted copy was used
+      if (dut.evicted_valid !== 1'b1 || dut.read_position !== position_of(100 + 128)) begin
+        fail($sformatf("window entry %p, evicted copy valid %b; expected %p and 1", dut.read_position,
+                       dut.evicted_valid, position_of(100 + 128)));
       end
       ack(held_beat + 5, edge_number);
       wait_cycles(3);
@@ -505,7 +533,7 @@ module quad_out_tb;
     start_count = retired;
     for (int p = 0; p < 70; p++) begin
       enter(slot);
-      block_queue.push_back(make_block(slot, 1'b1, 4'b0000, 0));
+      block_queue.push_back(make_block(slot, 1'b1, '0, 0));
       wait_cycles(4);
       if (retired != start_count + p + 1) begin
         fail($sformatf("%0d retired after %0d primitives without a beat", retired - start_count, p + 1));
@@ -518,7 +546,7 @@ module quad_out_tb;
     if (retired != start_count) begin
       fail("a reused slot retired before its end");
     end
-    block_queue.push_back(make_block(slot, 1'b1, 4'b0001, 5));
+    block_queue.push_back(make_block(slot, 1'b1, FIRST_LANE, 5));
     wait_quiet(100);
     wait_cycles(4);
     if (retired != start_count) begin
@@ -535,13 +563,13 @@ module quad_out_tb;
     enter(slot);
     stop = 1'b1;
     start_count = blocks_taken;
-    block_queue.push_back(make_block(slot, 1'b0, 4'b0001, 7));
+    block_queue.push_back(make_block(slot, 1'b0, FIRST_LANE, 7));
     wait_cycles(10);
     if (blocks_taken != start_count) begin
       fail("block taken while stopped");
     end
     stop = 1'b0;
-    block_queue.push_back(make_block(slot, 1'b0, 4'b0001, 8));
+    block_queue.push_back(make_block(slot, 1'b0, FIRST_LANE, 8));
     wait_quiet(100);
     read_checkpoint(point);
     if (point !== '0) begin
@@ -577,8 +605,8 @@ module quad_out_tb;
       fail("restored record's start is not its checkpoint");
     end
     start_count = retired;
-    block_queue.push_back(make_block(0, 1'b0, 4'b0001, 38));
-    block_queue.push_back(make_block(0, 1'b1, 4'b0010, 39));
+    block_queue.push_back(make_block(0, 1'b0, FIRST_LANE, 38));
+    block_queue.push_back(make_block(0, 1'b1, SECOND_LANE, 39));
     wait_quiet(100);
     read_checkpoint(point);
     if (point !== position_of(37)) begin
@@ -596,7 +624,7 @@ module quad_out_tb;
     if (retired != start_count + 1 || point !== '0) begin
       fail("second restored record does not start at its start");
     end
-    block_queue.push_back(make_block(1, 1'b1, 4'b0000, 0));
+    block_queue.push_back(make_block(1, 1'b1, '0, 0));
     wait_cycles(8);
     if (retired != start_count + 2 || unretired_count !== 7'd0) begin
       fail("restored records did not retire");

@@ -13,109 +13,122 @@ passed=0
 failed=0
 
 # Build and run one testbench in Verilator and in the four-state simulator
+# Every progress line names the unit and the pixels per cycle of its package.
 run_unit() {
   local name=$1
-  local list=tb/unit/$name.f
-  local log=$build/$name
+  local size=$2
+  local list=$3
+  local log=$build/$size/$name
+  local label="unit $name at $size pixels"
 
-  echo "unit $name: verilator"
+  echo "$label: verilator"
   if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f "$list" \
       --top-module "${name}_tb" -Mdir "$log.verilator" -o "${name}_tb" > "$log.build.log" 2>&1 \
     && "$log.verilator/${name}_tb" > "$log.verilator.log" 2>&1 \
     && grep -q "^UNIT PASS" "$log.verilator.log"; then
-    echo "unit $name: verilator pass"
+    echo "$label: verilator pass"
     passed=$((passed + 1))
   else
-    echo "unit $name: verilator FAIL (see $log.build.log and $log.verilator.log)"
+    echo "$label: verilator FAIL (see $log.build.log and $log.verilator.log)"
     failed=$((failed + 1))
   fi
 
-  echo "unit $name: four-state"
+  echo "$label: four-state"
   if $UNIT_SIM -f "$list" --top "${name}_tb" > "$log.four_state.log" 2>&1 \
     && grep -q "^UNIT PASS" "$log.four_state.log"; then
-    echo "unit $name: four-state pass"
+    echo "$label: four-state pass"
     passed=$((passed + 1))
   else
-    echo "unit $name: four-state FAIL (see $log.four_state.log)"
+    echo "$label: four-state FAIL (see $log.four_state.log)"
     failed=$((failed + 1))
   fi
 }
 
-# Input, setup, store, register port, attribute pipe and top
-run_unit prim_in
-run_unit setup
-run_unit store
-run_unit regs
-run_unit attr
-run_unit walker
-run_unit hiz
-run_unit fine
-run_unit top
-# Quad output and sequencer at 16 pixels a cycle
-# Their benches expect four lanes a beat, so they run with the package at 16.
-mkdir -p "$build/size"
-sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 16;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_16.sv"
-sed "s|^rtl/vrast_pkg.sv$|$build/size/vrast_pkg_16.sv|" rtl/files.f > "$build/size/files_16.f"
-for name in quad_out ctx; do
-  sed -e "s|^rtl/vrast_pkg.sv$|$build/size/vrast_pkg_16.sv|" -e "s|^-f rtl/files.f$|-f $build/size/files_16.f|" \
-    "tb/unit/$name.f" > "$build/size/$name.f"
-done
-run_unit_list() {
-  local name=$1
-  local list=$2
-  local log=$build/$name
-
-  echo "unit $name: verilator"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f "$list" \
-      --top-module "${name}_tb" -Mdir "$log.verilator" -o "${name}_tb" > "$log.build.log" 2>&1 \
-    && "$log.verilator/${name}_tb" > "$log.verilator.log" 2>&1 \
-    && grep -q "^UNIT PASS" "$log.verilator.log"; then
-    echo "unit $name: verilator pass"
-    passed=$((passed + 1))
-  else
-    echo "unit $name: verilator FAIL (see $log.build.log and $log.verilator.log)"
-    failed=$((failed + 1))
-  fi
-
-  echo "unit $name: four-state"
-  if $UNIT_SIM -f "$list" --top "${name}_tb" > "$log.four_state.log" 2>&1 \
-    && grep -q "^UNIT PASS" "$log.four_state.log"; then
-    echo "unit $name: four-state pass"
-    passed=$((passed + 1))
-  else
-    echo "unit $name: four-state FAIL (see $log.four_state.log)"
-    failed=$((failed + 1))
-  fi
-}
-run_unit_list quad_out "$build/size/quad_out.f"
-run_unit_list ctx "$build/size/ctx.f"
-
-# Fine rasterizer at 16 pixels a cycle, and the size 12 that must not elaborate
-mkdir -p "$build/size"
-sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 16;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_16.sv"
-sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 12;/' rtl/vrast_pkg.sv > "$build/size/vrast_pkg_12.sv"
-echo "unit fine at 16 pixels: verilator"
-if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "$build/size/vrast_pkg_16.sv" rtl/vrast_fine.sv \
-    tb/unit/fine_tb.sv --top-module fine_tb -Mdir "$build/size/fine16" -o fine_tb > "$build/size/fine16.build.log" 2>&1 \
-  && "$build/size/fine16/fine_tb" > "$build/size/fine16.log" 2>&1 \
-  && grep -q "^UNIT PASS" "$build/size/fine16.log"; then
-  echo "unit fine at 16 pixels: pass"
-  passed=$((passed + 1))
-else
-  echo "unit fine at 16 pixels: FAIL (see $build/size/fine16.log)"
+# Count a step that could not be prepared as a failure
+fail_setup() {
+  echo "unit: FAIL, $1"
   failed=$((failed + 1))
+}
+
+# Write a copy of the package at another size, with file lists that name it
+# Each list names the package directly or through rtl/files.f, and both are swapped.
+write_size() {
+  local size=$1
+  local folder=$build/$size
+  shift
+
+  mkdir -p "$folder"
+  sed "s/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = $size;/" rtl/vrast_pkg.sv > "$folder/vrast_pkg.sv"
+  if ! grep -q "PIXELS_PER_CYCLE = $size;" "$folder/vrast_pkg.sv"; then
+    fail_setup "no package at $size pixels (rtl/vrast_pkg.sv does not set PIXELS_PER_CYCLE)"
+    return 1
+  fi
+  sed "s|^rtl/vrast_pkg.sv$|$folder/vrast_pkg.sv|" rtl/files.f > "$folder/files.f"
+  for name in "$@"; do
+    sed -e "s|^rtl/vrast_pkg.sv$|$folder/vrast_pkg.sv|" -e "s|^-f rtl/files.f$|-f $folder/files.f|" \
+      "tb/unit/$name.f" > "$folder/$name.f"
+    if grep -q "rtl/vrast_pkg.sv\|rtl/files.f" "$folder/$name.f" \
+      || ! grep -q "$folder/vrast_pkg.sv\|$folder/files.f" "$folder/$name.f"; then
+      fail_setup "the list of $name does not take the package at $size pixels"
+      return 1
+    fi
+  done
+}
+
+# Read the shipped size from the package
+shipped=$(sed -n 's/^ *localparam int PIXELS_PER_CYCLE = \([0-9]*\);.*/\1/p' rtl/vrast_pkg.sv)
+if [ -z "$shipped" ]; then
+  fail_setup "PIXELS_PER_CYCLE not found in rtl/vrast_pkg.sv"
+  echo "$passed passed, $failed failed"
+  exit 1
 fi
-echo "unit fine at 12 pixels: elaboration must fail"
-if verilator --lint-only "$build/size/vrast_pkg_12.sv" rtl/vrast_fine.sv --top-module vrast_fine \
-    > "$build/size/fine12.log" 2>&1; then
-  echo "unit fine at 12 pixels: FAIL, elaborated"
-  failed=$((failed + 1))
-elif grep -q "only 16 and 8 are supported" "$build/size/fine12.log"; then
-  echo "unit fine at 12 pixels: refused as expected"
-  passed=$((passed + 1))
+
+# Run every unit with the shipped package
+echo "unit: every unit at $shipped pixels a cycle, shipped package"
+mkdir -p "$build/$shipped"
+for name in prim_in setup store regs attr walker hiz fine quad_out ctx top; do
+  run_unit "$name" "$shipped" "tb/unit/$name.f"
+done
+
+# Run the units whose width follows the package at 16 pixels a cycle
+# The walker's bench follows it through the hierarchical Z stage that it drives.
+sized="walker hiz fine quad_out ctx top"
+if [ "$shipped" = 16 ]; then
+  echo "unit: the shipped size is 16, so the runs at 16 are those above"
 else
-  echo "unit fine at 12 pixels: FAIL, stopped for another reason (see $build/size/fine12.log)"
-  failed=$((failed + 1))
+  echo "unit: units that follow the package at 16 pixels a cycle"
+  if write_size 16 $sized; then
+    for name in $sized; do
+      run_unit "$name" 16 "$build/16/$name.f"
+    done
+  fi
+fi
+
+# Refuse the fine rasterizer at 12 pixels a cycle in both simulators
+echo "unit fine at 12 pixels: elaboration must fail"
+if write_size 12; then
+  log=$build/12/fine
+  if verilator --lint-only "$build/12/vrast_pkg.sv" rtl/vrast_fine.sv --top-module vrast_fine \
+      > "$log.verilator.log" 2>&1; then
+    echo "unit fine at 12 pixels: verilator FAIL, elaborated"
+    failed=$((failed + 1))
+  elif grep -q "only 16 and 8 are supported" "$log.verilator.log"; then
+    echo "unit fine at 12 pixels: verilator refused as expected"
+    passed=$((passed + 1))
+  else
+    echo "unit fine at 12 pixels: verilator FAIL, stopped for another reason (see $log.verilator.log)"
+    failed=$((failed + 1))
+  fi
+  if $UNIT_SIM "$build/12/vrast_pkg.sv" rtl/vrast_fine.sv --top vrast_fine > "$log.four_state.log" 2>&1; then
+    echo "unit fine at 12 pixels: four-state FAIL, elaborated"
+    failed=$((failed + 1))
+  elif grep -q "only 16 and 8 are supported" "$log.four_state.log"; then
+    echo "unit fine at 12 pixels: four-state refused as expected"
+    passed=$((passed + 1))
+  else
+    echo "unit fine at 12 pixels: four-state FAIL, stopped for another reason (see $log.four_state.log)"
+    failed=$((failed + 1))
+  fi
 fi
 
 echo "$passed passed, $failed failed"
