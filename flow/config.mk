@@ -49,6 +49,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_tracks.tcl
+
+# Macro halo
+# Rows stop 2 um short of each macro, and the station regions keep clear of
+# that halo, so no cell stands on a macro pin's access.
 export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE = 25
@@ -57,11 +61,16 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Routing layers
-# Signals stay on M1 to M7; M8 and M9 carry power only.
+# Signals stay on M1 to M7, and M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The cells fill about 36% of the core left free by the macros. At a target
+# density of 0.60 they gather round their nets and leave the rest of the rows
+# to repair and hold buffers. A density of 0.55 gave the same overflow at
+# global routing (route_01). The flow's metric reports are skipped at every
+# stage, since the project's own reports and sign-off stand in for them.
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 
@@ -76,8 +85,12 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stations.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
-# Timing is repaired in the hook after the tree, once the constraints are read
-# again against the built tree.
+# BUFx12f buffers with wires estimated on M5 give about 245 ps of insertion
+# at SS, under the 300 ps limit. The skew bound keeps the tree builder from
+# spending skew on timing, which would spread the port registers beyond their
+# 5% of the period. Timing is repaired in the hook after the tree, once the
+# constraints are read again against the built tree. A hold margin of 10 ps
+# leaves the detailed routes a few ps to take, and route_06 kept +7.0 ps at FF.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,10 +99,11 @@ export VRAST_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing
-# The flow's setup repair at global route is left out while the clock is missed
-# by far, because detailed routing of such a repaired placement has been seen to
-# fail. The hook after global routing repairs hold and antennas.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs setup and hold on the global routes. The hook after global
+# routing then pads the hold ends that the flow's power recovery and
+# legalization moved, and repairs antennas with a margin of its own, so the
+# flow's antenna repair at this stage is left out.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

@@ -1,8 +1,9 @@
 # vrast repair after global routing
 
 # Repair hold on the global routes
-# Setup repair stays off at this stage while the clock is missed by far, but
-# hold ends that the routes have moved are padded again at both corners.
+# The flow's repair at this stage is followed by its power recovery and a
+# legalization, which move hold ends again, so they are padded again at both
+# corners.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
