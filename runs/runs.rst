@@ -24,9 +24,18 @@ route_05    f8da821   GDS, ECO,        +9.8      0          +8.1 (FF)       3   
 stations_f  trial     detailed route   -53.7     -          -               -         986   -
 route_06    7b1f980   GDS, ECO,        +14.3     0          +7.0 (FF)       1         0     12,272
                       sign-off
+frozen      c6f607e   GDS, ECO         +14.3     0          +7.0 (FF)       1         0     12,272
+trial_grt   trial     GDS, ECO,        +14.9     0          +7.7 (FF)       1         0     12,322
+                      timing checks
+route_07    012f4bb   GDS, ECO,        +14.9     0          +7.7 (FF)       1         0     12,322
+                      sign-off
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
-stations_f is the trial of the station hook that also held the primitive
+frozen is commit c6f607e, the first with the outline as fixed settings, and
+its DEF and netlist are identical to route_06, so its figures are
+route_06's. trial_grt is that commit with the flow's timing
+repair at global routing, and route_07 its clean rebuild as commit 012f4bb,
+with a DEF identical to the trial's. stations_f is the trial of the station hook that also held the primitive
 input registers west of the save area, and its WNS is the flow's at global
 routing. ``runs/signoff.csv`` holds the figures of the last whole run,
 written by ``signoff run --record``.
@@ -37,4 +46,5 @@ to the west end. route_03 is commit a605653 with the M7 grid of the commit
 after it. Sign-off 1.6d read route_03 again with hold met, +7.7 ps at FF.
 The records are place_01.rst (place_01 and cts_01),
 route_01.rst (route_00, route_fail, route_01 to route_03), route_05.rst
-and route_06.rst (stations_f and route_06).
+route_06.rst (stations_f and route_06) and route_07.rst (frozen, trial_grt
+and route_07).

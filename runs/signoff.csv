@@ -6,16 +6,17 @@ vrast,bench_quad_lanes,2
 vrast,bench_quad_rate,1.98
 vrast,bench_restore_first_beat_cycles,1072
 vrast,bench_triangle_interval_cycles,2
-vrast,cell_area_um2,12272.5
+vrast,cell_area_um2,12322.1
 vrast,core_area_um2,47148.1
 vrast,die_area_um2,48502.8
+vrast,die_aspect,6
 vrast,excepted_endpoints,0
 vrast,exceptions,2
-vrast,hold_slack_ns,0.006984
+vrast,hold_slack_ns,0.007711
 vrast,period_ns,0.943
-vrast,power_mw,121.193
+vrast,power_mw,121.295
 vrast,quad_lane_efficiency,0.99
-vrast,setup_slack_ns,0.014283
+vrast,setup_slack_ns,0.014936
 vrast,synth_cells,74816
 vrast,timed_endpoints,56024
-vrast,wire_length_um,798907
+vrast,wire_length_um,800942
