@@ -11,10 +11,12 @@ width, its stations, the layers of its routed wires, and the delay of every
 routed segment between two stations, taken from extracted parasitics and
 compared with the 943 ps period.
 
-Every figure in this plan comes from run route_06, the final layout (commit
-7b1f980 after the ECO stage). The bus figures are measured by
-``make bus-report`` and the shift figures by ``make shift-timing`` (see
-Measuring the figures).
+The bus figures in this plan come from the released layout route_07, and
+``make bus-report`` regenerates their report from the final layout. The
+layout route_07 is commit 012f4bb after the ECO stage. It keeps the
+floorplan, the stations and the RTL of route_06 (commit 7b1f980) and adds
+the flow's timing repair at global routing. The shift figures of route_07
+are measured by ``make shift-timing``.
 
 Buses and their spans
 ---------------------
@@ -29,20 +31,21 @@ the bus at the slow corner.
 ============================= ================= ========= ========== ============
 bus                           width (bits)      stations  span (um)  worst slack
 ============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +230.9 ps
-tile bus                      398, then 319     5         161.7      +19.8 ps
-record bus                    401               4         80.3       +154.3 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +70.0 ps
-save-area bus                 256               6         384.8      +95.0 ps
-register distribution         3 out, 30 back    7 + pins  95.6       +168.1 ps
-primitive input               257               2 + pins  102.1      +13.2 ps
-quad bus                      257               4 + pins  79.0       +227.6 ps
+attribute pipe                128               4 + pins  539.4      +227.2 ps
+tile bus                      398, then 319     5         161.7      +14.4 ps
+record bus                    401               4         80.3       +149.6 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +43.8 ps
+save-area bus                 256               6         384.8      +25.0 ps
+register distribution         3 out, 30 back    7 + pins  95.6       +168.2 ps
+primitive input               257               2 + pins  102.1      +38.0 ps
+quad bus                      257               4 + pins  79.0       +228.9 ps
 ============================= ================= ========= ========== ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
 members reach further, as the sections below show. The worst setup slack of
-the whole layout in the same session is +8.9 ps.
+the whole layout in the same session is +14.4 ps, the same as that of the
+tile bus from the walker to the Z read.
 
 Station columns
 ^^^^^^^^^^^^^^^
@@ -53,7 +56,7 @@ A column keeps its registers inside it but does not keep other cells out,
 and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
-below are those that the flow printed when it placed route_06.
+below are those that the flow printed when it placed route_07.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
@@ -101,7 +104,7 @@ The attribute pipe carries ``attr_in`` to ``attr_out`` through four flop
 stages, with no reset and no enable. As the specification places them, the
 first stage stands just east of the save area, the second and third at a
 third and two thirds of the strip, and the fourth at the east edge. On
-route_06 every stage lies inside its column. Each segment between two stages
+route_07 every stage lies inside its column. Each segment between two stages
 is a chain of repeaters, mostly on M4 and M6, and takes at most about half
 the period.
 
@@ -109,7 +112,7 @@ the period.
 station        edge  registers                  members x (um)
 ============== ===== ========================== ======= ==========================
 west pins            ``attr_in``                128     0.0
-stage 1        0     ``u_attr_pipe.stage1``     128     56.8 (53.9 to 60.3)
+stage 1        0     ``u_attr_pipe.stage1``     128     56.9 (53.9 to 60.4)
 stage 2        1     ``u_attr_pipe.stage2``     128     179.8 (176.9 to 183.5)
 stage 3        2     ``u_attr_pipe.stage3``     128     361.1 (357.8 to 362.6)
 stage 4        3     ``u_attr_pipe.stage4``     128     525.7 (523.2 to 527.9)
@@ -117,13 +120,13 @@ east pins      4     ``attr_out``               128     539.4
 ============== ===== ========================== ======= ==========================
 
 =================== ========== ====== ========== =============== ==============================
-segment (route_06)  delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)  delay (ps) share  slack (ps) wire, repeaters layers
 =================== ========== ====== ========== =============== ==============================
-west pins, stage 1  213.9      23%    +230.9     14.2, 199.7     M4 29%, M2 26%, M6 19%, M5 14%
-stage 1, stage 2    489.4      52%    +354.8     15.3, 342.3     M6 45%, M4 43%
-stage 2, stage 3    457.1      48%    +385.9     25.1, 302.0     M4 66%, M6 18%, M2 12%
-stage 3, stage 4    391.1      41%    +474.5     19.0, 239.5     M4 68%, M6 16%, M2 14%
-stage 4, east pins  156.3      17%    +341.7     2.6, 78.9       M4 52%, M6 25%, M3 11%, M2 10%
+west pins, stage 1  216.9      23%    +227.2     22.1, 194.8     M4 26%, M2 25%, M6 23%, M5 14%
+stage 1, stage 2    503.0      53%    +338.3     15.3, 355.4     M6 48%, M4 42%
+stage 2, stage 3    464.2      49%    +376.0     23.4, 315.9     M4 67%, M6 18%, M2 11%
+stage 3, stage 4    358.9      38%    +494.6     16.5, 227.3     M4 70%, M2 14%, M6 14%
+stage 4, east pins  156.3      17%    +341.7     2.8, 74.9       M4 52%, M6 26%, M3 11%, M2 10%
 =================== ========== ====== ========== =============== ==============================
 
 The slack of the first segment is measured against the 420 ps input budget
@@ -150,17 +153,18 @@ tile queue     10    ``u_fine.queue``, ``u_fine.tile_*``            2,891   339.
 ============== ===== ============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ==============================
-segment (route_06)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ==============================
-walker, Z read (estimate)      847.0      90%    +27.0      19.9, 141.7     M4 31%, M6 31%, M3 18%, M2 13%
-Z read, Z test (estimate)      854.2      91%    +19.8      4.2, 93.9       M3 38%, M4 23%, M2 21%, M5 11%
-Z test, tile station           660.3      70%    +221.3     32.3, 355.9     M4 34%, M3 31%, M2 14%, M5 14%
-tile station, tile queue       812.5      86%    +55.2      20.7, 110.1     M4 31%, M3 24%, M6 19%, M2 14%
+walker, Z read (estimate)      859.8      91%    +14.4      15.5, 68.7      M4 33%, M6 26%, M3 21%, M2 13%
+Z read, Z test (estimate)      855.5      91%    +21.5      8.2, 59.4       M3 37%, M4 25%, M2 21%, M5 12%
+Z test, tile station           657.0      70%    +224.9     32.1, 354.5     M4 33%, M3 31%, M2 14%, M5 14%
+tile station, tile queue       804.7      85%    +61.7      22.0, 136.4     M4 31%, M3 24%, M6 20%, M2 14%
 ============================== ========== ====== ========== =============== ==============================
 
 The first two segments hold the tile classification and the Z test. They are
 mostly logic and keep the least slack of the bus. The worst path of the
-second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``.
+second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``. On route_07 the
+first keeps the least slack of every bus.
 
 Record bus
 ----------
@@ -182,12 +186,12 @@ walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     559     176
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_06)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-setup, store (estimate)        425.1      45%    +418.0     13.6, 232.9     M5 29%, M6 24%, M4 19%, M3 15%
-setup, offer                   351.0      37%    +502.6     34.8, 134.7     M4 38%, M6 26%, M5 15%, M3 11%
-store, offer (estimate)        446.1      47%    +412.2     49.1, 83.7      M6 27%, M4 24%, M5 23%, M3 12%
-offer, walker                  686.1      73%    +154.3     13.8, 159.1     M4 47%, M3 16%, M2 15%, M6 13%, M5 10%
+setup, store (estimate)        435.9      46%    +407.7     14.0, 240.7     M5 29%, M6 24%, M4 19%, M3 15%
+setup, offer                   351.7      37%    +501.9     42.1, 139.8     M4 38%, M6 27%, M5 15%, M3 12%
+store, offer (estimate)        443.5      47%    +414.2     54.9, 87.1      M6 27%, M4 24%, M5 23%, M3 11%
+offer, walker                  703.2      75%    +149.6     12.3, 194.5     M4 47%, M3 16%, M2 15%, M6 12%, M5 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Acknowledge-to-credit return
@@ -218,14 +222,14 @@ west pins            ``prim_credit``                                   7       0
 ============== ===== ================================================= ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_06)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-east pins, ack port            179.8      19%    +216.1     13.9, 165.8     M6 50%, M5 19%, M4 15%, M7 11%
-ack port, compare              799.0      85%    +70.0      25.2, 95.3      M3 37%, M4 26%, M2 13%, M6 11%
-compare, middle                675.7      72%    +191.1     10.1, 53.5      M4 36%, M3 27%, M6 20%, M2 16%
-middle, free count             339.2      36%    +518.9     12.0, 102.3     M4 78%
-free count, credit port        404.4      43%    +472.7     47.4, 182.6     M4 49%, M6 36%
-credit port, west pins         331.7      35%    +189.0     19.5, 240.1     M6 30%, M4 22%, M3 18%, M5 16%, M7 10%
+east pins, ack port            176.3      19%    +219.2     12.3, 163.9     M6 50%, M5 20%, M4 15%, M7 10%
+ack port, compare              814.4      86%    +43.8      15.8, 122.7     M3 34%, M4 26%, M6 15%, M2 14%
+compare, middle                672.1      71%    +194.3     10.1, 38.2      M6 47%, M4 20%, M3 19%, M2 13%
+middle, free count             335.9      36%    +522.1     12.2, 102.5     M4 69%, M6 18%
+free count, credit port        389.7      41%    +486.5     43.5, 169.5     M4 48%, M6 37%
+credit port, west pins         320.4      34%    +202.6     13.0, 194.3     M6 34%, M4 19%, M5 19%, M7 12%, M3 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Save-area bus
@@ -259,15 +263,15 @@ reload               ``u_ctx.low_word``, ``u_ctx.high_word``                    
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_06)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             355.1      38%    +530.3     63.5, 0.0       M5 29%, M6 22%, M3 15%, M4 15%, M7 12%
-copy, save area (estimate)         498.3      53%    +368.1     27.4, 341.2     M6 45%, M4 21%, M5 10%
-sequencer, save area (estimate)    735.0      78%    +114.3     56.5, 369.3     M6 50%, M4 21%, M5 10%
-sequencer, store (estimate)        680.3      72%    +152.3     47.5, 151.5     M6 71%, M4 17%
-checkpoint, save area (estimate)   765.1      81%    +95.0      66.2, 215.3     M6 67%, M7 14%
-save area, reload (estimate)       490.8      52%    +358.9     37.4, 143.8     M6 49%, M5 25%, M4 14%
-reload, store (estimate)           539.3      57%    +308.9     19.7, 376.1     M6 35%, M5 24%, M4 16%, M3 12%
+store, copy (estimate)             354.8      38%    +529.9     63.5, 0.0       M5 30%, M6 23%, M4 15%, M3 14%, M7 12%
+copy, save area (estimate)         485.0      51%    +383.3     73.7, 228.6     M6 43%, M4 22%, M5 12%, M3 10%
+sequencer, save area (estimate)    735.5      78%    +113.1     48.2, 335.6     M6 49%, M4 22%, M5 10%
+sequencer, store (estimate)        680.8      72%    +150.9     51.5, 148.6     M6 72%, M4 16%
+checkpoint, save area (estimate)   834.2      88%    +25.0      57.6, 253.6     M6 73%, M7 17%
+save area, reload (estimate)       499.7      53%    +350.0     31.2, 154.5     M6 50%, M5 26%, M4 14%
+reload, store (estimate)           551.7      59%    +297.0     18.4, 389.3     M6 36%, M5 25%, M4 15%, M3 12%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
@@ -302,15 +306,15 @@ north pins           ``reg_ack``, ``reg_rdata``                                 
 ============== ===== ============================================================ ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_06)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-north pins, request                183.2      19%    +168.1     2.0, 181.2      M4 49%, M2 25%, M3 22%
-request, control                   433.2      46%    +439.8     10.4, 0.0       M3 51%, M4 33%, M2 10%
-control, Z banks (estimate)        638.6      68%    +216.2     32.7, 263.6     M5 33%, M7 18%, M4 17%, M3 14%, M6 12%
-control, sequencer                 452.8      48%    +428.2     18.8, 90.9      M4 33%, M6 23%, M3 19%, M2 18%
-sources, samples                   603.0      64%    +242.3     54.1, 247.4     M4 36%, M6 36%, M3 10%
-samples, read-out                  289.7      31%    +585.6     1.7, 50.2       M3 59%, M5 18%, M4 14%
-read-out, north pins               151.4      16%    +256.1     2.5, 73.3       M4 47%, M3 27%, M2 19%
+north pins, request                183.3      19%    +168.2     2.7, 180.6      M4 48%, M2 26%, M3 22%
+request, control                   435.3      46%    +438.3     9.8, 0.0        M3 47%, M4 35%
+control, Z banks (estimate)        641.6      68%    +213.2     35.5, 233.5     M5 32%, M4 18%, M7 18%, M3 15%, M6 11%
+control, sequencer                 465.3      49%    +415.1     13.7, 86.8      M6 36%, M4 27%, M3 17%, M2 13%
+sources, samples                   568.2      60%    +279.0     70.6, 250.4     M4 38%, M6 31%, M3 11%
+samples, read-out                  292.5      31%    +582.9     1.8, 50.0       M3 56%, M5 21%, M4 14%
+read-out, north pins               149.7      16%    +256.8     1.9, 74.5       M4 41%, M3 27%, M2 20%
 ================================== ========== ====== ========== =============== ======================================
 
 The worst path from the sources starts at ``u_prim_in.sender_credits`` in
@@ -322,7 +326,7 @@ Primitive input and quad bus
 The primitive input and the quad bus are not buses with stations in the
 architecture, but they meet the strip's two short edges with 257 bits each.
 The quad port registers stand in the east column. The port registers of the
-primitive input are not held, and on route_06 their mean lies east of the
+primitive input are not held, and on route_07 their mean lies east of the
 save area, with single members as far east as the setup stage.
 
 ============== ===== =============================================== ======= ==========================
@@ -339,19 +343,20 @@ east pins            ``quad_valid``, ``quad_data``                   257     539
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_06)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          299.0      32%    +163.0     65.1, 233.9     M6 31%, M5 22%, M4 21%, M3 11%
-input port, setup              848.7      90%    +13.2      26.6, 110.2     M4 28%, M6 23%, M3 18%, M2 15%, M5 11%
-block, number                  538.6      57%    +318.3     33.7, 197.3     M3 29%, M2 26%, M4 22%, M6 21%
-number, window (estimate)      623.8      66%    +227.6     70.8, 297.6     M5 32%, M4 26%, M6 14%, M7 14%
-window, quad port (estimate)   487.2      52%    +392.9     20.1, 220.2     M4 44%, M2 29%, M6 13%, M3 11%
-quad port, east pins           295.5      31%    +240.6     12.7, 191.8     M5 34%, M4 23%, M6 21%
+west pins, input port          303.2      32%    +155.4     76.6, 226.6     M6 35%, M5 21%, M4 18%, M3 10%, M7 10%
+input port, setup              836.3      89%    +38.0      16.4, 41.7      M4 28%, M6 27%, M3 18%, M2 13%, M5 12%
+block, number                  528.0      56%    +328.0     30.8, 189.9     M3 29%, M2 26%, M4 22%, M6 21%
+number, window (estimate)      622.7      66%    +228.9     63.0, 305.3     M5 32%, M4 25%, M6 14%, M7 13%
+window, quad port (estimate)   515.5      55%    +364.5     20.3, 246.0     M4 43%, M2 30%, M6 13%, M3 11%
+quad port, east pins           304.5      32%    +231.3     13.5, 203.4     M5 35%, M4 23%, M6 21%
 ============================== ========== ====== ========== =============== ======================================
 
-The segment from the input port to setup keeps the least slack of every bus
-on route_06. Its worst path runs from ``u_prim_in.port_data`` into the first
-setup stage.
+The segment from the input port to setup keeps the least slack of the two
+buses. It kept the least of every bus on route_06, and on route_07 the tile
+bus from the walker to the Z read keeps less. Its worst path runs from
+``u_prim_in.port_data`` into the first setup stage.
 
 Measuring the figures
 ---------------------
@@ -409,7 +414,7 @@ end to end. The report fails on a negative slack, on a kind of scan path
 with no path, on a scan data pin without a timed path, or on a figure that is
 not a number.
 
-On route_06 the slack in ps was as follows. There were 16 paths from the scan
+On route_07 the slack in ps was as follows. There were 16 paths from the scan
 inputs, 13,048 between flops and 16 to the scan outputs, and every chain was
 timed.
 
@@ -417,13 +422,13 @@ timed.
 corner    check  scan_in to    flop to      last flop to  whole mode flop to flop
                  first flop    flop (10 ns) scan_out                 at 943 ps
 ========= ====== ============= ============ ============= ========== ================
-SS        setup  +6,721.1      +9,591.9     +6,657.1      +6,003.4   +534.9
-FF        hold   +21.0         +7.1         +97.8         +7.1       +7.1
+SS        setup  +6,712.5      +9,633.9     +6,637.6      +5,998.9   +576.9
+FF        hold   +12.6         +8.3         +100.9        +8.3       +8.3
 ========= ====== ============= ============ ============= ========== ================
 
 The worst setup path between flops at 943 ps ends at
-``u_prim_in.port_data[22]``, and the worst hold path at
-``u_prim_store.walk_record[199]``.
+``u_ctx.low_word[235]``, and the worst hold path at
+``u_prim_store.walk_record[101]``.
 
 To check that the report fails, ``tests/cases/shift_short_period.mk`` sets
 ``SHIFT_PERIOD_PS`` to 150 ps, and you run it with
@@ -464,7 +469,7 @@ from these.
 Open points
 -----------
 
-route_06 still departs from the plan in the ways below, and a later pass must
+route_07 still departs from the plan in the ways below, and a later pass must
 settle each of them. None is changed here.
 
 - The port registers of ``prim_valid`` and ``prim_data`` stand east of the
@@ -479,12 +484,18 @@ settle each of them. None is changed here.
   save area in one cycle. Row RC-7 of the design review names the remedy, one register
   station beside the macros at the cost of a cycle for each copy word and
   reload read. A later pass must decide whether it is needed.
-- Five segments keep less than 100 ps of setup slack. They are the primitive
-  input from its port registers to setup, the tile bus from the walker to
-  the Z read and from there to the Z test, the tile bus into the tile queue,
-  and the acknowledge compare. Each is mostly logic rather than wire. A
-  station on any of them costs a cycle of the first-quad or the acknowledge
-  path, and each of these has one cycle in hand. Any change of placement or
-  RTL must be measured again against these segments.
-- A sign-off run of route_06 must confirm these figures and give hold on the
-  bus segments.
+- Six segments keep less than 100 ps of setup slack. Five of them are the
+  primitive input from its port registers to setup, the tile bus from the
+  walker to the Z read and from there to the Z test, the tile bus into the
+  tile queue, and the acknowledge compare. Each of these five is mostly
+  logic rather than wire. A station on any of them costs a cycle of the
+  first-quad or the acknowledge path, and each of these has one cycle in
+  hand. The sixth is the checkpoint header into the save area, which fell
+  from +95.0 ps on route_06 to +25.0 ps on route_07 and belongs to the
+  save-area point above. Any change of placement or RTL must be measured
+  again against these segments.
+
+The whole sign-off run of route_07 passed, with a worst setup slack of +14.9
+ps and a worst hold slack of +7.7 ps (FF) over the whole layout, so hold is
+met on every bus segment. Sign-off gives no figure for each segment, so the
+segment figures in this plan rest on the flow's extraction alone.
