@@ -201,3 +201,49 @@ tools-present:
 	  if ! command -v $$tool > /dev/null; then echo "ci: missing tool $$tool"; exit 1; fi; \
 	done
 	@echo "ci: every tool is present"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The router writes every view that comes from its own database. The views'
+# folders are set here rather than in the Makefile's section, because these
+# rules' targets need them when this file is read.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_LAYOUT = $(VIEWS_DIR)/layout
+VIEWS_CORNERS = SS TT FF
+VIEWS_THREADS ?= 4
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vrast_$(corner).spef)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vrast_$(corner).lib)
+
+# Netlists and abstract
+$(VIEWS_DIR)/vrast.v $(VIEWS_DIR)/vrast_pg.v $(VIEWS_DIR)/vrast.lef &: $(VIEWS_LAYOUT)/6_final.odb flow/views_layout.tcl
+	@echo "views: netlists and abstract"
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_LAYOUT)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/layout.log; false)
+	grep '^views:' $(VIEWS_WORK)/layout.log
+
+# Parasitics of every corner
+$(VIEWS_SPEFS) &: $(VIEWS_LAYOUT)/6_final.odb flow/views_parasitics.tcl
+	@echo "views: parasitics"
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_LAYOUT)/6_final.odb VIEWS_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	  VIEWS_RC=$(ASAP7)/setRC.tcl VIEWS_RULES=$(ASAP7)/rcx_patterns.rules VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit flow/views_parasitics.tcl > $(VIEWS_WORK)/parasitics.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/parasitics.log; false)
+	grep '^views:' $(VIEWS_WORK)/parasitics.log
+
+# Timing model at one corner
+# Each corner reads only its own cell libraries, with the SRAMs' typical view.
+$(VIEWS_DIR)/vrast_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/vrast_%.spef $(VIEWS_DIR)/vrast_func.sdc flow/views_timing.tcl
+	@echo "views: timing model at $*"
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_CORNER=$* VIEWS_LIBS="$(subst _SS_,_$*_,$(CELL_LIBS)) $(MACRO_LIBS)" VIEWS_ODB=$(VIEWS_LAYOUT)/6_final.odb \
+	  VIEWS_SPEF=$(VIEWS_DIR)/vrast_$*.spef VIEWS_SDC=$(VIEWS_DIR)/vrast_func.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/timing_$*.log; false)
+	grep '^views:' $(VIEWS_WORK)/timing_$*.log
