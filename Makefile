@@ -118,9 +118,11 @@ clock-report:
 	  openroad -exit -threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT); \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# Draw the routed layout
-picture-routed: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_LEFS="$(KIT_LEFS)" \
+# Draw the routed layout of the final folder
+# FINAL_RESULTS is set further down, so the DEF is named in the recipe only.
+picture-routed:
+	test -f $(FINAL_RESULTS)/6_final.def
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_LEFS="$(KIT_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------------------
@@ -293,3 +295,148 @@ shift-timing:
 # final layout and the whole sign-off
 signoff: eco
 	FINAL_RESULTS=$(ECO_RESULTS) bash scripts/signoff_checks.sh
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The views are written from the final layout in FINAL_RESULTS into VIEWS_DIR
+# (build/views), and the router's rules for them stand in tools/tools.mk. They
+# follow the final database, which make eco writes, so make views never runs
+# the flow itself.
+
+VIEWS_MODES = func shift
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/vrast_$(mode).sdc)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,vrast.gds vrast.v vrast_pg.v vrast.lef) $(VIEWS_SPEFS) \
+  $(VIEWS_SDCS) $(VIEWS_LIBERTY)
+VIEWS_CORNER_LIBS = $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(subst _SS_,_$(corner)_,$(CELL_LIBS))")
+
+.PHONY: views views-commit views-check-liberty views-check-liberty-bad
+
+# Write every hand-off view
+views: $(VIEWS_FILES)
+	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+
+# Copy the final layout and its GDS
+$(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/vrast.gds &: $(FINAL_RESULTS)/6_final.odb
+	@echo "views: final layout from $(FINAL_RESULTS)"
+	mkdir -p $(VIEWS_LAYOUT)
+	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.def $(VIEWS_LAYOUT)/
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/vrast.gds
+
+# Constraints of one mode as the top reads them
+# openroad reads the routed DEF with the parasitics of every corner, so that
+# the port budgets resolve to one reference register for all corners.
+$(VIEWS_DIR)/vrast_%.sdc: constraints/vrast_%.sdc $(VIEWS_LAYOUT)/6_final.def $(VIEWS_SPEFS) flow/views_sdc.tcl
+	@echo "views: $* constraints"
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_DEF=$(VIEWS_LAYOUT)/6_final.def VIEWS_LEFS="$(KIT_LEFS)" \
+	  VIEWS_CORNERS="$(VIEWS_CORNERS)" $(VIEWS_CORNER_LIBS) VIEWS_MACRO_LIBS="$(MACRO_LIBS)" \
+	  VIEWS_SPEF_DIR=$(VIEWS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/sdc_$*.log; false)
+	grep '^views:' $(VIEWS_WORK)/sdc_$*.log
+
+# Copy the abstract and the timing models into views/
+views-commit: $(VIEWS_DIR)/vrast.lef $(VIEWS_LIBERTY)
+	mkdir -p views
+	cp $^ views/
+	@echo "views: copied $(notdir $^) into views/"
+
+# Compare the timing models with flat timing of the routed netlist
+# The bound is derived in the integration notes.
+LIBERTY_BOUND_PS ?= 2.0
+LIBERTY_CHECK_DIR = $(VIEWS_DIR)/check_liberty
+LIBERTY_BAD_DIR = $(VIEWS_DIR)/check_liberty_bad
+LIBERTY_ENV = LIBERTY_NETLIST=$(VIEWS_DIR)/vrast.v LIBERTY_SDC=$(VIEWS_DIR)/vrast_func.sdc \
+  LIBERTY_MACRO_LIBS="$(MACRO_LIBS)" LIBERTY_BOUND_PS=$(LIBERTY_BOUND_PS) \
+  $(foreach corner,$(VIEWS_CORNERS),LIBERTY_CELL_LIBS_$(corner)="$(subst _SS_,_$(corner)_,$(CELL_LIBS))" \
+    LIBERTY_SPEF_$(corner)=$(VIEWS_DIR)/vrast_$(corner).spef LIBERTY_MODEL_$(corner)=$(VIEWS_DIR)/vrast_$(corner).lib)
+views-check-liberty: $(VIEWS_DIR)/vrast.v $(VIEWS_DIR)/vrast_func.sdc $(VIEWS_SPEFS) $(VIEWS_LIBERTY)
+	mkdir -p $(LIBERTY_CHECK_DIR)
+	$(LIBERTY_ENV) LIBERTY_CORNERS="$(VIEWS_CORNERS)" LIBERTY_OUT=$(LIBERTY_CHECK_DIR) \
+	  sta -no_init -no_splash -exit scripts/check_liberty.tcl 2>&1 | tee $(LIBERTY_CHECK_DIR)/check.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	grep -q '^LIBERTY PASS' $(LIBERTY_CHECK_DIR)/check.log
+
+# Show that the check fails on a model with one arc scaled
+# The case names the slow corner, whose flat timing is measured again.
+views-check-liberty-bad: $(VIEWS_DIR)/vrast.v $(VIEWS_DIR)/vrast_func.sdc $(VIEWS_SPEFS) $(VIEWS_DIR)/vrast_SS.lib
+	mkdir -p $(LIBERTY_BAD_DIR)
+	tclsh scripts/views_liberty_case.tcl tests/cases/liberty_scaled_arc.txt $(VIEWS_DIR)/vrast_SS.lib \
+	  $(LIBERTY_BAD_DIR)/vrast_SS.lib
+	$(LIBERTY_ENV) LIBERTY_CORNERS=SS LIBERTY_MODEL_SS=$(LIBERTY_BAD_DIR)/vrast_SS.lib LIBERTY_OUT=$(LIBERTY_BAD_DIR) \
+	  sta -no_init -no_splash -exit scripts/check_liberty.tcl > $(LIBERTY_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "views-check-liberty-bad: the check ended with $$status, not 1"; exit 1; fi
+	grep 'FAIL$$' $(LIBERTY_BAD_DIR)/check.log
+	grep '^LIBERTY FAIL' $(LIBERTY_BAD_DIR)/check.log
+	@echo "views-check-liberty-bad: the check failed on the scaled arc, as it should"
+
+# ---------------------------------------------------------------------------
+# Hand-off views: pictures, pin order and LEF check
+# ---------------------------------------------------------------------------
+# These read the final layout in FINAL_RESULTS. The pictures and the pin order
+# name the DEF in their recipes, so that they never start the flow.
+
+FLOORPLAN_PICTURE = $(BUILD)/vrast_floorplan.png
+PIN_ORDER_BAD_DIR = $(BUILD)/pin_order_bad
+CHECK_LEF ?= $(VIEWS_DIR)/vrast.lef
+CHECK_LEF_BAD_DIR = $(BUILD)/check_lef_bad
+
+.PHONY: picture-floorplan pin-order pin-order-bad views-check-lef views-check-lef-bad
+
+# Draw the floorplan: placed cells, macros by function, stations and edge pins
+# The drawing runs in openroad's GUI offscreen, with no saved GUI settings.
+picture-floorplan:
+	test -f $(FINAL_RESULTS)/6_final.def
+	mkdir -p $(dir $(FLOORPLAN_PICTURE))
+	rm -f $(FLOORPLAN_PICTURE)
+	PICTURE_MODE=floorplan PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(FLOORPLAN_PICTURE)) \
+	  PICTURE_LEFS="$(KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_settings -threads 4 -exit scripts/layout_picture.tcl
+	test -f $(FLOORPLAN_PICTURE)
+
+# Write the pin order of the final layout, checking every pin's edge and layer
+pin-order:
+	tclsh scripts/pin_order.tcl $(FINAL_RESULTS)/6_final.def doc/pin_order.rst
+
+# Show that the pin order fails on each bad case
+# Every case must end in PIN ORDER FAIL with the reason that it names.
+pin-order-bad:
+	mkdir -p $(PIN_ORDER_BAD_DIR)
+	for case in tests/cases/pin_*.def; do \
+	  name=$$(basename $$case .def); \
+	  echo "pin-order-bad: $$name"; \
+	  if tclsh scripts/pin_order.tcl $$case $(PIN_ORDER_BAD_DIR)/$$name.rst > $(PIN_ORDER_BAD_DIR)/$$name.log 2>&1; then \
+	    echo "pin-order-bad: $$name passed the pin order, which should fail"; exit 1; fi; \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expect" || { echo "pin-order-bad: $$name names no reason"; exit 1; }; \
+	  grep -F "$$expect" $(PIN_ORDER_BAD_DIR)/$$name.log || { echo "pin-order-bad: $$name failed for another reason"; exit 1; }; \
+	  grep '^PIN ORDER FAIL' $(PIN_ORDER_BAD_DIR)/$$name.log || exit 1; \
+	done
+	@echo "pin-order-bad: every case failed, as it should"
+
+# Compare the LEF abstract with the final DEF and the frozen die
+views-check-lef: $(CHECK_LEF)
+	tclsh scripts/check_lef_pins.tcl $(CHECK_LEF) $(FINAL_RESULTS)/6_final.def flow/config.mk
+
+# Show that the LEF check fails on each bad case
+# Each case is a sed script applied to a copy of the abstract. It must change
+# the copy, and the check must end in LEF PINS FAIL with the reason it names.
+views-check-lef-bad: $(CHECK_LEF)
+	mkdir -p $(CHECK_LEF_BAD_DIR)
+	for case in tests/cases/lef_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  echo "views-check-lef-bad: $$name"; \
+	  sed -f $$case $(CHECK_LEF) > $(CHECK_LEF_BAD_DIR)/$$name.lef || exit 1; \
+	  if cmp -s $(CHECK_LEF) $(CHECK_LEF_BAD_DIR)/$$name.lef; then \
+	    echo "views-check-lef-bad: $$name left the LEF unchanged"; exit 1; fi; \
+	  if tclsh scripts/check_lef_pins.tcl $(CHECK_LEF_BAD_DIR)/$$name.lef $(FINAL_RESULTS)/6_final.def flow/config.mk \
+	      > $(CHECK_LEF_BAD_DIR)/$$name.log 2>&1; then \
+	    echo "views-check-lef-bad: $$name passed the LEF check, which should fail"; exit 1; fi; \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expect" || { echo "views-check-lef-bad: $$name names no reason"; exit 1; }; \
+	  grep -F "$$expect" $(CHECK_LEF_BAD_DIR)/$$name.log || { echo "views-check-lef-bad: $$name failed for another reason"; exit 1; }; \
+	  grep '^LEF PINS FAIL' $(CHECK_LEF_BAD_DIR)/$$name.log || exit 1; \
+	done
+	@echo "views-check-lef-bad: every case failed, as it should"

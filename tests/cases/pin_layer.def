@@ -1,0 +1,28 @@
+# Pin order case: one north pin on M4
+# Run: tclsh scripts/pin_order.tcl tests/cases/pin_layer.def OUTPUT
+# Expect: reg_write is on M4, the north edge takes M5
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN vrast ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 539460 89910 ) ;
+PINS 4 ;
+    - prim_valid + NET prim_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 3728 ) N ;
+    - quad_valid + NET quad_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M6 ( -35 -16 ) ( 35 16 )
+        + FIXED ( 539425 6012 ) N ;
+    - reg_req + NET reg_req + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -35 ) ( 12 35 )
+        + FIXED ( 261084 89875 ) N ;
+    - reg_write + NET reg_write + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -35 ) ( 12 35 )
+        + FIXED ( 261564 89875 ) N ;
+END PINS
+END DESIGN
