@@ -72,21 +72,33 @@ puts $out "# Port drivers and loads are left to the top. The budgets count from 
 puts $out "# clock arrival at $reference_name,"
 puts $out "# [join $arrivals {, }]."
 
-# Write each derate once
-# The SRAMs' view is read once for each corner, so its derates come back
-# once for each copy and are written only once here.
+# Write each derate once, in a fixed order
+# The SRAMs' view is read once for each corner, so its derates come back once
+# for each copy, in an order that changes from run to run. They are written
+# together where the first one stood, the global ones first.
 set dropped 0
-set derates [dict create]
+set derates {}
+set derates_written 0
 foreach line [split [string trimright $text \n] \n] {
   if {[regexp {^\s*(set_driving_cell|set_load|set_input_transition|set_fanout_load)\s} $line]} {
     incr dropped
     continue
   }
   if {[regexp {^\s*set_timing_derate\s} $line]} {
-    if {[dict exists $derates $line]} continue
-    dict set derates $line 1
+    lappend derates $line
+    continue
+  }
+  if {[llength $derates] && !$derates_written} {
+    set unique [lsort -unique $derates]
+    foreach derate [concat [lsearch -all -inline -not $unique *get_lib_cells*] [lsearch -all -inline $unique *get_lib_cells*]] {
+      puts $out $derate
+    }
+    set derates_written 1
   }
   puts $out $line
+}
+if {[llength $derates] && !$derates_written} {
+  error "views: the derates were the last lines of the written constraints"
 }
 close $out
 file rename -force $path.tmp $path

@@ -125,7 +125,7 @@ if {[info exists ::env(LIBERTY_SIDE)]} {
   }
   close $figures
   puts "liberty: $corner $side figures written"
-  return
+  exit 0
 }
 
 # Write the model's wrapper from the netlist's port list
@@ -160,6 +160,7 @@ set failures 0
 set timer [info nameofexecutable]
 set script [info script]
 foreach side {flat model} {
+  puts "liberty: $side timing at [join $corners {, }]"
   set sessions {}
   foreach corner $corners {
     set ::env(LIBERTY_SIDE) $side
@@ -267,7 +268,7 @@ foreach corner $corners {
 puts ""
 puts [format "liberty: worst time difference %.3f ps (%s), bound %.1f ps" $worst $worst_where $bound]
 if {$failures} {
-  puts "LIBERTY FAIL: $failures figures or sessions outside the check"
+  puts "LIBERTY FAIL: $failures failed figures or sessions"
   exit 1
 }
 puts "LIBERTY PASS"
