@@ -317,11 +317,18 @@ views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
 
 # Copy the final layout and its GDS
-$(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/vrast.gds &: $(FINAL_RESULTS)/6_final.odb
+# The copies are compared with the layout at every call and replaced only where
+# they differ, so that another FINAL_RESULTS, even an older one, rebuilds the
+# views and an unchanged one rebuilds nothing.
+.PHONY: views-layout-compare
+views-layout-compare:
+$(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.def $(VIEWS_DIR)/vrast.gds &: $(FINAL_RESULTS)/6_final.odb views-layout-compare
 	@echo "views: final layout from $(FINAL_RESULTS)"
 	mkdir -p $(VIEWS_LAYOUT)
-	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.def $(VIEWS_LAYOUT)/
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/vrast.gds
+	for name in 6_final.odb 6_final.def 6_final.gds; do test -f $(FINAL_RESULTS)/$$name || exit 1; done
+	cmp -s $(FINAL_RESULTS)/6_final.odb $(VIEWS_LAYOUT)/6_final.odb || cp $(FINAL_RESULTS)/6_final.odb $(VIEWS_LAYOUT)/
+	cmp -s $(FINAL_RESULTS)/6_final.def $(VIEWS_LAYOUT)/6_final.def || cp $(FINAL_RESULTS)/6_final.def $(VIEWS_LAYOUT)/
+	cmp -s $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/vrast.gds || cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/vrast.gds
 
 # Constraints of one mode as the top reads them
 # openroad reads the routed DEF with the parasitics of every corner, so that
@@ -343,7 +350,7 @@ views-commit: $(VIEWS_DIR)/vrast.lef $(VIEWS_LIBERTY)
 	@echo "views: copied $(notdir $^) into views/"
 
 # Compare the timing models with flat timing of the routed netlist
-# The bound is derived in the integration notes.
+# The integration notes give the reason for the bound (section Views).
 LIBERTY_BOUND_PS ?= 2.0
 LIBERTY_CHECK_DIR = $(VIEWS_DIR)/check_liberty
 LIBERTY_BAD_DIR = $(VIEWS_DIR)/check_liberty_bad
@@ -383,7 +390,7 @@ PIN_ORDER_BAD_DIR = $(BUILD)/pin_order_bad
 CHECK_LEF ?= $(VIEWS_DIR)/vrast.lef
 CHECK_LEF_BAD_DIR = $(BUILD)/check_lef_bad
 
-.PHONY: picture-floorplan pin-order pin-order-bad views-check-lef views-check-lef-bad
+.PHONY: picture-floorplan pin-order pin-order-compare pin-order-bad views-check-lef views-check-lef-bad
 
 # Draw the floorplan: placed cells, macros by function, stations and edge pins
 # The drawing runs in openroad's GUI offscreen, with no saved GUI settings.
@@ -399,6 +406,15 @@ picture-floorplan:
 # Write the pin order of the final layout, checking every pin's edge and layer
 pin-order:
 	tclsh scripts/pin_order.tcl $(FINAL_RESULTS)/6_final.def doc/pin_order.rst
+
+# Compare the committed pin order with the final layout's
+PIN_ORDER_BUILT = $(BUILD)/pin_order/pin_order.rst
+pin-order-compare:
+	mkdir -p $(dir $(PIN_ORDER_BUILT))
+	tclsh scripts/pin_order.tcl $(FINAL_RESULTS)/6_final.def $(PIN_ORDER_BUILT)
+	diff doc/pin_order.rst $(PIN_ORDER_BUILT) || \
+	  { echo "pin-order-compare: doc/pin_order.rst differs from the final layout; run make pin-order"; exit 1; }
+	@echo "pin-order-compare: doc/pin_order.rst equals the final layout's pin order"
 
 # Show that the pin order fails on each bad case
 # Every case must end in PIN ORDER FAIL with the reason that it names.

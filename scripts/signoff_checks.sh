@@ -42,6 +42,17 @@ check slvt make slvt PLACED_DEF="$final/6_final.def"
 check utilization make check-floorplan PLACED_DEF="$final/6_final.def"
 check clock-tree make clock-report CLOCK_DEF="$final/6_final.def" CLOCK_SPEF="$final/6_final.spef"
 
+# Hand-off views and their checks
+# The whole sign-off compares the committed abstract and timing models with
+# these, so the views are built first.
+check views make views FINAL_RESULTS="$final"
+check views-lef make views-check-lef FINAL_RESULTS="$final"
+check views-lef-bad make views-check-lef-bad FINAL_RESULTS="$final"
+check views-liberty make views-check-liberty FINAL_RESULTS="$final"
+check views-liberty-bad make views-check-liberty-bad FINAL_RESULTS="$final"
+check pin-order make pin-order-compare FINAL_RESULTS="$final"
+check pin-order-bad make pin-order-bad
+
 # Whole sign-off run
 check signoff signoff run signoff/vrast.toml -j 4
 
