@@ -13,7 +13,8 @@ puts "views: layout $::env(VIEWS_ODB), design $design, corner $corner"
 
 # Time the routed layout with its parasitics
 # The constraints name no port driver, which the model would otherwise count
-# into every arc. The derates stay, so the model carries the block's margins.
+# into every arc. The model's delay arcs are written without the global
+# derates, so the top's own derates reach them once.
 read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
