@@ -2,7 +2,8 @@ Vandalia-RAST integration notes
 ===============================
 
 Vandalia-RAST is the raster engine of one graphics cluster, and the cluster
-top carries one copy of it. This guide is for you as the cluster
+top carries one copy of it. The GPU has twelve clusters, so the same views
+serve twelve placements of the block. This guide is for you as the cluster
 integrator. It gives what the top must provide and what it may assume about
 the hardened block ``vrast``: its outline and pins, its clock, the port
 budgets, reset, scan, supplies, keep-outs and the views that are handed off.
@@ -59,16 +60,27 @@ balance its own tree to it. The latency is the mean clock arrival at the
 block's port registers, which is also the point that every port budget
 counts from.
 
-=========== ======================== ================================
-corner      latency to balance to    latest register (insertion)
-=========== ======================== ================================
-SS          230.8 ps                 245.3 ps
-TT          175.2 ps
-FF          144.7 ps
-=========== ======================== ================================
+=========== ===================== ========================== =================
+corner      latency to balance to clock tree in the model    model's minimum
+                                                             period
+=========== ===================== ========================== =================
+SS          230.8 ps              199.6 to 242.4 ps          929.0 ps
+TT          175.2 ps              153.4 to 187.0 ps          742.2 ps
+FF          144.7 ps              126.3 to 155.9 ps          647.3 ps
+=========== ===================== ========================== =================
 
-The latencies come from the sign-off run of route_07, and the insertion at
-SS from the clock report of the same layout.
+The latencies to balance to come from the sign-off run of route_07. The
+clock tree columns give the earliest and the latest register that the timing
+models state, timed with the SPEF views. The models' clock arrives about 5 ps
+earlier than sign-off's at each corner. The two differ in how the clock port
+is driven, since sign-off's constraints drive every input, the clock too,
+through a ``BUFx4_ASAP7_75t_R`` and the SDC views name no driver, and in
+their extraction. The split between the two causes was not measured. The
+latest register at SS is 245.3 ps in the clock report of route_07.
+
+If your top is timed with the timing models, they already carry the clock
+tree, so balance the top's tree to the models' figures. If you time the top
+flat with the block's netlist, balance to the latency in the first column.
 
 Port budgets and hold
 ---------------------
@@ -82,9 +94,14 @@ driver to the pin counts against the budget.
 Every input and output has a minimum delay of 0 ps. Hold at the block's
 ports is therefore met inside the block for any top path whose delay is at
 least 0 ps after the clock, with the specification's hold uncertainty of 8 ps.
+
 Keep a further hold margin of 6 ps at the top on paths into and out of the
-block, because hold read from a block's timing model in a top has been seen
-to lie 4 to 6 ps better than in flat timing of the same paths.
+block. The timing models agree with flat timing of the routed block within
+0.62 ps (see Views), so the margin does not cover the models. It covers the
+top's own clock tree, which drives the block's clock pin with another slew
+than the block alone sees. Hold paths inside a hardened block have been seen
+to read 4 to 6 ps worse in flat timing of a whole top than in the block
+alone. The block's own hold at FF in sign-off is 7.7 ps (route_07).
 
 Reset
 -----
@@ -156,11 +173,12 @@ Views
 -----
 
 ``make views`` builds every view from the final layout into
-``build/views/``. ``make views-check-lef`` compares the abstract with the final
-DEF and the frozen die, and ``make views-check-liberty`` compares the timing
-models with flat timing of the routed netlist. ``make signoff`` does not yet
-build the views, and the abstract and the timing models are not yet committed
-with a check that they equal the ones just built.
+``build/views/``, and ``make signoff`` builds them after its own layout checks
+and before the whole sign-off run. The LEF abstract and the three timing
+models are also committed in ``views/``, and the sign-off run fails unless
+they equal the ones just built. The GDS, the netlists, the SPEF and the SDC
+are built only. Each view says in its first line that it is generated and by
+which make target.
 
 =============== ====================== =========== ==============================
 view            make target            corner      file
@@ -172,9 +190,76 @@ SPEF            ``make views``         SS, TT, FF  ``build/views/vrast_SS.spef``
                                                    and the other corners
 SDC             ``make views``         all         ``build/views/vrast_func.sdc``,
                                                    ``build/views/vrast_shift.sdc``
-LEF abstract    ``make views``         all         ``build/views/vrast.lef``
-Liberty         ``make views``         SS, TT, FF  ``build/views/vrast_SS.lib``
-                                                   and the other corners
+LEF abstract    ``make views``         all         ``views/vrast.lef``, committed
+Liberty         ``make views``         SS, TT, FF  ``views/vrast_SS.lib`` and the
+                                                   other corners, committed
 pin order       ``make pin-order``     all         doc, Vandalia-RAST pin order
 bus plan        ``make bus-report``    SS          doc, Vandalia-RAST bus plan
 =============== ====================== =========== ==============================
+
+``make views-commit`` copies the abstract and the timing models into
+``views/`` after a change of the layout.
+
+Netlists
+~~~~~~~~
+
+``vrast.v`` holds every cell that carries a signal, and leaves out the fill,
+decap and tap cells. ``vrast_pg.v`` holds every cell, those too, with its
+supply pins connected to VDD and VSS, for LVS of the top.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, so the three SPEF files come from
+one extraction of the final layout and differ only in their first line. The
+sign-off run extracts the layout on its own, so its figures differ a little
+from timing with the SPEF views.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC views hold the clock, the port budgets, the case analysis of each mode
+and the derates, and they name no port driver or load, which the top gives.
+Every port budget counts from the clock arrival at one register,
+``u_ctx.copy_record[88]$_DFFE_PP_/CLK``, which lies within 0.2 ps of the mean
+arrival at the port registers at every corner. It arrives at 226.1 ps at SS,
+170.6 ps at TT and 140.1 ps at FF with the SPEF views. The shift mode
+counts from another register of the same kind, named in its file.
+
+The derates are 5% on every cell and wire, early and late, and a further 10%
+on the SRAMs, whose kit view is typical only.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session that reads only its own corner's
+cells, from the routed layout, the SPEF view and the functional SDC view. A
+model written with several corners loaded has been seen to take the slow
+corner's clock-to-output at the fast one, which hides hold at the top. The
+SDC that the models are written from names no driver on the clock port,
+since that driver's delay would otherwise be counted into every arc.
+
+The models hold timing only. They carry no power data, and their area
+attribute is the sum of the areas of the block's instances, 24,988 um2, not
+the die's. Take the block's power from sign-off, 121.3 mW at SS in the
+functional mode with the bench's workload (route_07), and its size from the
+LEF abstract.
+
+The models' delay arcs carry no global derate. Apply the top's own derates of
+5%, early and late, to the block as to any other cell, as the sign-off
+corners do.
+
+The Liberty check compares each model with flat timing of the routed
+netlist and its SPEF view at the same corner, both with the SDC view's clock,
+case analysis and derates, every input driven by a 20 ps slew and every
+output loaded with 4 fF. For a sample of 17 inputs and 12 outputs on all
+three edges, and for the clock pin, it compares the earliest and latest
+arrival that each input allows, each output's earliest and latest time after
+the clock, each pin's capacitance and the clock tree's earliest and latest
+register.
+
+Every time may differ by at most 2 ps. The bound lies well inside the hold
+margin that the top keeps, and is a quarter of the specification's hold
+uncertainty of 8 ps. The models interpolate their tables between the points
+at which they were written, and on route_07 the worst difference was 0.62 ps,
+at the scan output at FF. Capacitances may differ by at most 0.05 fF.
