@@ -29,6 +29,8 @@ trial_grt   trial     GDS, ECO,        +14.9     0          +7.7 (FF)       1   
                       timing checks
 route_07    012f4bb   GDS, ECO,        +14.9     0          +7.7 (FF)       1         0     12,322
                       sign-off
+release_1   558f565   GDS, ECO, views, +14.9     0          +7.7 (FF)       1         0     12,322
+                      release
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -46,5 +48,7 @@ to the west end. route_03 is commit a605653 with the M7 grid of the commit
 after it. Sign-off 1.6d read route_03 again with hold met, +7.7 ps at FF.
 The records are place_01.rst (place_01 and cts_01),
 route_01.rst (route_00, route_fail, route_01 to route_03), route_05.rst
-route_06.rst (stations_f and route_06) and route_07.rst (frozen, trial_grt
-and route_07).
+route_06.rst (stations_f and route_06), route_07.rst (frozen, trial_grt
+and route_07) and release_1_0.rst (release_1, the clean-checkout
+``make signoff`` and the release run of release 1.0, whose layout is
+byte-identical to route_07).
