@@ -51,7 +51,9 @@ a folder of its own, beside the run of ``make signoff``, and took 57 minutes::
 
 A third whole run with ``--record`` on the same build renewed
 ``runs/signoff.csv``, since a release run compares with the record and does
-not write it.
+not write it. It took 55 minutes, ended ``SIGNOFF PASS vrast: 29 passed``
+with the record check not applicable, and wrote the same 21 figures as the
+route_07 run, so the file did not change.
 
 DRC windows
 -----------
