@@ -72,11 +72,12 @@ FF          144.7 ps              126.3 to 155.9 ps          647.3 ps
 The latencies to balance to come from the sign-off run of route_07. The
 clock tree columns give the earliest and the latest register that the timing
 models state, timed with the SPEF views. The models' clock arrives about 5 ps
-earlier than sign-off's at each corner. The two differ in how the clock port
-is driven, since sign-off's constraints drive every input, the clock too,
-through a ``BUFx4_ASAP7_75t_R`` and the SDC views name no driver, and in
-their extraction. The split between the two causes was not measured. The
-latest register at SS is 245.3 ps in the clock report of route_07.
+earlier than sign-off's at each corner, for two reasons. Sign-off's
+constraints drive every input, the clock too, through a
+``BUFx4_ASAP7_75t_R``, while the SDC views name no driver. Sign-off also
+extracts the layout on its own. How much each reason contributes was not
+measured. The latest register at SS is 245.3 ps in the clock report of
+route_07.
 
 If your top is timed with the timing models, they already carry the clock
 tree, so balance the top's tree to the models' figures. If you time the top
