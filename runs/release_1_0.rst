@@ -59,11 +59,11 @@ DRC windows
 -----------
 
 The deck of every whole run draws 98 of the die's 486 windows of 10 um with
-its default seed. Three more draws on the same layout, ``signoff run
---only drc`` with seeds 2, 3 and 4, passed too, with no marker outside the
-15 rules that stock blocks also break. The draws may overlap, so fewer than
-392 windows were checked and some windows of the die have not been checked
-at all.
+its default seed. Six more draws on the same layout, ``signoff run
+--only drc`` with seeds 2 to 7, passed too, with no marker outside the 15
+rules that stock blocks also break. Each took 17 to 18 minutes at 3 or 4
+cores. The draws may overlap, so at most 686 window checks fell on the 486
+windows, and some windows of the die may not have been checked at all.
 
 Result
 ------
@@ -96,7 +96,8 @@ the final DEF and scaled to 1,096 pixels wide.
 Not checked
 -----------
 
-The DRC deck ran on at most 392 of 486 windows over four draws. The views
+The DRC deck ran seven draws of 98 windows each, which may overlap, so
+some of the 486 windows may not have been checked. The views
 were built and checked in the block's own orientation only, and no top was
 built with them. The routed-netlist simulations ran with zero cell delay.
 The other open items of the README stand as before.
