@@ -264,6 +264,49 @@ bus-report:
 	  BUS_EXTRA=$(BUS_EXTRA) openroad -exit -threads 2 scripts/bus_report.tcl 2>&1 | tee $(BUS_REPORT); \
 	  test $${PIPESTATUS[0]} -eq 0
 
+.PHONY: power-breakdown power-breakdown-bad
+
+# Break the sign-off power down by part, unit, register bank and SRAM
+# POWER_RUN picks another sign-off run folder, and POWER_DIR the output folder.
+POWER_RUN ?= $(BUILD)/signoff/vrast
+POWER_DIR ?= $(BUILD)/power
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_DIR)/breakdown.rst
+
+# Show that the power breakdown fails on broken copies of a sign-off run
+# Each case must end in its own FAIL line, so a crash does not count. A case
+# links the files that it leaves unchanged.
+POWER_BAD_DIR = $(POWER_DIR)/bad
+POWER_BAD_CASES = truncated short mangled flop_clock sram_enable figure missing
+power-breakdown-bad:
+	rm -rf $(POWER_BAD_DIR)
+	for run in $(POWER_BAD_CASES); do mkdir -p $(POWER_BAD_DIR)/$$run/power $(POWER_BAD_DIR)/$$run/activity; done
+	head -n 100000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD_DIR)/truncated/power/instances.tsv
+	sed -n 100001p $(POWER_RUN)/power/instances.tsv | cut -f 1-3 >> $(POWER_BAD_DIR)/truncated/power/instances.tsv
+	head -n 100000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD_DIR)/short/power/instances.tsv
+	sed '1000s/}$$//' $(POWER_RUN)/activity/activity.tcl > $(POWER_BAD_DIR)/mangled/activity/activity.tcl
+	sed '0,/DFF[^ ]*\.CLK)/{//d}' $(POWER_RUN)/activity/activity.tcl > $(POWER_BAD_DIR)/flop_clock/activity/activity.tcl
+	sed '/\.ce_in)/d' $(POWER_RUN)/activity/activity.tcl > $(POWER_BAD_DIR)/sram_enable/activity/activity.tcl
+	sed '0,/"clock_power_mw"/{//d}' $(POWER_RUN)/report.json > $(POWER_BAD_DIR)/figure/report.json
+	for run in $(POWER_BAD_CASES); do \
+	  for file in report.json power/instances.tsv activity/activity.tcl; do \
+	    test -e $(POWER_BAD_DIR)/$$run/$$file || ln -s $(abspath $(POWER_RUN))/$$file $(POWER_BAD_DIR)/$$run/$$file; \
+	  done; \
+	done
+	rm $(POWER_BAD_DIR)/missing/report.json
+	for expected in "truncated|instances.tsv line 100001 does not parse" "short|but its instance has no row" \
+	    "mangled|activity.tcl line 1000 does not parse" "flop_clock|_.CLK" "sram_enable|u_macro.ce_in" \
+	    "figure|figure clock_power_mw missing" "missing|report.json: No such file"; do \
+	  run=$${expected%%|*}; message=$${expected#*|}; log=$(POWER_BAD_DIR)/$$run/breakdown.log; \
+	  echo "power-breakdown-bad: $$run"; \
+	  if python3 scripts/power_breakdown.py $(POWER_BAD_DIR)/$$run $(POWER_BAD_DIR)/$$run/breakdown.rst > $$log 2>&1; then \
+	    echo "power-breakdown-bad: $$run passed the breakdown, which should fail"; exit 1; fi; \
+	  tail -1 $$log; \
+	  tail -1 $$log | grep "^power: FAIL" | grep -qF -- "$$message" || { echo "power-breakdown-bad: $$run failed otherwise"; exit 1; }; \
+	done
+	@echo "power-breakdown-bad: the breakdown failed on every broken run"
+
 # Time the scan shift paths at the shift period and the paths between flops at 943 ps
 # Setup is timed at the slow corner and hold at the fast one, in a session
 # each, with the SRAMs' typical view at both. SHIFT_RESULTS picks another
