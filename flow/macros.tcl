@@ -8,20 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
-set core_width [expr {$core_x1 - $core_x0}]
 set site_width 0.054
 set row_height 0.27
 
-# Channel widths between facing pin edges
-set store_channel 11.5
-set bank_channel 8.6
-set replay_channel 8.6
-
-# Scale the plan's logic regions to this core
-# The plan gives them on the trial die of 480 um.
-set scale [expr {$core_width / 480.0}]
+# Check the frozen core
+# Every position below is in um on the die and holds only for this core.
+set core_box [lmap edge {xMin yMin xMax yMax} {format %.3f [expr {double([$core $edge]) / $dbu}]}]
+if {$core_box ne {1.080 1.080 538.380 88.830}} {
+  error "macros: the core $core_box is not the frozen 1.080 1.080 538.380 88.830"
+}
 
 # Find a macro by master and by its instance path
 # Flat synthesis may join the levels with any separator.
@@ -40,11 +35,14 @@ proc find_macro {block master path} {
 }
 
 # Place a macro by the lower left corner of its outline
-# Positions snap to the site and row grid of the core.
+# The corner must lie on the site and row grid of the core.
 proc put_macro {inst x y orient} {
   global core_x0 core_y0 site_width row_height dbu
-  set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
-  set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+  set sites [expr {($x - $core_x0) / $site_width}]
+  set rows [expr {($y - $core_y0) / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "macros: [$inst getName] at $x $y is off the site and row grid"
+  }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set box [$inst getBBox]
@@ -54,17 +52,12 @@ proc put_macro {inst x y orient} {
   puts [format "macros: %-40s %-6s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
 
-proc macro_width {inst} {
+# Read one edge of a placed macro in um
+proc macro_edge {inst edge} {
   global dbu
-  expr {double([[$inst getMaster] getWidth]) / $dbu}
-}
-
-proc macro_height {inst} {
-  global dbu
-  expr {double([[$inst getMaster] getHeight]) / $dbu}
+  expr {double([[$inst getBBox] $edge]) / $dbu}
 }
 
 # Keep global placement out of a channel
@@ -78,58 +71,67 @@ proc block_channel {x0 y0 x1 y1} {
 }
 
 # Primitive store against the south edge
-# The west macro is mirrored, so both pin edges face the shared channel.
+# The west macro is mirrored, so both pin edges face the shared channel of
+# 11.516 um. The macros are 33.250 x 46.800 um.
 set store_west [find_macro $block fakeram7_64x256 {u_prim_store u_sram_0 u_macro}]
 set store_east [find_macro $block fakeram7_64x256 {u_prim_store u_sram_1 u_macro}]
-set x [expr {$core_x0 + 50 * $scale}]
-set channel_x0 [lindex [put_macro $store_west $x $core_y0 MY] 1]
-lassign [put_macro $store_east [expr {$channel_x0 + $store_channel}] $core_y0 R0] channel_x1 store_end
-block_channel $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + [macro_height $store_east]}]
+put_macro $store_west 57.024 1.080 MY
+put_macro $store_east 101.790 1.080 R0
+block_channel 90.274 1.080 101.790 47.880
 
 # Hierarchical Z banks after the walker
-# Each bank is a pair facing its own channel, and neighbouring banks stand back to back.
-set z_start [expr {$store_end + 22 * $scale}]
-set x $z_start
-for {set bank 0} {$bank < 4} {incr bank} {
+# Each bank is a pair facing its own channel of 8.606 um, and neighbouring
+# banks stand back to back 0.506 um apart. The macros are 16.720 x 42.000 um.
+foreach {bank west_x east_x} {
+  0 159.678 185.004
+  1 202.230 227.556
+  2 244.782 270.108
+  3 287.334 312.660
+} {
   set west [find_macro $block fakeram_256x64 [list u_hiz u_bank$bank u_sram_0 u_macro]]
   set east [find_macro $block fakeram_256x64 [list u_hiz u_bank$bank u_sram_1 u_macro]]
-  set channel_x0 [lindex [put_macro $west $x $core_y0 MY] 1]
-  lassign [put_macro $east [expr {$channel_x0 + $bank_channel}] $core_y0 R0] channel_x1 x
-  set x [expr {$x + 0.5}]
-  block_channel $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + [macro_height $east]}]
+  put_macro $west $west_x 1.080 MY
+  put_macro $east $east_x 1.080 R0
+  block_channel [expr {$west_x + 16.720}] 1.080 $east_x 43.080
 }
-set z_end $x
-set bank_height [macro_height $east]
+set z_end [expr {[macro_edge $east xMax] + 0.5}]
 
 # Save area upright at the west end
 # On their side the save-area macros give the router no access to their pins
 # (DRT-0073 on every pin), and upright in the middle they wall off the strip's
 # buses (GRT-0116), so they stand at the west end, where only the west pins
-# cross them on M6.
+# cross them on M6. The pair starts 8 um from the west core edge and faces a
+# channel of 8.606 um. Its row at 2.700 um is the last one at or below the
+# position that centres its 84 um in the core's height.
 set save_west [find_macro $block fakeram_256x128 {u_ctx u_sram_0 u_macro}]
 set save_east [find_macro $block fakeram_256x128 {u_ctx u_sram_1 u_macro}]
-set save_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - [macro_height $save_west]) / 2 / $row_height) * $row_height}]
-set channel_x0 [lindex [put_macro $save_west [expr {$core_x0 + 8}] $save_y MY] 1]
-lassign [put_macro $save_east [expr {$channel_x0 + $bank_channel}] $save_y R0] channel_x1 save_end
-block_channel $channel_x0 $save_y $channel_x1 [expr {$save_y + [macro_height $save_east]}]
-if {$save_end > [lindex [[$store_west getBBox] xMin] 0] / double($dbu) - 4} {
+put_macro $save_west 9.072 2.700 MY
+put_macro $save_east 34.398 2.700 R0
+block_channel 25.792 2.700 34.398 86.700
+if {[macro_edge $save_east xMax] > [macro_edge $store_west xMin] - 4} {
   error "macros: the save area at the west end reaches the store"
 }
 
 # Replay window at the east end
-# Two pairs, each facing its own channel, stand one above the other.
-set replay_end [expr {$core_x1 - 16 * $scale}]
-set lane_width [macro_width [find_macro $block fakeram7_128x64 {u_quad_out u_sram_lane0 u_macro}]]
-set replay_start [expr {$replay_end - 2 * $lane_width - $replay_channel}]
+# Two pairs, each facing its own channel of 8.606 um, stand one above the
+# other. The macros are 16.720 x 21.600 um.
+set lane0 [find_macro $block fakeram7_128x64 {u_quad_out u_sram_lane0 u_macro}]
+set lane1 [find_macro $block fakeram7_128x64 {u_quad_out u_sram_lane1 u_macro}]
+set lane2 [find_macro $block fakeram7_128x64 {u_quad_out u_sram_lane2 u_macro}]
+set lane3 [find_macro $block fakeram7_128x64 {u_quad_out u_sram_lane3 u_macro}]
+put_macro $lane0 478.440 1.080 MY
+put_macro $lane1 503.766 1.080 R0
+block_channel 495.160 1.080 503.766 22.680
+
+# Place the upper replay pair
+# Its macros stand on the row at 23.220 um, while its channel blockage starts
+# 0.5 um above the lower pair at 23.180 um and so ends 0.040 um below them.
+put_macro $lane2 478.440 23.220 MY
+put_macro $lane3 503.766 23.220 R0
+block_channel 495.160 23.180 503.766 44.780
+
+# Check the room after the Z banks
+set replay_start [macro_edge $lane0 xMin]
 if {$replay_start < $z_end + 20} {
   error "macros: the replay window at $replay_start um leaves no room after the Z banks at $z_end um"
-}
-set y $core_y0
-foreach {west_lane east_lane} {0 1 2 3} {
-  set west [find_macro $block fakeram7_128x64 [list u_quad_out u_sram_lane$west_lane u_macro]]
-  set east [find_macro $block fakeram7_128x64 [list u_quad_out u_sram_lane$east_lane u_macro]]
-  set channel_x0 [lindex [put_macro $west $replay_start $y MY] 1]
-  set channel_x1 [lindex [put_macro $east [expr {$channel_x0 + $replay_channel}] $y R0] 0]
-  block_channel $channel_x0 $y $channel_x1 [expr {$y + [macro_height $east]}]
-  set y [expr {$y + [macro_height $east] + 0.5}]
 }
