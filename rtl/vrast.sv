@@ -234,6 +234,7 @@ module vrast
   vrast_walker u_walker (
     .clk         (clk),
     .reset       (reset_walker),
+    .test_enable (scan_en),
     .walk_valid  (walk_valid),
     .walk_record (walk_record),
     .walk_slot   (walk_slot),
@@ -249,6 +250,7 @@ module vrast
   vrast_hiz u_hiz (
     .clk            (clk),
     .reset          (reset_hiz),
+    .test_enable    (scan_en),
     .group_valid    (group_valid),
     .group          (group),
     .group_stall    (group_stall),
@@ -266,6 +268,7 @@ module vrast
   vrast_fine u_fine (
     .clk         (clk),
     .reset       (reset_fine),
+    .test_enable (scan_en),
     .tiles_valid (tiles_valid),
     .tiles       (tiles),
     .queue_room  (queue_room),
@@ -279,6 +282,7 @@ module vrast
   vrast_quad_out u_quad_out (
     .clk                 (clk),
     .reset               (reset_quad_out),
+    .test_enable         (scan_en),
     .block_valid         (block_valid),
     .block               (block),
     .block_ready         (block_ready),
@@ -310,6 +314,7 @@ module vrast
   vrast_ctx u_ctx (
     .clk                    (clk),
     .reset                  (reset_ctx),
+    .test_enable            (scan_en),
     .preempt_req            (preempt_req),
     .preempt_ack            (preempt_ack),
     .restore_command        (restore_command),

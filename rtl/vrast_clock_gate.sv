@@ -13,7 +13,7 @@ module vrast_clock_gate (
 
   assign cell_enable = enable | reset;
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx3_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (cell_enable),
     .SE   (test_enable),

@@ -4,6 +4,7 @@ module vrast_ctx
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
 
   // North port
   input  logic              preempt_req,
@@ -238,10 +239,19 @@ module vrast_ctx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_in_flight) begin
-      copy_record <= ctx_read_record;
-    end
+  // Clock the copied record only when a record arrives from the store
+  logic copy_clk;
+
+  vrast_clock_gate u_copy_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (read_in_flight),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_record <= ctx_read_record;
   end
 
   always_ff @(posedge clk) begin
@@ -383,11 +393,21 @@ module vrast_ctx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reload_in_flight && !reload_high) begin
+  // Clock the reloaded words only when a word of a record arrives from the save area
+  logic reload_clk;
+
+  vrast_clock_gate u_reload_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (reload_in_flight),
+    .test_enable (test_enable),
+    .gated_clk   (reload_clk)
+  );
+
+  always_ff @(posedge reload_clk) begin
+    if (!reload_high) begin
       low_word <= save_read_data;
-    end
-    if (reload_in_flight && reload_high) begin
+    end else begin
       high_word <= save_read_data[HIGH_W-1:0];
     end
   end
@@ -452,21 +472,25 @@ module vrast_ctx
   end
 
   vrast_sram_256x128 u_sram_0 (
-    .clk        (clk),
-    .enable     (save_enable),
-    .write      (save_write),
-    .address    (save_address),
-    .write_data (save_write_data[127:0]),
-    .read_data  (save_read_data[127:0])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (save_enable),
+    .write       (save_write),
+    .address     (save_address),
+    .write_data  (save_write_data[127:0]),
+    .read_data   (save_read_data[127:0])
   );
 
   vrast_sram_256x128 u_sram_1 (
-    .clk        (clk),
-    .enable     (save_enable),
-    .write      (save_write),
-    .address    (save_address),
-    .write_data (save_write_data[255:128]),
-    .read_data  (save_read_data[255:128])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (save_enable),
+    .write       (save_write),
+    .address     (save_address),
+    .write_data  (save_write_data[255:128]),
+    .read_data   (save_read_data[255:128])
   );
 
   // ---------------------------------------------------------------------

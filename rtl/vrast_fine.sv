@@ -4,6 +4,7 @@ module vrast_fine
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   // From hierarchical Z
   input  logic        tiles_valid,
@@ -250,13 +251,39 @@ module vrast_fine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= push_entry;
+  // Clock each queue entry only when it is written
+  // An entry is written whole on a push, and only its tile mask when the head keeps
+  // tiles after one is taken.
+  logic update;
+
+  assign update = tile_take && from_queue && !group_done;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic   entry_push;
+    logic   entry_update;
+    logic   entry_clk;
+    entry_t entry;
+
+    assign entry_push = push && write_pointer == POINTER_W'(i);
+    assign entry_update = update && read_pointer == POINTER_W'(i);
+
+    vrast_clock_gate u_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .enable      (entry_push || entry_update),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_push) begin
+        entry <= push_entry;
+      end else begin
+        entry.left <= left_after;
+      end
     end
-    if (tile_take && from_queue && !group_done) begin
-      queue[read_pointer].left <= left_after;
-    end
+
+    assign queue[i] = entry;
   end
 
   // Load the tile stage
@@ -282,16 +309,25 @@ module vrast_fine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tile_take) begin
-      tile_slot <= head.slot;
-      tile_tag <= head.tag;
-      tile_column <= {head.group_x, tile_x};
-      tile_row <= {head.group_y, tile_y};
-      tile_edge <= tile_value;
-      tile_odd_a <= odd_a;
-      tile_odd_b <= odd_b;
-    end
+  // Clock the tile values only when a tile is taken
+  logic tile_clk;
+
+  vrast_clock_gate u_tile_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (tile_take),
+    .test_enable (test_enable),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_slot <= head.slot;
+    tile_tag <= head.tag;
+    tile_column <= {head.group_x, tile_x};
+    tile_row <= {head.group_y, tile_y};
+    tile_edge <= tile_value;
+    tile_odd_a <= odd_a;
+    tile_odd_b <= odd_b;
   end
 
   // Take the next block of the tile from its register

@@ -4,6 +4,7 @@ module vrast_hiz
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   // From the walker
   input  logic        group_valid,
@@ -200,30 +201,39 @@ module vrast_hiz
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      s7_pass <= group.tile_no_test & ~tile_outside;
-      s7_full <= tile_full;
-      s7_forward <= forward;
-      s7_zmin <= tile_zmin;
-      s7_zmax <= tile_zmax;
-      s7_macro <= group_macro;
-      s7_address <= group_address;
-      s7_upper <= group.group_x[1];
-      s7_resume_tile <= group.tile_no_test;
-      s7_resume_block <= group.resume_block;
-      s7_group.slot <= group.slot;
-      s7_group.tag <= group.tag;
-      s7_group.last <= group.last;
-      s7_group.group_x <= group.group_x;
-      s7_group.group_y <= group.group_y;
-      s7_group.accept <= 4'b0000;
-      s7_group.full <= 4'b0000;
-      s7_group.block_mask <= '0;
-      s7_group.edge_a <= group.edge_a;
-      s7_group.edge_b <= group.edge_b;
-      s7_group.edge_value <= group.edge_value;
-    end
+  // Clock the stage 7 values only when a group is taken
+  logic s7_clk;
+
+  vrast_clock_gate u_s7_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
+    s7_pass <= group.tile_no_test & ~tile_outside;
+    s7_full <= tile_full;
+    s7_forward <= forward;
+    s7_zmin <= tile_zmin;
+    s7_zmax <= tile_zmax;
+    s7_macro <= group_macro;
+    s7_address <= group_address;
+    s7_upper <= group.group_x[1];
+    s7_resume_tile <= group.tile_no_test;
+    s7_resume_block <= group.resume_block;
+    s7_group.slot <= group.slot;
+    s7_group.tag <= group.tag;
+    s7_group.last <= group.last;
+    s7_group.group_x <= group.group_x;
+    s7_group.group_y <= group.group_y;
+    s7_group.accept <= 4'b0000;
+    s7_group.full <= 4'b0000;
+    s7_group.block_mask <= '0;
+    s7_group.edge_a <= group.edge_a;
+    s7_group.edge_b <= group.edge_b;
+    s7_group.edge_value <= group.edge_value;
   end
 
   // Clear every word of the eight macros
@@ -249,6 +259,8 @@ module vrast_hiz
 
   vrast_hiz_bank u_bank0 (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[0]),
     .read_macro    (group_macro),
     .read_address  (group_address),
@@ -268,6 +280,8 @@ module vrast_hiz
 
   vrast_hiz_bank u_bank1 (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[1]),
     .read_macro    (group_macro),
     .read_address  (group_address),
@@ -287,6 +301,8 @@ module vrast_hiz
 
   vrast_hiz_bank u_bank2 (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[2]),
     .read_macro    (group_macro),
     .read_address  (group_address),
@@ -306,6 +322,8 @@ module vrast_hiz
 
   vrast_hiz_bank u_bank3 (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[3]),
     .read_macro    (group_macro),
     .read_address  (group_address),
@@ -400,13 +418,22 @@ module vrast_hiz
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s7_valid) begin
-      s8_group <= s7_group;
-      s8_group.accept <= accept;
-      s8_group.full <= accept & s7_full;
-      s8_group.block_mask <= block_mask;
-    end
+  // Clock the stage 8 group only when stage 7 holds one
+  logic s8_clk;
+
+  vrast_clock_gate u_s8_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (s7_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s8_clk)
+  );
+
+  always_ff @(posedge s8_clk) begin
+    s8_group <= s7_group;
+    s8_group.accept <= accept;
+    s8_group.full <= accept & s7_full;
+    s8_group.block_mask <= block_mask;
   end
 
   // Register the tile bus station
@@ -423,12 +450,21 @@ module vrast_hiz
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      tiles <= s8_group;
-      for (int t = 0; t < 4; t++) begin
-        tiles.block_mask[t] <= s8_group.block_mask[t] & {BLOCKS_PER_TILE{s8_group.accept[t]}};
-      end
+  // Clock the tile bus station only when it keeps a group
+  logic tiles_clk;
+
+  vrast_clock_gate u_tiles_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (keep),
+    .test_enable (test_enable),
+    .gated_clk   (tiles_clk)
+  );
+
+  always_ff @(posedge tiles_clk) begin
+    tiles <= s8_group;
+    for (int t = 0; t < 4; t++) begin
+      tiles.block_mask[t] <= s8_group.block_mask[t] & {BLOCKS_PER_TILE{s8_group.accept[t]}};
     end
   end
 

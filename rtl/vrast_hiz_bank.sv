@@ -1,6 +1,8 @@
 // Hierarchical Z bank
 module vrast_hiz_bank (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
 
   // Read for the walker's group
   input  logic        read_enable,
@@ -70,10 +72,19 @@ module vrast_hiz_bank (
                                  : {stored_word[63:32], new_max, new_min};
 
   // Keep the last written word for a read of the same word at the same edge
-  always_ff @(posedge clk) begin
-    if (test) begin
-      forward_word <= write_word;
-    end
+  // The word is clocked only in the cycles that test a tile.
+  logic forward_clk;
+
+  vrast_clock_gate u_forward_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (test),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_word <= write_word;
   end
 
   // Drive the two macros
@@ -104,21 +115,25 @@ module vrast_hiz_bank (
 
   // Macros, named for the floorplan
   vrast_sram_256x64 u_sram_0 (
-    .clk        (clk),
-    .enable     (macro_enable[0]),
-    .write      (macro_write[0]),
-    .address    (macro_address[0]),
-    .write_data (macro_data),
-    .read_data  (read_data[0])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (macro_enable[0]),
+    .write       (macro_write[0]),
+    .address     (macro_address[0]),
+    .write_data  (macro_data),
+    .read_data   (read_data[0])
   );
 
   vrast_sram_256x64 u_sram_1 (
-    .clk        (clk),
-    .enable     (macro_enable[1]),
-    .write      (macro_write[1]),
-    .address    (macro_address[1]),
-    .write_data (macro_data),
-    .read_data  (read_data[1])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (macro_enable[1]),
+    .write       (macro_write[1]),
+    .address     (macro_address[1]),
+    .write_data  (macro_data),
+    .read_data   (read_data[1])
   );
 
 endmodule

@@ -96,21 +96,25 @@ module vrast_prim_store
   end
 
   vrast_sram_64x256 u_sram_0 (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (memory_write_data[255:0]),
-    .read_data  (memory_read_data[255:0])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (memory_write_data[255:0]),
+    .read_data   (memory_read_data[255:0])
   );
 
   vrast_sram_64x256 u_sram_1 (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (memory_write_data[511:256]),
-    .read_data  (memory_read_data[511:256])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (memory_write_data[511:256]),
+    .read_data   (memory_read_data[511:256])
   );
 
   assign read_record = memory_read_data[RECORD_W-1:0];

@@ -4,6 +4,7 @@ module vrast_quad_out
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
 
   // From the fine rasterizer
   input  logic              block_valid,
@@ -146,10 +147,23 @@ module vrast_quad_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= window_beat;
-    end
+  // Clock the skid register only when it catches a beat
+  // Its beat is read only while skid_valid is set, which happens exactly in these cycles.
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !skid_valid && window_valid && !port_move;
+
+  vrast_clock_gate u_skid_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= window_beat;
   end
 
   // Register the east port, edge 15
@@ -219,39 +233,47 @@ module vrast_quad_out
   end
 
   vrast_sram_128x64 u_sram_lane0 (
-    .clk        (clk),
-    .enable     (window_enable),
-    .write      (window_write),
-    .address    (window_address),
-    .write_data (window_write_data[0]),
-    .read_data  (window_read_data[0])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (window_enable),
+    .write       (window_write),
+    .address     (window_address),
+    .write_data  (window_write_data[0]),
+    .read_data   (window_read_data[0])
   );
 
   vrast_sram_128x64 u_sram_lane1 (
-    .clk        (clk),
-    .enable     (window_enable),
-    .write      (window_write),
-    .address    (window_address),
-    .write_data (window_write_data[1]),
-    .read_data  (window_read_data[1])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (window_enable),
+    .write       (window_write),
+    .address     (window_address),
+    .write_data  (window_write_data[1]),
+    .read_data   (window_read_data[1])
   );
 
   vrast_sram_128x64 u_sram_lane2 (
-    .clk        (clk),
-    .enable     (window_enable),
-    .write      (window_write),
-    .address    (window_address),
-    .write_data (window_write_data[2]),
-    .read_data  (window_read_data[2])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (window_enable),
+    .write       (window_write),
+    .address     (window_address),
+    .write_data  (window_write_data[2]),
+    .read_data   (window_read_data[2])
   );
 
   vrast_sram_128x64 u_sram_lane3 (
-    .clk        (clk),
-    .enable     (window_enable),
-    .write      (window_write),
-    .address    (window_address),
-    .write_data (window_write_data[3]),
-    .read_data  (window_read_data[3])
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (window_enable),
+    .write       (window_write),
+    .address     (window_address),
+    .write_data  (window_write_data[3]),
+    .read_data   (window_read_data[3])
   );
 
   // Find the block position of the beat read
@@ -346,13 +368,39 @@ module vrast_quad_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && covered) begin
-      if (!has_beat[block.slot]) begin
-        first_seq[block.slot] <= next_seq;
+  // Clock the sequence numbers of a slot group only when a beat of it is numbered
+  // Each gate serves eight slots, 256 registers.
+  localparam int SLOT_GROUPS = SLOTS / 8;
+
+  for (genvar g = 0; g < SLOT_GROUPS; g++) begin : g_slot_group
+    logic                  number_here;
+    logic                  sequence_clk;
+    logic [7:0][SEQ_W-1:0] group_first;
+    logic [7:0][SEQ_W-1:0] group_last;
+
+    assign number_here = take && covered && block.slot[SLOT_W-1:3] == (SLOT_W-3)'(g);
+
+    vrast_clock_gate u_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .enable      (number_here),
+      .test_enable (test_enable),
+      .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
+      for (int k = 0; k < 8; k++) begin
+        if (block.slot[2:0] == 3'(k)) begin
+          if (!has_beat[8 * g + k]) begin
+            group_first[k] <= next_seq;
+          end
+          group_last[k] <= next_seq;
+        end
       end
-      last_seq[block.slot] <= next_seq;
     end
+
+    assign first_seq[8 * g +: 8] = group_first;
+    assign last_seq[8 * g +: 8] = group_last;
   end
 
   // Count the sequence numbers

@@ -1,6 +1,8 @@
 // SRAM wrapper, 128 words of 64 bits
 module vrast_sram_128x64 (
   input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [6:0]   address,
@@ -8,8 +10,19 @@ module vrast_sram_128x64 (
   output logic [63:0]  read_data
 );
 
+  // Clock the macro only in the cycles that access it
+  logic gated_clk;
+
+  vrast_clock_gate u_clock_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

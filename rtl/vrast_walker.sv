@@ -4,6 +4,7 @@ module vrast_walker
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
 
   // From the store
   input  logic              walk_valid,
@@ -199,7 +200,18 @@ module vrast_walker
   end
 
   // Cursor and group register
-  always_ff @(posedge clk) begin
+  // They are clocked only when a record is taken or the cursor moves.
+  logic cursor_clk;
+
+  vrast_clock_gate u_cursor_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (take || (advance && !group.last)),
+    .test_enable (test_enable),
+    .gated_clk   (cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
     if (take) begin
       box_x0 <= walk_record.box_x0;
       box_x1 <= walk_record.box_x1;
@@ -238,7 +250,7 @@ module vrast_walker
           group.tile_skip <= 4'b1111;
         end
       end
-    end else if (advance && !group.last) begin
+    end else begin
       moving_east <= next_east;
       start_row <= next_start_row;
       group.group_x <= next_x;

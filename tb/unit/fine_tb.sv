@@ -32,6 +32,7 @@ module fine_tb;
   vrast_fine dut (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (1'b0),
     .tiles_valid (tiles_valid),
     .tiles       (tiles),
     .queue_room  (queue_room),

@@ -34,6 +34,7 @@ module hiz_tb;
   vrast_hiz dut (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (1'b0),
     .group_valid    (group_valid),
     .group          (group),
     .group_stall    (group_stall),

@@ -46,6 +46,7 @@ module quad_out_tb;
   vrast_quad_out dut (
     .clk              (clk),
     .reset            (reset),
+    .test_enable      (1'b0),
     .block_valid      (block_valid),
     .block            (block),
     .block_ready      (block_ready),

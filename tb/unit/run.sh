@@ -108,7 +108,8 @@ fi
 echo "unit fine at 12 pixels: elaboration must fail"
 if write_size 12; then
   log=$build/12/fine
-  if verilator --lint-only "$build/12/vrast_pkg.sv" rtl/vrast_fine.sv --top-module vrast_fine \
+  if verilator --lint-only "$build/12/vrast_pkg.sv" rtl/vrast_clock_gate.sv sim/ICGx3_ASAP7_75t_L.sv \
+      rtl/vrast_fine.sv --top-module vrast_fine \
       > "$log.verilator.log" 2>&1; then
     echo "unit fine at 12 pixels: verilator FAIL, elaborated"
     failed=$((failed + 1))
@@ -119,7 +120,8 @@ if write_size 12; then
     echo "unit fine at 12 pixels: verilator FAIL, stopped for another reason (see $log.verilator.log)"
     failed=$((failed + 1))
   fi
-  if $UNIT_SIM "$build/12/vrast_pkg.sv" rtl/vrast_fine.sv --top vrast_fine > "$log.four_state.log" 2>&1; then
+  if $UNIT_SIM "$build/12/vrast_pkg.sv" rtl/vrast_clock_gate.sv sim/ICGx3_ASAP7_75t_L.sv rtl/vrast_fine.sv \
+      --top vrast_fine > "$log.four_state.log" 2>&1; then
     echo "unit fine at 12 pixels: four-state FAIL, elaborated"
     failed=$((failed + 1))
   elif grep -q "only 16 and 8 are supported" "$log.four_state.log"; then

@@ -1,5 +1,5 @@
 rtl/vrast_pkg.sv
 rtl/vrast_clock_gate.sv
 rtl/vrast_setup.sv
-sim/ICGx1_ASAP7_75t_R.sv
+sim/ICGx3_ASAP7_75t_L.sv
 tb/unit/setup_tb.sv

@@ -33,6 +33,7 @@ module walker_tb;
   vrast_walker dut (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (1'b0),
     .walk_valid  (walk_valid),
     .walk_record (walk_record),
     .walk_slot   (walk_slot),
@@ -293,6 +294,7 @@ module walker_tb;
   vrast_walker z_walker (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (1'b0),
     .walk_valid  (z_walk_valid),
     .walk_record (z_walk_record),
     .walk_slot   (6'd1),
@@ -308,6 +310,7 @@ module walker_tb;
   vrast_hiz u_hiz (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (1'b0),
     .group_valid    (z_group_valid),
     .group          (z_group),
     .group_stall    (z_group_stall),
@@ -351,11 +354,16 @@ module walker_tb;
     return r;
   endfunction
 
+  // Drive the record on the falling edge
+  // In Verilator this task's assignments at a rising edge came ahead of the walker's
+  // ungated registers but after its gated ones, so the two saw different cycles.
   task automatic send_z(input record_t r);
+    @(negedge clk);
     z_walk_record <= r;
     z_walk_valid <= 1'b1;
     @(posedge clk);
     while (!z_walk_ready) @(posedge clk);
+    @(negedge clk);
     z_walk_valid <= 1'b0;
   endtask
 

@@ -1,5 +1,5 @@
-// Behavioral model of the ICGx1_ASAP7_75t_R clock gate cell
-module ICGx1_ASAP7_75t_R (
+// Behavioral model of the ICGx3_ASAP7_75t_L clock gate cell
+module ICGx3_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
