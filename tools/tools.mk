@@ -167,7 +167,7 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/5_route.
 # Poppy runs the netlist in four states from an unknown start, with the kit's
 # cell models and without specify blocks, so every cell has zero delay. The
 # SRAM and clock gate models of sim/ are read as sources, and a source takes
-# precedence over a -v library, so the kit's own ICGx1 model is not used.
+# precedence over a -v library, so the kit's own clock gate model is not used.
 FINALSIM_TIMEOUT ?= 600
 FINALSIM_THREADS ?= 2
 FINALSIM_SIM = timeout $(FINALSIM_TIMEOUT) $(POPPY) sim -nospecify --timescale 1ns/1ps \
