@@ -37,20 +37,33 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-# Give each SRAM clock pin a buffer of its own
-# An SRAM clock pin loads a leaf as much as fifty registers, which broke the
-# clock slew limit on the leaves that also drove registers. The new buffer is a
-# sibling of the nearest register leaf's buffer, driven by the same net, so the
-# SRAM is clocked with that leaf's registers. It starts beside the pin and is
-# legalized with the repair below.
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
+# Find the net that drives a clock buffer
+proc clock_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Hang each SRAM clock gate on the register tree
+# The gate drives the macro's clock pin directly and stands beside it. Into
+# the pin's 25 fF and its wire it takes about as long as two tree levels, so it
+# joins the net two levels above the nearest register leaf, and the macro is
+# clocked with that leaf's registers. A gate one level above the leaf clocked
+# the macros 37 to 46 ps after the registers' mean.
+set micron [$block getDbUnitsPerMicron]
+foreach entry $::sram_clock_gates {
+  lassign $entry inst_name gate_name net_name
   set inst [$block findInst $inst_name]
+  set gate [$block findInst $gate_name]
   set root [$block findNet $net_name]
   if {$root eq "NULL"} {
-    error "clock repair: the clock net $net_name of $inst_name is gone"
+    error "clock repair: the clock net $net_name of $gate_name is gone"
   }
   set leaves [clock_leaf_nets $root]
   if {[llength $leaves] == 0} {
@@ -71,41 +84,28 @@ foreach entry $::sram_clock_pins {
     }
   }
   lassign $best leaf_net distance
-
-  # Find the net that drives the leaf's buffer
-  set leaf_driver {}
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
-  if {$leaf_driver eq ""} {
+  set parent_net [clock_input_net $leaf_net]
+  if {$parent_net eq ""} {
     error "clock repair: the leaf [$leaf_net getName] has no driver"
   }
-  set parent_net [[$leaf_driver findITerm A] getNet]
-  if {$parent_net eq "NULL"} {
-    error "clock repair: the leaf buffer [$leaf_driver getName] has no input net"
+  set hook_net [clock_input_net $parent_net]
+  if {$hook_net eq ""} {
+    set hook_net $parent_net
   }
 
-  # Place a buffer beside the pin, on the side of the macro that the pin faces
-  set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer_$sram_index"]
+  # Place the gate beside the pin, on the side of the macro that the pin faces
   set macro_box [$inst getBBox]
-  set micron [$block getDbUnitsPerMicron]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - 4 * $micron}]
+    set gate_x [expr {[$macro_box xMin] - 4 * $micron}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + 3 * $micron}]
+    set gate_x [expr {[$macro_box xMax] + 3 * $micron}]
   }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $sram_net
-  $pin connect $sram_net
-  puts [format "clock repair: %s on its own buffer, beside leaf %s of net %s" \
-    $inst_name [$leaf_net getName] [$parent_net getName]]
-  incr sram_index
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $hook_net
+  [$pin getNet] setSigType CLOCK
+  puts [format "clock repair: %s through %s on net %s, above leaf %s" \
+    $inst_name $gate_name [$hook_net getName] [$leaf_net getName]]
 }
 global_connect
 

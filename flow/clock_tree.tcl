@@ -7,17 +7,31 @@ set block [ord::get_db_block]
 # tree's trunks run.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. They join the register tree after it is built.
-set ::sram_clock_pins {}
+# Take the SRAM clock gates off the clock net
+# Each macro is clocked through a gate of its own. The tree builder would
+# balance the gate with the registers, and the gate then clocks the macro well
+# after them. The gates join the register tree after it is built.
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "clock tree: [$inst getName] has no connected clk pin"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock tree: the clk pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  if {[$gate_clock getNet] eq "NULL"} {
+    error "clock tree: the clock gate [$gate getName] has no clock"
+  }
+  lappend ::sram_clock_gates [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+puts "clock tree: [llength $::sram_clock_gates] SRAM clock gates taken off the clock net"
