@@ -341,8 +341,11 @@ Memories
 --------
 
 Every SRAM sits behind a ``vrast_sram_*`` wrapper that holds one kit macro as
-``u_macro``. A read issued at one edge gives its data in the cycle after that
-edge, and the data after a write is never used.
+``u_macro`` and its clock gate. A read issued at one edge gives its data in
+the cycle after that edge, and the data after a write is never used. The
+macro sees a clock edge only in a cycle that accesses it, outside reset and
+scan shift, so its read data holds through idle cycles, and the design never
+reads it there.
 
 ================== ============= ================== =============================
 unit               instance      macro              contents
@@ -535,6 +538,71 @@ Clock gates are ICG cells behind ``vrast_clock_gate``. Each gate's enable is
 forced on while the reset is asserted, because the reset is synchronous.
 Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
 
+Clock gating
+------------
+
+Each SRAM, and each register bank that loads in a small share of the
+workload's cycles, takes its clock through a gate of its own. The SRAM
+Liberty charges clock energy on every edge, so even the replay window's
+macros, enabled in 93% of the workload's cycles, gain from a gate. ``scan_en`` drives the test pin of every gate, so
+every gated register shifts with its chain. The grain is one bank that loads
+as a whole: a pipeline stage's values, one queue entry, or eight slots of the
+retire table. A gate then drives 64 to 670 flops, a branch that the tree
+builder balances with one to three levels of buffers, and the enable is a
+signal that the unit already computes. A gate for each retire slot would
+drive only 32 flops, with 56 more gates and their enables, for less than
+0.2 mW more.
+
+==================== ================================ =================================== ===================================
+unit                 gate                             enable                              clocks
+==================== ================================ =================================== ===================================
+setup                ``u_gate1``                      a beat arrives                      stage 1 values
+setup                ``u_gate_operand``               a beat arrives, or stage 1 holds    multiplier operands
+                                                      a triangle
+setup                ``u_gate2``, ``u_gate3``,        stage 1, 2 or 3 holds a triangle    stage 2, stage 3 and the record
+                     ``u_gate4``
+primitive store      ``u_walk_gate``                  a record bypasses the macros or     record and slot offered to the
+                                                      is read from them                   walker
+walker               ``u_cursor_gate``                a record is taken, or the cursor    cursor, box, saved values and the
+                                                      moves before the last group         group register
+hierarchical Z       ``u_s7_gate``                    a group is taken                    stage 7 values
+hierarchical Z       ``u_s8_gate``                    stage 7 holds a group               stage 8 group
+hierarchical Z       ``u_tiles_gate``                 a group is kept for the queue       tile bus station
+hierarchical Z bank  ``u_forward_gate``               the bank tests a tile               forwarded word
+fine rasterizer      ``g_entry[i].u_gate``            entry ``i`` is written, or is the   queue entry ``i``
+                                                      head and keeps tiles
+fine rasterizer      ``u_tile_gate``                  a tile is taken                     tile stage values
+quad output          ``g_slot_group[g].u_gate``       a beat of a slot from ``8g`` to     first and last sequence numbers of
+                                                      ``8g + 7`` is numbered              those eight slots
+quad output          ``u_skid_gate``                  the skid register catches a beat    skid register
+sequencer            ``u_copy_gate``                  a record arrives from the store     copied record
+sequencer            ``u_reload_gate``                a word arrives from the save area   reloaded words
+each SRAM wrapper    ``u_clock_gate``                 the macro's chip enable             the macro
+==================== ================================ =================================== ===================================
+
+A gate opens in the cycles in which its bank loads. Most banks load whole
+whenever their gate is open. A queue entry, a slot group and the reloaded
+words keep a load condition behind their gate, since an entry's tile mask
+alone, one slot of eight, or one of the two words may load. The skid register copied
+the window station in every free cycle before, but its beat is read only once
+it has caught one, so its gate opens only in the cycles that catch a beat.
+While the reset is asserted the gates are open, and the gated data registers
+load values that nothing reads before they are written again.
+
+The primitive input's port register, the attribute feedthrough, the pixel
+stage, the window station, the east port register and the register port keep
+their clock. The port register's only enable is the ``prim_valid`` pin, and
+the integration notes give the cluster its budgets against the port
+registers' clock. The attribute feedthrough has no valid, and the others
+load in about 90% of the workload's cycles or hold less than 0.1 mW.
+
+Each SRAM's gate stands beside its macro's clock pin and drives it directly.
+The layout hangs the gate on the register tree two levels above the nearest
+ungated register leaf, since the gate takes about as long as two tree levels
+into the pin. The tree builder balances that leaf with the gated banks that
+launch into the macro and capture from it, so the macro is clocked with them.
+The gates are ICGx3 cells of the LVT library, like the rest of the tree.
+
 Floorplan
 ---------
 
@@ -574,9 +642,9 @@ M7, and M8 and M9 carry power only.
 The clock enters at the middle of the north edge. The tree is a spine along
 the strip with balanced branches, its insertion delay at most 300 ps at the
 slow corner, and every port register within 5% of the period of the mean
-arrival. Each SRAM clock pin has a clock buffer of its own beside the pin,
-driven by the same net as the nearest register leaf's buffer, so the SRAM is
-clocked with those registers.
+arrival. Each SRAM clock pin is driven by the macro's clock gate, which
+stands beside the pin and hangs on the register tree as the section Clock
+gating describes.
 
 Power grid
 ----------
