@@ -147,23 +147,10 @@ module vrast_quad_out
     end
   end
 
-  // Clock the skid register only when it catches a beat
-  // Its beat is read only while skid_valid is set, which happens exactly in these cycles.
-  logic skid_load;
-  logic skid_clk;
-
-  assign skid_load = !skid_valid && window_valid && !port_move;
-
-  vrast_clock_gate u_skid_gate (
-    .clk         (clk),
-    .reset       (reset),
-    .enable      (skid_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= window_beat;
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_beat <= window_beat;
+    end
   end
 
   // Register the east port, edge 15
