@@ -68,7 +68,7 @@ station tile walker cells {u_walker.group[*}
 station tile z_read cells {u_hiz.s7_* u_hiz.u_bank*.u_sram_*.u_macro}
 station tile z_test cells {u_hiz.s8_group[* u_hiz.u_bank*.forward_word[*}
 station tile tile_station cells {u_hiz.tiles[*}
-station tile tile_queue cells {u_fine.queue[* u_fine.tile_*}
+station tile tile_queue cells {u_fine.g_entry[* u_fine.tile_*}
 segment tile walker z_read
 segment tile z_read z_test
 segment tile z_test tile_station
@@ -109,7 +109,7 @@ station save sequencer cells {u_ctx.write_index[* u_ctx.record_ready* u_ctx.reco
   u_ctx.reload_address[* u_ctx.reload_started* u_ctx.reads_left[* u_ctx.header_read*
   u_ctx.phase[* u_ctx.since_ack[* u_ctx.ctx_write_slot[* u_ctx.read_index[* u_ctx.copy_base[*}
 station save checkpoint cells {u_quad_out.u_sram_lane*.u_macro u_quad_out.held[*
-  u_quad_out.first_seq[* u_quad_out.has_beat[* u_quad_out.head[* u_quad_out.ring_count[*
+  u_quad_out.g_slot_group[* u_quad_out.has_beat[* u_quad_out.head[* u_quad_out.ring_count[*
   u_quad_out.evicted_* u_quad_out.start_point[*}
 station save save_area cells {u_ctx.u_sram_0.u_macro u_ctx.u_sram_1.u_macro}
 station save reload cells {u_ctx.low_word[* u_ctx.high_word[*}
