@@ -296,6 +296,15 @@ lassign [port_center [$block findBTerm scan_en]] x y
 add_buffer $block $tree_buffer_master scan_en_root_buffer $scan_enable $root_net $x [expr {$y - 2 * $row_height}]
 puts "scan: scan_en tree of 1 root, $groups group and [llength $leaves] leaf buffers"
 
+# Keep the scan_en tree's buffers at their size
+# Power recovery shrank idle leaves down to BUFx2, and sign-off then read up
+# to 25 ps over the 320 ps slew limit on leaves whose readers had moved apart.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_*_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Check every scan flop
 foreach entry $flops {
   set flop [lindex $entry 0]
