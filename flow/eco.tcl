@@ -35,10 +35,10 @@ source $::env(VRAST_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_corners before
 
-# Keep every cell's place
+# Keep every cell's place and master
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair hold at both corners
@@ -56,7 +56,7 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name]} {
-    if {[dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     incr moved
   } else {
     incr added
@@ -74,7 +74,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $moved moved, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $moved moved or resized, [dict size $touched] nets to route again"
 
 # Route the touched nets again
 global_route -end_incremental
