@@ -307,6 +307,15 @@ power-breakdown-bad:
 	done
 	@echo "power-breakdown-bad: the breakdown failed on every broken run"
 
+# List the DRC windows that sign-off's draws have covered
+# DRC_RUNS names the sign-off run folders of the draws, each made by
+# signoff run --only drc --seed N with an --out of its own. The die is the
+# frozen outline of the flow settings.
+DRC_RUNS ?= $(BUILD)/signoff/vrast
+DRC_DIE = 539.46,89.91
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(addsuffix /drc,$(DRC_RUNS))
+
 # Time the scan shift paths at the shift period and the paths between flops at 943 ps
 # Setup is timed at the slow corner and hold at the fast one, in a session
 # each, with the SRAMs' typical view at both. SHIFT_RESULTS picks another
