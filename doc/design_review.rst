@@ -17,6 +17,12 @@ worked through concrete cases and corner cases, its cost was recomputed from
 the RTL and the run records, and its coverage was checked. Rows RC-1 to RC-8
 give what that review found. It found no fault in the RTL of the five
 changes, and it found gaps in their coverage and faults in the documents.
+Release 1.1 gates the clocks of the SRAMs and of most register banks, as
+the specification's section Clock gating describes. That change was reviewed
+by the same method, from the requirements, the plan and the specification,
+with the RTL read to check the specification's claims. Rows G-1 to G-5 give
+what it found. It found no functional fault: every gate's enable equals the
+bank's earlier load condition.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -371,3 +377,49 @@ so far says so.
        routing margin. The history of the choice stays in row C-5.
      - The specification, section Floorplan, the floorplan check in CI and
        the routed runs in runs/.
+   * - G-1
+     - With the first gate cell, ICGx1 of the RVT library, each gated branch
+       added one slow gate to the tree. The clock report read 294.1 ps of
+       insertion at SS against the 300 ps limit, and the mean arrival at the
+       port registers rose by about 42 ps. A top balanced to release 1.0's
+       latency would then launch 42 ps early into the block's ports and miss
+       hold on short paths.
+     - medium
+     - The gate cell is ICGx3 of the LVT library, like the rest of the tree.
+       The integration notes give release 1.1's latencies, and the timing
+       models were built again.
+     - The clock report and sign-off's clocks check of release 1.1, the
+       latency table of the integration notes.
+   * - G-2
+     - The specification said each SRAM gate hangs so that the macro is
+       clocked with the registers that launch into it and capture from it,
+       while the flow looks only for the nearest ungated leaf. The floorplan
+       section still named a clock buffer beside each macro.
+     - low
+     - The specification states the rule that the flow builds and why the
+       tree balances that leaf with the gated banks. The stale sentence is
+       gone.
+     - The clock report of release 1.1, which gives each macro's arrival
+       from the registers' mean.
+   * - G-3
+     - A mutant that holds a gate's enable at 1 loads a bank in cycles whose
+       value nothing reads, so no port changes and no test can catch it.
+     - low
+     - None in the design. Sign-off's mutants check proves such mutants
+       unobservable and draws others in their place.
+     - Sign-off's mutants check of release 1.1.
+   * - G-4
+     - The specification said every gated register is written whenever its
+       gate is open, that only banks loading in few cycles are gated, and
+       that a macro sees an edge only when accessed. The queue entries, slot
+       groups and reloaded words keep a load condition behind their gate, the
+       replay window is enabled in 93% of cycles, and reset and scan shift
+       open every gate.
+     - low
+     - The specification says each of these as it is.
+     - The specification, sections Memories and Clock gating.
+   * - G-5
+     - The gate cell was an RVT cell, while the plan builds the tree in LVT.
+     - low
+     - As G-1.
+     - As G-1.

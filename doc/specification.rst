@@ -574,7 +574,6 @@ fine rasterizer      ``g_entry[i].u_gate``            entry ``i`` is written, or
 fine rasterizer      ``u_tile_gate``                  a tile is taken                     tile stage values
 quad output          ``g_slot_group[g].u_gate``       a beat of a slot from ``8g`` to     first and last sequence numbers of
                                                       ``8g + 7`` is numbered              those eight slots
-quad output          ``u_skid_gate``                  the skid register catches a beat    skid register
 sequencer            ``u_copy_gate``                  a record arrives from the store     copied record
 sequencer            ``u_reload_gate``                a word arrives from the save area   reloaded words
 each SRAM wrapper    ``u_clock_gate``                 the macro's chip enable             the macro
@@ -583,18 +582,18 @@ each SRAM wrapper    ``u_clock_gate``                 the macro's chip enable   
 A gate opens in the cycles in which its bank loads. Most banks load whole
 whenever their gate is open. A queue entry, a slot group and the reloaded
 words keep a load condition behind their gate, since an entry's tile mask
-alone, one slot of eight, or one of the two words may load. The skid register copied
-the window station in every free cycle before, but its beat is read only once
-it has caught one, so its gate opens only in the cycles that catch a beat.
-While the reset is asserted the gates are open, and the gated data registers
+alone, one slot of eight, or one of the two words may load. While the reset is asserted the gates are open, and the gated data registers
 load values that nothing reads before they are written again.
 
 The primitive input's port register, the attribute feedthrough, the pixel
-stage, the window station, the east port register and the register port keep
-their clock. The port register's only enable is the ``prim_valid`` pin, and
-the integration notes give the cluster its budgets against the port
-registers' clock. The attribute feedthrough has no valid, and the others
-load in about 90% of the workload's cycles or hold less than 0.1 mW.
+stage, the window station, the skid register, the east port register and the
+register port keep their clock. The port register's only enable is the
+``prim_valid`` pin, and the integration notes give the cluster its budgets
+against the port registers' clock. The skid register would need
+``quad_ready`` in its enable, and a gate there made the timing models read
+that pin's setup up to 3 ps apart from flat timing. The attribute
+feedthrough has no valid, and the others load in about 90% of the
+workload's cycles or hold less than 0.1 mW.
 
 Each SRAM's gate stands beside its macro's clock pin and drives it directly.
 The layout hangs the gate on the register tree two levels above the nearest

@@ -58,7 +58,7 @@ tile bus station                                        valid
 ``u_walker`` cursor and group   572    0.619   0.062    gate on take or move
 ``u_ctx`` copied record,        802    0.897   0.000    gate each on its word
 reloaded words                                          arriving
-``u_quad_out`` skid register    256    0.299   0.93     gate on a beat caught
+``u_quad_out`` skid register    256    0.299   0.93     keep, see below
 ``u_fine`` pixel stage, block   1,031  1.214   0.90     keep, loads in about
 register                                                90% of cycles
 ``u_quad_out`` window station,  632    0.742   0.93     keep, loads in 93%
@@ -75,9 +75,12 @@ Fix
 Every SRAM gets a clock gate of its own, enabled by its chip enable, and the
 register banks marked as gated above get one each at the grain given. The
 specification's section Clock gating lists each gate. The skid register's
-change share is high because it copied the window station in every free
-cycle, although its beat is read only after it catches one. Its gate opens
-only in the cycles that catch a beat.
+change share is high because it copies the window station in every free
+cycle, although its beat is read only after it catches one. A gate that
+opened only in the cycles that catch a beat needed ``quad_ready`` in its
+enable. In a trial layout the timing models then read that pin's latest
+arrival 2.0 to 3.0 ps away from flat timing, over the 2 ps bound of the
+Liberty check, so the skid register keeps its clock and its 0.3 mW.
 
 The port register of the primitive input keeps its clock. Its only enable
 is the ``prim_valid`` pin itself, and the integration notes give the
