@@ -11,12 +11,15 @@ width, its stations, the layers of its routed wires, and the delay of every
 routed segment between two stations, taken from extracted parasitics and
 compared with the 943 ps period.
 
-The bus figures in this plan come from the released layout route_07, and
-``make bus-report`` regenerates their report from the final layout. The
-layout route_07 is commit 012f4bb after the ECO stage. It keeps the
-floorplan, the stations and the RTL of route_06 (commit 7b1f980) and adds
-the flow's timing repair at global routing. The shift figures of route_07
-are measured by ``make shift-timing``.
+The bus figures in this plan come from route_08, the layout of release 1.1,
+and ``make bus-report`` regenerates their report from the final layout. They
+were taken from a clean build of commit fd0eb8c after the ECO stage. The
+layout route_08 keeps the outline, the pins, the macros and the station
+columns of route_07 (commit 012f4bb), the layout of release 1.0, and adds
+the clock gates that the specification describes (Clock gating). The layout
+route_07 in turn kept the floorplan, the stations and the RTL of route_06
+(commit 7b1f980) and added the flow's timing repair at global routing. The
+shift figures are measured by ``make shift-timing``.
 
 Buses and their spans
 ---------------------
@@ -31,21 +34,25 @@ the bus at the slow corner.
 ============================= ================= ========= ========== ============
 bus                           width (bits)      stations  span (um)  worst slack
 ============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +227.2 ps
-tile bus                      398, then 319     5         161.7      +14.4 ps
-record bus                    401               4         80.3       +149.6 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +43.8 ps
-save-area bus                 256               6         384.8      +25.0 ps
-register distribution         3 out, 30 back    7 + pins  95.6       +168.2 ps
-primitive input               257               2 + pins  102.1      +38.0 ps
-quad bus                      257               4 + pins  79.0       +228.9 ps
+attribute pipe                128               4 + pins  539.4      +170.1 ps
+tile bus                      398, then 319     5         155.1      +25.2 ps
+record bus                    401               4         78.2       +189.3 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +86.6 ps
+save-area bus                 256               6         396.0      +72.7 ps
+register distribution         3 out, 30 back    7 + pins  84.8       +155.3 ps
+primitive input               257               2 + pins  99.3       +41.4 ps
+quad bus                      257               4 + pins  73.7       +242.0 ps
 ============================= ================= ========= ========== ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
 members reach further, as the sections below show. The worst setup slack of
-the whole layout in the same session is +14.4 ps, the same as that of the
-tile bus from the walker to the Z read.
+the whole layout in the same session is +16.2 ps. That is less than the
+slack of any bus segment, so on route_08 the worst path of the layout lies
+outside the buses of this plan. The least slack of a bus segment is
++25.2 ps, on the tile bus from the walker to the Z read. The flow's ECO stage
+in the same build ends its worst setup path inside edge setup, at
+``u_setup.s3_product_x1``.
 
 Station columns
 ^^^^^^^^^^^^^^^
@@ -56,7 +63,8 @@ A column keeps its registers inside it but does not keep other cells out,
 and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
-below are those that the flow printed when it placed route_07.
+below are those that the flow printed when it placed route_08, and they are
+the same as on route_07.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
@@ -104,7 +112,7 @@ The attribute pipe carries ``attr_in`` to ``attr_out`` through four flop
 stages, with no reset and no enable. As the specification places them, the
 first stage stands just east of the save area, the second and third at a
 third and two thirds of the strip, and the fourth at the east edge. On
-route_07 every stage lies inside its column. Each segment between two stages
+route_08 every stage lies inside its column. Each segment between two stages
 is a chain of repeaters, mostly on M4 and M6, and takes at most about half
 the period.
 
@@ -112,22 +120,22 @@ the period.
 station        edge  registers                  members x (um)
 ============== ===== ========================== ======= ==========================
 west pins            ``attr_in``                128     0.0
-stage 1        0     ``u_attr_pipe.stage1``     128     56.9 (53.9 to 60.4)
-stage 2        1     ``u_attr_pipe.stage2``     128     179.8 (176.9 to 183.5)
-stage 3        2     ``u_attr_pipe.stage3``     128     361.1 (357.8 to 362.6)
-stage 4        3     ``u_attr_pipe.stage4``     128     525.7 (523.2 to 527.9)
+stage 1        0     ``u_attr_pipe.stage1``     128     57.3 (53.9 to 60.4)
+stage 2        1     ``u_attr_pipe.stage2``     128     180.3 (176.9 to 183.5)
+stage 3        2     ``u_attr_pipe.stage3``     128     360.3 (356.0 to 362.6)
+stage 4        3     ``u_attr_pipe.stage4``     128     525.8 (523.2 to 528.0)
 east pins      4     ``attr_out``               128     539.4
 ============== ===== ========================== ======= ==========================
 
-=================== ========== ====== ========== =============== ==============================
-segment (route_07)  delay (ps) share  slack (ps) wire, repeaters layers
-=================== ========== ====== ========== =============== ==============================
-west pins, stage 1  216.9      23%    +227.2     22.1, 194.8     M4 26%, M2 25%, M6 23%, M5 14%
-stage 1, stage 2    503.0      53%    +338.3     15.3, 355.4     M6 48%, M4 42%
-stage 2, stage 3    464.2      49%    +376.0     23.4, 315.9     M4 67%, M6 18%, M2 11%
-stage 3, stage 4    358.9      38%    +494.6     16.5, 227.3     M4 70%, M2 14%, M6 14%
-stage 4, east pins  156.3      17%    +341.7     2.8, 74.9       M4 52%, M6 26%, M3 11%, M2 10%
-=================== ========== ====== ========== =============== ==============================
+=================== ========== ====== ========== =============== ======================================
+segment (route_08)  delay (ps) share  slack (ps) wire, repeaters layers
+=================== ========== ====== ========== =============== ======================================
+west pins, stage 1  287.5      30%    +170.1     17.4, 270.1     M4 28%, M2 25%, M6 18%, M5 14%, M3 12%
+stage 1, stage 2    381.5      40%    +461.5     16.1, 243.4     M4 45%, M6 42%
+stage 2, stage 3    432.7      46%    +398.6     29.0, 284.7     M4 65%, M6 20%, M2 11%
+stage 3, stage 4    380.5      40%    +475.2     18.7, 250.7     M4 59%, M6 26%, M2 13%
+stage 4, east pins  158.6      17%    +332.6     3.5, 75.4       M4 50%, M6 25%, M2 13%, M3 11%
+=================== ========== ====== ========== =============== ======================================
 
 The slack of the first segment is measured against the 420 ps input budget
 of ``attr_in``, and that of the last against the output budget of
@@ -144,27 +152,27 @@ bits that never change, so fewer flops stand at each station.
 ============== ===== ============================================== ======= ==========================
 station        edge  registers                                      members x (um)
 ============== ===== ============================================== ======= ==========================
-walker         6     ``u_walker.group``                             383     178.0 (152.5 to 289.5)
-Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        434     245.1 (176.4 to 317.8)
-Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     269.2 (184.9 to 379.2)
+walker         6     ``u_walker.group``                             383     176.0 (146.0 to 273.3)
+Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        434     221.0 (174.6 to 369.8)
+Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     262.2 (184.9 to 373.3)
                      forward_word``
-tile station   9     ``u_hiz.tiles``                                300     298.3 (219.4 to 399.7)
-tile queue     10    ``u_fine.queue``, ``u_fine.tile_*``            2,891   339.7 (241.4 to 411.9)
+tile station   9     ``u_hiz.tiles``                                300     286.3 (206.1 to 377.0)
+tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   331.2 (275.6 to 461.1)
 ============== ===== ============================================== ======= ==========================
 
-============================== ========== ====== ========== =============== ==============================
-segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
-============================== ========== ====== ========== =============== ==============================
-walker, Z read (estimate)      859.8      91%    +14.4      15.5, 68.7      M4 33%, M6 26%, M3 21%, M2 13%
-Z read, Z test (estimate)      855.5      91%    +21.5      8.2, 59.4       M3 37%, M4 25%, M2 21%, M5 12%
-Z test, tile station           657.0      70%    +224.9     32.1, 354.5     M4 33%, M3 31%, M2 14%, M5 14%
-tile station, tile queue       804.7      85%    +61.7      22.0, 136.4     M4 31%, M3 24%, M6 20%, M2 14%
-============================== ========== ====== ========== =============== ==============================
+============================== ========== ====== ========== =============== ======================================
+segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
+============================== ========== ====== ========== =============== ======================================
+walker, Z read (estimate)      862.4      91%    +25.2      11.4, 54.0      M4 45%, M6 27%, M3 13%, M2 10%
+Z read, Z test (estimate)      830.6      88%    +29.4      11.9, 79.3      M4 36%, M6 26%, M3 17%, M2 13%
+Z test, tile station           354.9      38%    +512.0     2.4, 213.5      M4 52%, M2 24%, M3 19%
+tile station, tile queue       799.2      85%    +69.7      31.2, 145.0     M4 29%, M3 26%, M6 20%, M2 13%
+============================== ========== ====== ========== =============== ======================================
 
 The first two segments hold the tile classification and the Z test. They are
 mostly logic and keep the least slack of the bus. The worst path of the
-second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``. On route_07 the
-first keeps the least slack of every bus.
+second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``. On route_08, as
+on route_07, the first keeps the least slack of every bus.
 
 Record bus
 ----------
@@ -178,20 +186,20 @@ macros face each other across a channel, so their pins lie at 90.3 and
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
-setup          4     ``u_setup.record``                              401     120.5 (76.5 to 149.1)
+setup          4     ``u_setup.record``                              401     119.9 (76.2 to 146.1)
 store          5     ``u_prim_store.u_sram_0``, ``u_sram_1``         2       96.0 (90.3 to 101.8)
-offer          5     ``u_prim_store.walk_record``                    381     153.5 (142.8 to 287.5)
-walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     559     176.3 (149.4 to 289.5)
+offer          5     ``u_prim_store.walk_record``                    381     152.9 (121.0 to 253.5)
+walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     559     174.3 (145.7 to 273.3)
                      ``start_*``
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-setup, store (estimate)        435.9      46%    +407.7     14.0, 240.7     M5 29%, M6 24%, M4 19%, M3 15%
-setup, offer                   351.7      37%    +501.9     42.1, 139.8     M4 38%, M6 27%, M5 15%, M3 12%
-store, offer (estimate)        443.5      47%    +414.2     54.9, 87.1      M6 27%, M4 24%, M5 23%, M3 11%
-offer, walker                  703.2      75%    +149.6     12.3, 194.5     M4 47%, M3 16%, M2 15%, M6 12%, M5 10%
+setup, store (estimate)        508.3      54%    +357.9     18.4, 267.3     M5 31%, M6 23%, M4 18%, M3 15%
+setup, offer                   351.2      37%    +491.5     13.4, 134.0     M4 35%, M6 27%, M5 17%, M3 11%
+store, offer (estimate)        438.5      47%    +376.0     40.5, 84.6      M6 29%, M4 22%, M5 22%, M3 13%
+offer, walker                  676.5      72%    +189.3     13.8, 173.0     M4 48%, M2 15%, M3 15%, M5 12%, M6 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Acknowledge-to-credit return
@@ -205,31 +213,34 @@ give the 5 cycles of the specification, one under the bound of 6.
 
 The acknowledge port registers stand in the east column. The credit register
 stands in the west column with the first attribute stage, as the
-specification places it, so the longest hop now runs from the free count in
-the middle to the credit register. The compare, which is mostly logic, keeps
+specification places it. On route_07 the longest hop ran from the free count
+to the credit register. On route_08 the middle station lies east of the
+strip's middle and the free count west of it, so the longest hop, about
+188 um, runs from the middle station to the free count and takes 72% of the
+period, most of it in repeaters. The compare, which is mostly logic, keeps
 the least slack of the return.
 
 ============== ===== ================================================= ======= ==========================
 station        edge  registers                                         members x (um)
 ============== ===== ================================================= ======= ==========================
 east pins            ``ack_valid``, ``ack_seq``                        17      539.4
-ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      523.3 (523.3 to 523.6)
-compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      438.6 (419.0 to 470.3)
-middle         2     ``u_quad_out.retire_count``                       7       338.1 (337.2 to 339.8)
-free count     3     ``u_prim_store.credit_grant``                     7       252.2 (242.4 to 257.3)
-credit port    4     ``u_prim_in.prim_credit``                         7       59.1 (53.9 to 60.4)
+ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      523.4 (523.3 to 524.3)
+compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      424.3 (405.0 to 498.2)
+middle         2     ``u_quad_out.retire_count``                       7       380.9 (336.5 to 395.0)
+free count     3     ``u_prim_store.credit_grant``                     7       193.3 (155.5 to 227.7)
+credit port    4     ``u_prim_in.prim_credit``                         7       54.1 (53.9 to 54.2)
 west pins            ``prim_credit``                                   7       0.0
 ============== ===== ================================================= ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-east pins, ack port            176.3      19%    +219.2     12.3, 163.9     M6 50%, M5 20%, M4 15%, M7 10%
-ack port, compare              814.4      86%    +43.8      15.8, 122.7     M3 34%, M4 26%, M6 15%, M2 14%
-compare, middle                672.1      71%    +194.3     10.1, 38.2      M6 47%, M4 20%, M3 19%, M2 13%
-middle, free count             335.9      36%    +522.1     12.2, 102.5     M4 69%, M6 18%
-free count, credit port        389.7      41%    +486.5     43.5, 169.5     M4 48%, M6 37%
-credit port, west pins         320.4      34%    +202.6     13.0, 194.3     M6 34%, M4 19%, M5 19%, M7 12%, M3 10%
+east pins, ack port            212.2      23%    +180.6     11.9, 200.3     M6 51%, M5 17%, M7 13%, M4 12%
+ack port, compare              768.0      81%    +86.6      22.2, 130.5     M3 32%, M4 27%, M6 21%, M2 13%
+compare, middle                686.6      73%    +197.0     3.0, 66.4       M6 38%, M4 27%, M2 22%, M3 13%
+middle, free count             677.9      72%    +177.6     44.1, 388.2     M4 63%, M6 18%
+free count, credit port        329.2      35%    +512.7     51.8, 137.1     M6 40%, M4 16%, M2 14%, M7 13%, M5 11%
+credit port, west pins         273.3      29%    +246.0     4.9, 210.3      M6 41%, M4 30%, M7 14%, M2 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Save-area bus
@@ -253,30 +264,38 @@ the macros. Each of these crosses to the save area in one cycle.
 station        edge  registers                                                   members x (um)
 ============== ===== =========================================================== ======= ==========================
 store                ``u_prim_store.u_sram_0``, ``u_sram_1``                     2       96.0 (90.3 to 101.8)
-copy                 ``u_ctx.copy_record``                                       401     90.8 (4.2 to 149.3)
-sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      255.3 (189.6 to 290.9)
+copy                 ``u_ctx.copy_record``                                       401     90.4 (1.9 to 145.2)
+sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      224.1 (191.7 to 276.5)
                      slots
-checkpoint           the replay window macros and the retire table registers     1,170   414.9 (155.6 to 503.8)
-                     of ``u_quad_out``
+checkpoint           the replay window macros and the retire table registers     2,194   426.1 (156.2 to 503.8)
+                     of ``u_quad_out``, with the sequence numbers in
+                     ``u_quad_out.g_slot_group[g]``
 save area            ``u_ctx.u_sram_0``, ``u_sram_1``                            2       30.1 (25.8 to 34.4)
-reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     401     85.5 (2.0 to 148.1)
+reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     401     83.3 (1.9 to 146.5)
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_07)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_08)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             354.8      38%    +529.9     63.5, 0.0       M5 30%, M6 23%, M4 15%, M3 14%, M7 12%
-copy, save area (estimate)         485.0      51%    +383.3     73.7, 228.6     M6 43%, M4 22%, M5 12%, M3 10%
-sequencer, save area (estimate)    735.5      78%    +113.1     48.2, 335.6     M6 49%, M4 22%, M5 10%
-sequencer, store (estimate)        680.8      72%    +150.9     51.5, 148.6     M6 72%, M4 16%
-checkpoint, save area (estimate)   834.2      88%    +25.0      57.6, 253.6     M6 73%, M7 17%
-save area, reload (estimate)       499.7      53%    +350.0     31.2, 154.5     M6 50%, M5 26%, M4 14%
-reload, store (estimate)           551.7      59%    +297.0     18.4, 389.3     M6 36%, M5 25%, M4 15%, M3 12%
+store, copy (estimate)             295.1      31%    +554.5     55.3, 0.0       M5 28%, M6 26%, M3 17%, M4 13%, M7 12%
+copy, save area (estimate)         449.1      48%    +388.0     32.7, 149.8     M6 33%, M4 25%, M5 19%
+sequencer, save area (estimate)    670.0      71%    +167.0     69.7, 340.0     M6 36%, M4 22%, M5 20%
+sequencer, store (estimate)        652.9      69%    +189.2     40.9, 143.7     M6 54%, M4 29%
+checkpoint, save area (estimate)   771.1      82%    +72.7      65.1, 113.8     M6 58%, M7 21%
+save area, reload (estimate)       440.6      47%    +434.3     29.1, 107.8     M6 51%, M5 24%, M4 13%
+reload, store (estimate)           564.2      60%    +305.8     24.2, 337.0     M6 34%, M5 27%, M4 15%, M3 13%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
 one cycle from ``u_quad_out.head`` in the quad output to the write data of
 ``u_ctx.u_sram_0`` at the west end.
+
+The checkpoint station holds 2,194 members on route_08 against 1,170 on
+route_07. On route_07 its pattern took the first sequence numbers
+(``u_quad_out.first_seq``) but not the last ones. On route_08 it takes the
+whole slot groups (``u_quad_out.g_slot_group[g]``), which hold both, so the
+station gains the 1,024 flops of the last sequence numbers. The worst path of
+the header segment still starts at ``u_quad_out.head``.
 
 Register distribution
 ---------------------
@@ -293,28 +312,28 @@ the event sources, which are spread over most of the strip.
 station        edge  registers                                                    members x (um)
 ============== ===== ============================================================ ======= ==========================
 north pins           ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``      50      273.2 (261.1 to 285.1)
-request        0     ``u_regs.request*``                                          21      274.1 (264.5 to 299.0)
-control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       297.4 (296.8 to 298.5)
-Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     268.9 (176.4 to 379.2)
+request        0     ``u_regs.request*``                                          21      269.0 (265.1 to 279.5)
+control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       274.5 (273.8 to 275.1)
+Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     262.0 (176.4 to 373.3)
                      ``u_hiz.tiles_rejected``
-sequencer            ``u_ctx`` phase, saved state and restore registers           35      275.6 (238.3 to 305.7)
-sources              status and event registers of setup, input, store, Z,        58      209.3 (1.9 to 473.0)
+sequencer            ``u_ctx`` phase, saved state and restore registers           35      247.4 (201.1 to 313.1)
+sources              status and event registers of setup, input, store, Z,        58      210.7 (53.9 to 437.5)
                      quad output and sequencer
-samples              ``u_regs`` status, count and event samples                   30      301.6 (295.4 to 308.0)
-read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      304.9 (299.4 to 310.0)
+samples              ``u_regs`` status, count and event samples                   30      290.5 (274.2 to 297.7)
+read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      295.6 (281.4 to 303.6)
 north pins           ``reg_ack``, ``reg_rdata``                                   33      293.2 (285.6 to 300.9)
 ============== ===== ============================================================ ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_07)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_08)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-north pins, request                183.3      19%    +168.2     2.7, 180.6      M4 48%, M2 26%, M3 22%
-request, control                   435.3      46%    +438.3     9.8, 0.0        M3 47%, M4 35%
-control, Z banks (estimate)        641.6      68%    +213.2     35.5, 233.5     M5 32%, M4 18%, M7 18%, M3 15%, M6 11%
-control, sequencer                 465.3      49%    +415.1     13.7, 86.8      M6 36%, M4 27%, M3 17%, M2 13%
-sources, samples                   568.2      60%    +279.0     70.6, 250.4     M4 38%, M6 31%, M3 11%
-samples, read-out                  292.5      31%    +582.9     1.8, 50.0       M3 56%, M5 21%, M4 14%
-read-out, north pins               149.7      16%    +256.8     1.9, 74.5       M4 41%, M3 27%, M2 20%
+north pins, request                197.7      21%    +155.3     1.9, 195.8      M3 42%, M2 31%, M4 22%
+request, control                   478.6      51%    +404.2     5.8, 13.1       M3 66%, M4 15%, M2 13%
+control, Z banks (estimate)        694.8      74%    +193.6     21.7, 366.9     M5 40%, M4 22%, M3 16%
+control, sequencer                 468.2      50%    +408.2     21.3, 60.1      M4 55%, M3 15%, M6 14%, M2 13%
+sources, samples                   488.3      52%    +384.9     27.9, 194.2     M4 39%, M6 26%, M3 13%, M5 12%
+samples, read-out                  253.0      27%    +638.3     2.1, 21.1       M3 55%, M5 31%
+read-out, north pins               142.5      15%    +259.8     1.1, 63.3       M3 51%, M2 29%, M4 17%
 ================================== ========== ====== ========== =============== ======================================
 
 The worst path from the sources starts at ``u_prim_in.sender_credits`` in
@@ -326,37 +345,39 @@ Primitive input and quad bus
 The primitive input and the quad bus are not buses with stations in the
 architecture, but they meet the strip's two short edges with 257 bits each.
 The quad port registers stand in the east column. The port registers of the
-primitive input are not held, and on route_07 their mean lies east of the
-save area, with single members as far east as the setup stage.
+primitive input are not held. On route_07 their mean lay east of the save
+area. On route_08 it lies at 49.8 um, just west of the save area's east edge
+at 51.1 um in the final layout, and the members stand on both sides of the
+save area, from the west edge as far east as the setup stage.
 
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
 west pins            ``prim_valid``, ``prim_data``                   257     0.0
-input port     0     ``u_prim_in.port_valid``, ``port_data``         257     57.2 (1.9 to 150.0)
-setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     102.1 (61.8 to 148.2)
-block          12    ``u_fine.block``, ``block_valid``               128     460.5 (390.3 to 504.0)
-number         13    ``u_quad_out.number_*``                         137     482.9 (413.3 to 505.1)
-window         14    ``u_quad_out.window_*``, replay window macros   261     509.6 (474.5 to 520.4)
-quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     524.0 (523.2 to 526.8)
+input port     0     ``u_prim_in.port_valid``, ``port_data``         257     49.8 (1.9 to 148.5)
+setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     99.4 (62.0 to 147.3)
+block          12    ``u_fine.block``, ``block_valid``               128     465.7 (397.6 to 504.2)
+number         13    ``u_quad_out.number_*``                         137     485.4 (448.8 to 505.1)
+window         14    ``u_quad_out.window_*``, replay window macros   261     510.4 (479.9 to 518.6)
+quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     524.0 (523.2 to 526.9)
 east pins            ``quad_valid``, ``quad_data``                   257     539.4
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_07)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          303.2      32%    +155.4     76.6, 226.6     M6 35%, M5 21%, M4 18%, M3 10%, M7 10%
-input port, setup              836.3      89%    +38.0      16.4, 41.7      M4 28%, M6 27%, M3 18%, M2 13%, M5 12%
-block, number                  528.0      56%    +328.0     30.8, 189.9     M3 29%, M2 26%, M4 22%, M6 21%
-number, window (estimate)      622.7      66%    +228.9     63.0, 305.3     M5 32%, M4 25%, M6 14%, M7 13%
-window, quad port (estimate)   515.5      55%    +364.5     20.3, 246.0     M4 43%, M2 30%, M6 13%, M3 11%
-quad port, east pins           304.5      32%    +231.3     13.5, 203.4     M5 35%, M4 23%, M6 21%
+west pins, input port          293.9      31%    +160.8     66.0, 228.0     M6 26%, M5 24%, M4 18%, M3 13%, M7 11%
+input port, setup              807.1      86%    +41.4      18.5, 28.8      M4 27%, M6 24%, M3 18%, M2 16%, M5 11%
+block, number                  469.9      50%    +402.6     12.3, 288.7     M4 36%, M3 27%, M2 19%, M6 15%
+number, window (estimate)      480.4      51%    +370.6     49.0, 254.0     M5 31%, M4 25%, M7 14%, M3 11%, M6 11%
+window, quad port (estimate)   551.4      58%    +330.8     20.1, 171.5     M4 46%, M2 29%, M3 14%
+quad port, east pins           290.5      31%    +242.0     21.1, 180.4     M5 34%, M4 22%, M6 21%, M7 10%
 ============================== ========== ====== ========== =============== ======================================
 
 The segment from the input port to setup keeps the least slack of the two
-buses. It kept the least of every bus on route_06, and on route_07 the tile
-bus from the walker to the Z read keeps less. Its worst path runs from
-``u_prim_in.port_data`` into the first setup stage.
+buses. It kept the least of every bus on route_06, and on route_07 and
+route_08 the tile bus from the walker to the Z read keeps less. Its worst
+path runs from ``u_prim_in.port_data`` into the first setup stage.
 
 Measuring the figures
 ---------------------
@@ -414,7 +435,7 @@ end to end. The report fails on a negative slack, on a kind of scan path
 with no path, on a scan data pin without a timed path, or on a figure that is
 not a number.
 
-On route_07 the slack in ps was as follows. There were 16 paths from the scan
+On route_08 the slack in ps was as follows. There were 16 paths from the scan
 inputs, 13,048 between flops and 16 to the scan outputs, and every chain was
 timed.
 
@@ -422,13 +443,13 @@ timed.
 corner    check  scan_in to    flop to      last flop to  whole mode flop to flop
                  first flop    flop (10 ns) scan_out                 at 943 ps
 ========= ====== ============= ============ ============= ========== ================
-SS        setup  +6,712.5      +9,633.9     +6,637.6      +5,998.9   +576.9
-FF        hold   +12.6         +8.3         +100.9        +8.3       +8.3
+SS        setup  +6,696.2      +9,567.3     +6,660.8      +6,193.4   +510.3
+FF        hold   +24.3         +9.2         +78.1         +9.2       +9.2
 ========= ====== ============= ============ ============= ========== ================
 
 The worst setup path between flops at 943 ps ends at
-``u_ctx.low_word[235]``, and the worst hold path at
-``u_prim_store.walk_record[101]``.
+``u_quad_out.ack_port_seq[2]``, and the worst hold path at
+``u_setup.record[363]``.
 
 To check that the report fails, ``tests/cases/shift_short_period.mk`` sets
 ``SHIFT_PERIOD_PS`` to 150 ps, and you run it with
@@ -469,13 +490,13 @@ from these.
 Open points
 -----------
 
-route_07 still departs from the plan in the ways below, and a later pass must
-settle each of them. None is changed here.
+route_08, like route_07, still departs from the plan in the ways below, and
+a later pass must settle each of them. None is changed here.
 
-- The port registers of ``prim_valid`` and ``prim_data`` stand east of the
-  save area, some of them as far east as the setup stage, and the credit
-  register stands in the west column. The interface guide registers every
-  port next to its pin. Either room is found for these registers west of the
+- The port registers of ``prim_valid`` and ``prim_data`` are spread from the
+  west edge as far east as the setup stage, with their mean at the save
+  area's east edge, and the credit register stands in the west column. The
+  interface guide registers every port next to its pin. Either room is found for these registers west of the
   save area without routing violations over it, or the specification and
   the interface guide state how far a west port register may stand from its
   pin.
@@ -491,11 +512,11 @@ settle each of them. None is changed here.
   logic rather than wire. A station on any of them costs a cycle of the
   first-quad or the acknowledge path, and each of these has one cycle in
   hand. The sixth is the checkpoint header into the save area, which fell
-  from +95.0 ps on route_06 to +25.0 ps on route_07 and belongs to the
-  save-area point above. Any change of placement or RTL must be measured
-  again against these segments.
+  from +95.0 ps on route_06 to +25.0 ps on route_07, stands at +72.7 ps on
+  route_08 and belongs to the save-area point above. Any change of placement
+  or RTL must be measured again against these segments.
 
-The whole sign-off run of route_07 passed, with a worst setup slack of +14.9
-ps and a worst hold slack of +7.7 ps (FF) over the whole layout, so hold is
-met on every bus segment. Sign-off gives no figure for each segment, so the
-segment figures in this plan rest on the flow's extraction alone.
+The whole sign-off figures of route_08 are given in the run record of
+release 1.1. Sign-off gives no figure for each segment, so the segment
+figures in this plan rest on the flow's extraction alone, and hold on the
+bus segments rests on the whole sign-off run.

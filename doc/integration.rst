@@ -64,20 +64,21 @@ counts from.
 corner      latency to balance to clock tree in the model    model's minimum
                                                              period
 =========== ===================== ========================== =================
-SS          230.8 ps              199.6 to 242.4 ps          929.0 ps
-TT          175.2 ps              153.4 to 187.0 ps          742.2 ps
-FF          144.7 ps              126.3 to 155.9 ps          647.3 ps
+SS          260.7 ps              225.3 to 300.5 ps          927.0 ps
+TT          194.8 ps              171.1 to 222.3 ps          749.2 ps
+FF          158.5 ps              139.6 to 178.5 ps          655.7 ps
 =========== ===================== ========================== =================
 
-The latencies to balance to come from the sign-off run of route_07. The
-clock tree columns give the earliest and the latest register that the timing
-models state, timed with the SPEF views. The models' clock arrives about 5 ps
-earlier than sign-off's at each corner, for two reasons. Sign-off's
-constraints drive every input, the clock too, through a
-``BUFx4_ASAP7_75t_R``, while the SDC views name no driver. Sign-off also
-extracts the layout on its own. How much each reason contributes was not
-measured. The latest register at SS is 245.3 ps in the clock report of
-route_07.
+The latencies to balance to come from the sign-off run of route_08, the
+layout of release 1.1. They are about 30 ps later than release 1.0's, since
+the clock gates of release 1.1 deepen the tree, so rebalance a top that was
+built to release 1.0. The clock tree columns give the earliest and the latest
+clock pin that the timing models state, timed with the SPEF views and without
+derates. That span is wider than the registers' in the clock report of
+route_08, 246.6 to 279.9 ps at SS, and the difference was not traced.
+Sign-off's constraints drive every input, the clock too, through a
+``BUFx4_ASAP7_75t_R``, while the SDC views name no driver, and sign-off
+extracts the layout on its own.
 
 If your top is timed with the timing models, they already carry the clock
 tree, so balance the top's tree to the models' figures. If you time the top
@@ -98,11 +99,13 @@ least 0 ps after the clock, with the specification's hold uncertainty of 8 ps.
 
 Keep a further hold margin of 6 ps at the top on paths into and out of the
 block. The timing models agree with flat timing of the routed block within
-0.62 ps (see Views), so the margin does not cover the models. It covers the
+1.3 ps on every hold figure, and the one figure that differs by more than
+2 ps is a setup figure on which the models are the more pessimistic (see
+Views), so the margin does not cover the models. It covers the
 top's own clock tree, which drives the block's clock pin with another slew
 than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 7.7 ps (route_07).
+alone. The block's own hold at FF in sign-off is 8.9 ps (route_08).
 
 Reset
 -----
@@ -138,11 +141,37 @@ specification's section Power grid gives every layer of the grid.
 
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
-block's worst static drop at the slow corner is 1.28% on VDD and 1.71% on VSS
-(route_07), against a limit of 3% for the two levels together. Keep the
-cluster grid's own drop to the bumps below 1.29% of the supply. With fewer
+block's worst static drop at the slow corner is 1.23% on VDD and 1.64% on VSS
+(route_08), against a limit of 3% for the two levels together. Keep the
+cluster grid's own drop to the bumps below 1.36% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
+
+Power
+-----
+
+Sign-off reads the block's power with the bench's workload at SS in the
+functional mode, from the final netlist and its extracted parasitics.
+Release 1.1 gates the clocks of the SRAMs and of most register banks, as the
+specification describes in its section Clock gating.
+
+============================================ ============ ============
+part (mW)                                    release 1.0  release 1.1
+============================================ ============ ============
+macros, the specification's figures          48.0         48.0
+macros, SRAM Liberty                         47.8         14.5
+registers                                    13.3         5.9
+clock network                                5.8          2.6
+combinational                                6.4          6.7
+total                                        121.3        77.7
+============================================ ============ ============
+
+Release 1.0 is route_07 and release 1.1 is route_08. The SRAM Liberty of the
+kit charges clock energy on every edge of a macro's clock pin, and most of
+the saving comes from edges that the gates now stop. A compiled SRAM's own
+model may charge an idle edge less, so the SRAM part of the saving, 33.4 mW,
+is an estimate. The specification's per-macro figures are added to every
+macro whether it is used or not.
 
 Keep-outs
 ---------
@@ -222,10 +251,10 @@ Constraints
 The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
-``u_ctx.copy_record[88]$_DFFE_PP_/CLK``, which lies within 0.2 ps of the mean
-arrival at the port registers at every corner. It arrives at 226.1 ps at SS,
-170.6 ps at TT and 140.1 ps at FF with the SPEF views. The shift mode
-counts from another register of the same kind, named in its file.
+``u_quad_out.window_beat[79]$_DFFE_PP_/CLK``, which the views' SDC writer
+picks as the port register nearest the mean arrival. Its arrival with the
+SPEF views was not measured for release 1.1. The shift mode counts from
+another register of the same kind, named in its file.
 
 The derates are 5% on every cell and wire, early and late, and a further 10%
 on the SRAMs, whose kit view is typical only.
@@ -241,10 +270,9 @@ SDC that the models are written from names no driver on the clock port,
 since that driver's delay would otherwise be counted into every arc.
 
 The models hold timing only. They carry no power data, and their area
-attribute is the sum of the areas of the block's instances, 24,988 um2, not
-the die's. Take the block's power from sign-off, 121.3 mW at SS in the
-functional mode with the bench's workload (route_07), and its size from the
-LEF abstract.
+attribute is the sum of the areas of the block's instances, 25,100 um2, not
+the die's. Take the block's power from sign-off, as the section Power gives,
+and its size from the LEF abstract.
 
 The models' delay arcs carry no global derate. Apply the top's own derates of
 5%, early and late, to the block as to any other cell, as the sign-off
@@ -263,4 +291,11 @@ Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold
 uncertainty of 8 ps. The models interpolate their tables between the points
 at which they were written, and on route_07 the worst difference was 0.62 ps,
-at the scan output at FF. Capacitances may differ by at most 0.05 fF.
+at the scan output at FF. On route_08 every figure but one keeps the bound,
+the worst of them 1.27 ps on the earliest arrival of ``quad_ready`` at SS.
+The latest arrival of ``quad_ready`` misses it at every corner, by 2.98 ps at
+FF, 3.46 ps at SS and 4.02 ps at TT, with the model the more pessimistic. The
+models hold one setup figure for each input, and among the 276 registers
+that ``quad_ready`` reaches, the latest data arrival against the earliest
+clock accounts for 2.7 of the 4.0 ps at TT. The check fails on route_08 and
+stays as it is. Capacitances may differ by at most 0.05 fF.

@@ -589,9 +589,10 @@ The primitive input's port register, the attribute feedthrough, the pixel
 stage, the window station, the skid register, the east port register and the
 register port keep their clock. The port register's only enable is the
 ``prim_valid`` pin, and the integration notes give the cluster its budgets
-against the port registers' clock. The skid register would need
-``quad_ready`` in its enable, and a gate there made the timing models read
-that pin's setup up to 3 ps apart from flat timing. The attribute
+against the port registers' clock. The skid register loads in every cycle in
+which it is empty, and an enable for only the cycles that catch a beat would
+need the ``quad_ready`` pin, which would put a clock gate's check on that
+port's budget. The attribute
 feedthrough has no valid, and the others load in about 90% of the
 workload's cycles or hold less than 0.1 mW.
 
@@ -681,8 +682,9 @@ to meet the V6 and V8 spacing rules.
 The IR analysis feeds the grid only at the cluster's bump sites, on each M9
 strap at y 20 um and y 70 um, 50 um apart along the strap. It runs at the
 slow corner (0.63 V) with the bench's workload and the macro powers of the
-requirements. The total power is then 121 mW, of which the macros draw 96 mW,
-so the block draws 192 mA, or 4.0 nA/um2 over the die.
+requirements. The grid was sized at release 1.0's total power of 121 mW, of
+which the macros drew 96 mW, so the block drew 192 mA, or 4.0 nA/um2 over the
+die. Release 1.1 draws 77.7 mW, so the grid now has more margin.
 
 The M9 pitch follows from that current and the limit. A strap of pitch ``p``
 carries ``J p`` per um of its length, where ``J`` is the current density, and
@@ -696,13 +698,13 @@ take half of a 1.5% share on M9 alone.
 =================== =========== =========== ==========================
 rail                worst drop  share       left for the cluster grid
 =================== =========== =========== ==========================
-VDD                 8.1 mV      1.28%       1.72%
-VSS                 10.8 mV     1.71%       1.29%
+VDD                 7.7 mV      1.23%       1.77%
+VSS                 10.3 mV     1.64%       1.36%
 =================== =========== =========== ==========================
 
-The figures come from the sign-off run of route_06. The average drop is
-1.4 mV on VDD and 1.5 mV on VSS. The worst points lie at the supply pins of
+The figures come from the sign-off run of route_08, at the release 1.1
+power of 77.7 mW. The worst points lie at the supply pins of
 the replay window's macros, where the M4 pins of each macro are fed through
 the M5 straps that cross them. The drops of the block and of the cluster grid
-add, so the cluster grid must keep its own drop to the bump below 1.29% of the
+add, so the cluster grid must keep its own drop to the bump below 1.36% of the
 supply, the share that the worse rail leaves.

@@ -77,10 +77,10 @@ register banks marked as gated above get one each at the grain given. The
 specification's section Clock gating lists each gate. The skid register's
 change share is high because it copies the window station in every free
 cycle, although its beat is read only after it catches one. A gate that
-opened only in the cycles that catch a beat needed ``quad_ready`` in its
-enable. In a trial layout the timing models then read that pin's latest
-arrival 2.0 to 3.0 ps away from flat timing, over the 2 ps bound of the
-Liberty check, so the skid register keeps its clock and its 0.3 mW.
+opened only in the cycles that catch a beat needed the ``quad_ready`` pin in
+its enable, which puts a clock gate's check on that port's budget. It was
+tried and taken out again, as the run record of release 1.1 tells, so the
+skid register keeps its clock and its 0.3 mW.
 
 The port register of the primitive input keeps its clock. Its only enable
 is the ``prim_valid`` pin itself, and the integration notes give the

@@ -31,6 +31,12 @@ route_07    012f4bb   GDS, ECO,        +14.9     0          +7.7 (FF)       1   
                       sign-off
 release_1   558f565   GDS, ECO, views, +14.9     0          +7.7 (FF)       1         0     12,322
                       release
+gate_1      trial     GDS, ECO,        +12.3     0          +9.1 (FF)       -         0     -
+                      timing checks
+gate_2      trial     GDS, ECO,        +21.2     0          +9.4 (FF)       -         0     -
+                      timing checks
+route_08    fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       4         0     12,434
+                      sign-off
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -51,4 +57,8 @@ route_01.rst (route_00, route_fail, route_01 to route_03), route_05.rst
 route_06.rst (stations_f and route_06), route_07.rst (frozen, trial_grt
 and route_07) and release_1_0.rst (release_1, the clean-checkout
 ``make signoff`` and the release run of release 1.0, whose layout is
-byte-identical to route_07).
+byte-identical to route_07). power_01.rst breaks release 1.0's power down and
+chooses the clock gates, and release_1_1.rst records gate_1 (ICGx1 gates of
+the RVT library), gate_2 (ICGx3 gates of the LVT library, with the skid
+register gated and the SRAM gates one level above their leaf) and route_08,
+the layout of release 1.1 from a clean checkout of commit fd0eb8c.
