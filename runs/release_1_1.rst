@@ -62,14 +62,21 @@ count::
     SIGNOFF FAIL vrast (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
 The 14 passed and 2 failed count the whole sign-off run as one of the 16
-items. Sign-off's power check reads::
+items. ``signoff run --record`` on the same build then renewed
+``runs/signoff.csv`` in 31 minutes at 8 threads, and ``signoff run --release``
+on the same build with the renewed figures passed in 31 minutes::
+
+    SIGNOFF PASS vrast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS vrast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first line is the recording run and the second the release run. Sign-off's power check reads::
 
     power total pass 77.71 mW on the run test=workload, mode func, corner SS
 
-The DRC deck passed on its default draw and on four more draws (seeds 2 to
-5) of route_08. ``make drc-windows`` finds that the five draws covered 249 of
-the 486 windows (98, 57, 45, 26 and 23 new ones by draw), so 237 windows of
-route_08 are not checked yet. Each later draw added fewer new windows than a
+The DRC deck passed on its default draw and on five more draws (seeds 2 to
+6) of route_08, each with no marker. ``make drc-windows`` finds that the six
+draws covered 265 of the 486 windows (98, 57, 45, 26, 23 and 16 new ones by
+draw), so 221 windows of route_08 are not checked yet. Each later draw added fewer new windows than a
 draw of random windows would, so more draws are needed than chance would
 suggest.
 

@@ -37,6 +37,8 @@ gate_2      trial     GDS, ECO,        +21.2     0          +9.4 (FF)       -   
                       timing checks
 route_08    fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       4         0     12,434
                       sign-off
+release_2   fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       4         0     12,434
+                      release
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -61,4 +63,5 @@ byte-identical to route_07). power_01.rst breaks release 1.0's power down and
 chooses the clock gates, and release_1_1.rst records gate_1 (ICGx1 gates of
 the RVT library), gate_2 (ICGx3 gates of the LVT library, with the skid
 register gated and the SRAM gates one level above their leaf) and route_08,
-the layout of release 1.1 from a clean checkout of commit fd0eb8c.
+the layout of release 1.1 from a clean checkout of commit fd0eb8c, and
+release_2, the recording and release runs of release 1.1 on that build.
