@@ -238,11 +238,13 @@ $(VIEWS_SPEFS) &: $(VIEWS_LAYOUT)/6_final.odb flow/views_parasitics.tcl
 
 # Timing model at one corner
 # Each corner reads only its own cell libraries, with the SRAMs' typical view.
-$(VIEWS_DIR)/vrast_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/vrast_%.spef $(VIEWS_DIR)/vrast_func.sdc flow/views_timing.tcl
+# The hook holds the router's own settings for the models.
+VIEWS_TIMING_HOOK = tools/views_timing_hook.tcl
+$(VIEWS_DIR)/vrast_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/vrast_%.spef $(VIEWS_DIR)/vrast_func.sdc flow/views_timing.tcl $(VIEWS_TIMING_HOOK)
 	@echo "views: timing model at $*"
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_CORNER=$* VIEWS_LIBS="$(subst _SS_,_$*_,$(CELL_LIBS)) $(MACRO_LIBS)" VIEWS_ODB=$(VIEWS_LAYOUT)/6_final.odb \
-	  VIEWS_SPEF=$(VIEWS_DIR)/vrast_$*.spef VIEWS_SDC=$(VIEWS_DIR)/vrast_func.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/vrast_$*.spef VIEWS_SDC=$(VIEWS_DIR)/vrast_func.sdc VIEWS_TIMING_HOOK=$(VIEWS_TIMING_HOOK) \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/timing_$*.log; false)
