@@ -19,6 +19,11 @@ read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# Apply the router's own settings for the model
+# Sign-off's timer times each input of a gate on its own, and the hook makes
+# the router do the same, so that the model agrees with flat sign-off timing.
+source $::env(VIEWS_TIMING_HOOK)
+
 # Write the model
 set work_lib $::env(VIEWS_WORK)/vrast_$corner.lib
 write_timing_model -library_name vrast_$corner -cell_name vrast $work_lib
