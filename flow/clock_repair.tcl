@@ -53,10 +53,11 @@ proc clock_input_net {net} {
 # Hang each SRAM clock gate on the register tree
 # The gate drives the macro's clock pin directly and stands beside it. Into
 # the pin's 25 fF and its wire it takes about as long as two tree levels, so it
-# joins the net two levels above the nearest register leaf, and the macro is
-# clocked with that leaf's registers. A gate one level above the leaf clocked
-# the macros 37 to 46 ps after the registers' mean.
+# first joins the net two levels above the nearest register leaf. A gate one
+# level above the leaf clocked the macros 37 to 46 ps after the registers'
+# mean. The balancing step below then moves it along the leaf's chain of nets.
 set micron [$block getDbUnitsPerMicron]
+set hooks {}
 foreach entry $::sram_clock_gates {
   lassign $entry inst_name gate_name net_name
   set inst [$block findInst $inst_name]
@@ -84,14 +85,16 @@ foreach entry $::sram_clock_gates {
     }
   }
   lassign $best leaf_net distance
-  set parent_net [clock_input_net $leaf_net]
-  if {$parent_net eq ""} {
+  set chain [list $leaf_net]
+  while {[set upper [clock_input_net [lindex $chain end]]] ne ""} {
+    lappend chain $upper
+  }
+  if {[llength $chain] < 2} {
     error "clock repair: the leaf [$leaf_net getName] has no driver"
   }
-  set hook_net [clock_input_net $parent_net]
-  if {$hook_net eq ""} {
-    set hook_net $parent_net
-  }
+  set level [expr {min(2, [llength $chain] - 1)}]
+  set hook_net [lindex $chain $level]
+  dict set hooks $inst_name [list $gate_name $chain $level]
 
   # Place the gate beside the pin, on the side of the macro that the pin faces
   set macro_box [$inst getBBox]
@@ -116,6 +119,88 @@ set ::clock_tree_built 1
 source $::env(VRAST_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Find the registers of each SRAM
+# These are the registers that launch into the macro's inputs and capture
+# from its outputs. Other macros have no CLK pin and are left out.
+proc sram_registers {inst_name} {
+  set cells {}
+  set macro [get_cells $inst_name]
+  foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+    if {[get_full_name $pin] eq "$inst_name/clk"} continue
+    foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  foreach pin [get_pins -of_objects $macro -filter "direction==output"] {
+    foreach cell [get_fanout -from $pin -endpoints_only -only_cells] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set clock_pins {}
+  foreach name [dict keys $cells] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin]} {
+      lappend clock_pins $pin
+    }
+  }
+  return $clock_pins
+}
+
+# Find the mean late arrival at a list of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Balance each SRAM with its registers
+# The nearest leaf can sit a level deeper than its neighbours, and a gate two
+# levels above it then clocked a Z bank's macros 43 ps after the registers that
+# launch into them and capture from them. Each round times the tree and moves
+# a gate whose macro is more than the allowance late one level up the chain
+# towards the root, or more than it early one level down. A move shifts the
+# macro by about one level, 25 to 40 ps at SS. Every gate that moves adds load
+# to a net higher in the tree, which delays the macros of the other gates on
+# it, so the allowance is 20 ps rather than half a level. With 12 ps the save
+# area's gates followed the store's up the west trunk, and M6 over the save
+# area was left with 26 shorts after detailed routing.
+set allowance 20.0
+set sram_clock_pins {}
+dict for {inst_name hook} $hooks {
+  set pins [sram_registers $inst_name]
+  if {[llength $pins] == 0} {
+    error "clock repair: no register launches into or captures from $inst_name"
+  }
+  dict set sram_clock_pins $inst_name $pins
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  dict for {inst_name hook} $hooks {
+    lassign $hook gate_name chain level
+    set macro_arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    set register_arrival [mean_arrival [dict get $sram_clock_pins $inst_name]]
+    set offset [expr {$macro_arrival - $register_arrival}]
+    set new_level $level
+    if {$offset > $allowance && $level < [llength $chain] - 1} {
+      incr new_level
+    } elseif {$offset < -$allowance && $level > 0} {
+      incr new_level -1
+    }
+    set net_name [[lindex $chain $level] getName]
+    puts [format "clock repair: round %d, %s at %+.1f ps from its %d registers, on %s" \
+      $round $inst_name $offset [llength [dict get $sram_clock_pins $inst_name]] $net_name]
+    if {$new_level != $level} {
+      [[$block findInst $gate_name] findITerm CLK] connect [lindex $chain $new_level]
+      dict set hooks $inst_name [list $gate_name $chain $new_level]
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
 
 # Report the tree before repair
 report_clock_skew -setup
