@@ -11,15 +11,24 @@ width, its stations, the layers of its routed wires, and the delay of every
 routed segment between two stations, taken from extracted parasitics and
 compared with the 943 ps period.
 
-The bus figures in this plan come from route_08, the layout of release 1.1,
-and ``make bus-report`` regenerates their report from the final layout. They
-were taken from a clean build of commit fd0eb8c after the ECO stage. The
-layout route_08 keeps the outline, the pins, the macros and the station
-columns of route_07 (commit 012f4bb), the layout of release 1.0, and adds
-the clock gates that the specification describes (Clock gating). The layout
-route_07 in turn kept the floorplan, the stations and the RTL of route_06
-(commit 7b1f980) and added the flow's timing repair at global routing. The
-shift figures are measured by ``make shift-timing``.
+The bus figures in this plan come from route_09, the final layout of
+release 1.1, and ``make bus-report`` regenerates their report from the final
+layout. They were taken from the final layout of commit c7228c4 after the ECO
+stage. The layout route_09 keeps the outline, the pins and their order, the
+macros with their orientations, the station columns and the RTL of route_08
+(commit fd0eb8c). It changes only the clock tree. Each SRAM's clock gate is
+moved along its register leaf's chain of clock nets until the macro lies
+within the specification's allowance of the mean clock arrival of the
+registers that launch into it and capture from it (Clock gating). The gates
+of Z bank 0 and of the store moved up one level each. Repair and routing
+after the clock tree changed with them, so every segment figure differs a
+little from route_08. The layout route_08 kept the outline, the pins, the
+macros and the station columns of route_07 (commit 012f4bb), the layout of
+release 1.0, and added the clock gates that the specification describes
+(Clock gating). The layout route_07 in turn kept the floorplan, the stations
+and the RTL of route_06 (commit 7b1f980) and added the flow's timing repair
+at global routing. The shift figures were measured on route_09 by
+``make shift-timing``.
 
 Buses and their spans
 ---------------------
@@ -34,24 +43,24 @@ the bus at the slow corner.
 ============================= ================= ========= ========== ============
 bus                           width (bits)      stations  span (um)  worst slack
 ============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +170.1 ps
-tile bus                      398, then 319     5         155.1      +25.2 ps
-record bus                    401               4         78.2       +189.3 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +86.6 ps
-save-area bus                 256               6         396.0      +72.7 ps
-register distribution         3 out, 30 back    7 + pins  84.8       +155.3 ps
-primitive input               257               2 + pins  99.3       +41.4 ps
-quad bus                      257               4 + pins  73.7       +242.0 ps
+attribute pipe                128               4 + pins  539.4      +155.3 ps
+tile bus                      398, then 319     5         155.2      +23.9 ps
+record bus                    401               4         78.2       +188.2 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +74.2 ps
+save-area bus                 256               6         396.0      +77.9 ps
+register distribution         3 out, 30 back    7 + pins  84.8       +169.8 ps
+primitive input               257               2 + pins  99.4       +33.6 ps
+quad bus                      257               4 + pins  73.7       +253.5 ps
 ============================= ================= ========= ========== ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
 members reach further, as the sections below show. The worst setup slack of
-the whole layout in the same session is +16.2 ps. That is less than the
-slack of any bus segment, so on route_08 the worst path of the layout lies
+the whole layout in the same session is +21.5 ps. That is less than the
+slack of any bus segment, so on route_09 the worst path of the layout lies
 outside the buses of this plan. The least slack of a bus segment is
-+25.2 ps, on the tile bus from the walker to the Z read. The flow's ECO stage
-in the same build ends its worst setup path inside edge setup, at
++23.9 ps, on the tile bus from the Z read to the Z test. On route_08 the
+flow's ECO stage ended its worst setup path inside edge setup, at
 ``u_setup.s3_product_x1``.
 
 Station columns
@@ -64,7 +73,7 @@ and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
 below are those that the flow printed when it placed route_08, and they are
-the same as on route_07.
+the same as on route_07. The layout route_09 keeps these columns.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
@@ -112,15 +121,15 @@ The attribute pipe carries ``attr_in`` to ``attr_out`` through four flop
 stages, with no reset and no enable. As the specification places them, the
 first stage stands just east of the save area, the second and third at a
 third and two thirds of the strip, and the fourth at the east edge. On
-route_08 every stage lies inside its column. Each segment between two stages
-is a chain of repeaters, mostly on M4 and M6, and takes at most about half
-the period.
+route_08 and route_09 every stage lies inside its column. Each segment
+between two stages is a chain of repeaters, mostly on M4 and M6, and takes at
+most about half the period.
 
 ============== ===== ========================== ======= ==========================
 station        edge  registers                  members x (um)
 ============== ===== ========================== ======= ==========================
 west pins            ``attr_in``                128     0.0
-stage 1        0     ``u_attr_pipe.stage1``     128     57.3 (53.9 to 60.4)
+stage 1        0     ``u_attr_pipe.stage1``     128     57.4 (53.9 to 60.4)
 stage 2        1     ``u_attr_pipe.stage2``     128     180.3 (176.9 to 183.5)
 stage 3        2     ``u_attr_pipe.stage3``     128     360.3 (356.0 to 362.6)
 stage 4        3     ``u_attr_pipe.stage4``     128     525.8 (523.2 to 528.0)
@@ -128,13 +137,13 @@ east pins      4     ``attr_out``               128     539.4
 ============== ===== ========================== ======= ==========================
 
 =================== ========== ====== ========== =============== ======================================
-segment (route_08)  delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)  delay (ps) share  slack (ps) wire, repeaters layers
 =================== ========== ====== ========== =============== ======================================
-west pins, stage 1  287.5      30%    +170.1     17.4, 270.1     M4 28%, M2 25%, M6 18%, M5 14%, M3 12%
-stage 1, stage 2    381.5      40%    +461.5     16.1, 243.4     M4 45%, M6 42%
-stage 2, stage 3    432.7      46%    +398.6     29.0, 284.7     M4 65%, M6 20%, M2 11%
-stage 3, stage 4    380.5      40%    +475.2     18.7, 250.7     M4 59%, M6 26%, M2 13%
-stage 4, east pins  158.6      17%    +332.6     3.5, 75.4       M4 50%, M6 25%, M2 13%, M3 11%
+west pins, stage 1  306.5      33%    +155.3     37.5, 269.1     M4 26%, M2 21%, M6 21%, M5 18%, M3 11%
+stage 1, stage 2    384.9      41%    +448.7     15.2, 246.8     M6 45%, M4 41%
+stage 2, stage 3    433.5      46%    +394.2     30.2, 284.9     M4 63%, M6 24%, M2 10%
+stage 3, stage 4    358.6      38%    +493.2     18.8, 228.0     M4 55%, M6 29%, M2 13%
+stage 4, east pins  156.7      17%    +333.9     3.2, 73.1       M4 53%, M6 25%, M3 11%, M2 10%
 =================== ========== ====== ========== =============== ======================================
 
 The slack of the first segment is measured against the 420 ps input budget
@@ -152,8 +161,8 @@ bits that never change, so fewer flops stand at each station.
 ============== ===== ============================================== ======= ==========================
 station        edge  registers                                      members x (um)
 ============== ===== ============================================== ======= ==========================
-walker         6     ``u_walker.group``                             383     176.0 (146.0 to 273.3)
-Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        434     221.0 (174.6 to 369.8)
+walker         6     ``u_walker.group``                             383     176.0 (146.0 to 272.7)
+Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        434     221.0 (174.9 to 369.8)
 Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     262.2 (184.9 to 373.3)
                      forward_word``
 tile station   9     ``u_hiz.tiles``                                300     286.3 (206.1 to 377.0)
@@ -161,18 +170,19 @@ tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   331.
 ============== ===== ============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-walker, Z read (estimate)      862.4      91%    +25.2      11.4, 54.0      M4 45%, M6 27%, M3 13%, M2 10%
-Z read, Z test (estimate)      830.6      88%    +29.4      11.9, 79.3      M4 36%, M6 26%, M3 17%, M2 13%
-Z test, tile station           354.9      38%    +512.0     2.4, 213.5      M4 52%, M2 24%, M3 19%
-tile station, tile queue       799.2      85%    +69.7      31.2, 145.0     M4 29%, M3 26%, M6 20%, M2 13%
+walker, Z read (estimate)      846.3      90%    +27.4      7.6, 141.0      M4 42%, M6 29%, M3 12%, M2 11%
+Z read, Z test (estimate)      835.7      89%    +23.9      8.1, 30.2       M4 35%, M6 26%, M3 17%, M2 14%
+Z test, tile station           358.9      38%    +508.6     3.5, 186.5      M4 50%, M2 25%, M3 19%
+tile station, tile queue       801.4      85%    +64.4      19.1, 127.1     M4 30%, M3 25%, M6 20%, M2 13%
 ============================== ========== ====== ========== =============== ======================================
 
 The first two segments hold the tile classification and the Z test. They are
 mostly logic and keep the least slack of the bus. The worst path of the
-second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``. On route_08, as
-on route_07, the first keeps the least slack of every bus.
+second runs from ``u_hiz.s7_group`` to ``u_hiz.s8_group``. On route_07 and
+route_08 the first kept the least slack of every bus. On route_09 the second
+keeps the least, and the first keeps the second least.
 
 Record bus
 ----------
@@ -189,17 +199,17 @@ station        edge  registers                                       members x (
 setup          4     ``u_setup.record``                              401     119.9 (76.2 to 146.1)
 store          5     ``u_prim_store.u_sram_0``, ``u_sram_1``         2       96.0 (90.3 to 101.8)
 offer          5     ``u_prim_store.walk_record``                    381     152.9 (121.0 to 253.5)
-walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     559     174.3 (145.7 to 273.3)
+walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     559     174.3 (145.7 to 272.7)
                      ``start_*``
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-setup, store (estimate)        508.3      54%    +357.9     18.4, 267.3     M5 31%, M6 23%, M4 18%, M3 15%
-setup, offer                   351.2      37%    +491.5     13.4, 134.0     M4 35%, M6 27%, M5 17%, M3 11%
-store, offer (estimate)        438.5      47%    +376.0     40.5, 84.6      M6 29%, M4 22%, M5 22%, M3 13%
-offer, walker                  676.5      72%    +189.3     13.8, 173.0     M4 48%, M2 15%, M3 15%, M5 12%, M6 10%
+setup, store (estimate)        437.0      46%    +407.4     17.9, 214.9     M5 30%, M6 24%, M4 17%, M3 15%
+setup, offer                   365.0      39%    +477.7     13.3, 163.0     M4 33%, M6 28%, M5 17%, M3 10%
+store, offer (estimate)        451.6      48%    +388.4     47.3, 83.4      M6 28%, M4 22%, M5 22%, M3 13%
+offer, walker                  677.8      72%    +188.2     10.3, 177.0     M4 48%, M2 15%, M3 14%, M5 12%, M6 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Acknowledge-to-credit return
@@ -214,33 +224,33 @@ give the 5 cycles of the specification, one under the bound of 6.
 The acknowledge port registers stand in the east column. The credit register
 stands in the west column with the first attribute stage, as the
 specification places it. On route_07 the longest hop ran from the free count
-to the credit register. On route_08 the middle station lies east of the
-strip's middle and the free count west of it, so the longest hop, about
-188 um, runs from the middle station to the free count and takes 72% of the
-period, most of it in repeaters. The compare, which is mostly logic, keeps
-the least slack of the return.
+to the credit register. On route_08 and route_09 the middle station lies east
+of the strip's middle and the free count west of it, so the longest hop,
+about 188 um, runs from the middle station to the free count. On route_09 it
+takes 55% of the period, most of it in repeaters. The compare, which is
+mostly logic, keeps the least slack of the return.
 
 ============== ===== ================================================= ======= ==========================
 station        edge  registers                                         members x (um)
 ============== ===== ================================================= ======= ==========================
 east pins            ``ack_valid``, ``ack_seq``                        17      539.4
-ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      523.4 (523.3 to 524.3)
-compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      424.3 (405.0 to 498.2)
-middle         2     ``u_quad_out.retire_count``                       7       380.9 (336.5 to 395.0)
-free count     3     ``u_prim_store.credit_grant``                     7       193.3 (155.5 to 227.7)
-credit port    4     ``u_prim_in.prim_credit``                         7       54.1 (53.9 to 54.2)
+ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      523.3 (523.3 to 524.2)
+compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      424.9 (404.7 to 498.4)
+middle         2     ``u_quad_out.retire_count``                       7       381.0 (336.5 to 395.0)
+free count     3     ``u_prim_store.credit_grant``                     7       193.4 (156.5 to 227.7)
+credit port    4     ``u_prim_in.prim_credit``                         7       54.2 (54.0 to 54.2)
 west pins            ``prim_credit``                                   7       0.0
 ============== ===== ================================================= ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-east pins, ack port            212.2      23%    +180.6     11.9, 200.3     M6 51%, M5 17%, M7 13%, M4 12%
-ack port, compare              768.0      81%    +86.6      22.2, 130.5     M3 32%, M4 27%, M6 21%, M2 13%
-compare, middle                686.6      73%    +197.0     3.0, 66.4       M6 38%, M4 27%, M2 22%, M3 13%
-middle, free count             677.9      72%    +177.6     44.1, 388.2     M4 63%, M6 18%
-free count, credit port        329.2      35%    +512.7     51.8, 137.1     M6 40%, M4 16%, M2 14%, M7 13%, M5 11%
-credit port, west pins         273.3      29%    +246.0     4.9, 210.3      M6 41%, M4 30%, M7 14%, M2 10%
+east pins, ack port            205.0      22%    +187.2     16.2, 188.8     M6 51%, M5 19%, M4 12%, M7 10%
+ack port, compare              788.3      84%    +74.2      25.1, 198.1     M3 32%, M4 27%, M6 20%, M2 13%
+compare, middle                703.8      75%    +178.4     4.5, 76.4       M2 32%, M4 32%, M6 19%, M3 16%
+middle, free count             523.0      55%    +326.1     36.5, 316.3     M4 54%, M6 27%
+free count, credit port        413.7      44%    +442.8     31.9, 215.3     M6 37%, M2 19%, M4 17%, M5 12%
+credit port, west pins         266.8      28%    +251.3     6.1, 202.2      M4 44%, M6 40%
 ============================== ========== ====== ========== =============== ======================================
 
 Save-area bus
@@ -265,9 +275,9 @@ station        edge  registers                                                  
 ============== ===== =========================================================== ======= ==========================
 store                ``u_prim_store.u_sram_0``, ``u_sram_1``                     2       96.0 (90.3 to 101.8)
 copy                 ``u_ctx.copy_record``                                       401     90.4 (1.9 to 145.2)
-sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      224.1 (191.7 to 276.5)
+sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      224.0 (191.7 to 276.5)
                      slots
-checkpoint           the replay window macros and the retire table registers     2,194   426.1 (156.2 to 503.8)
+checkpoint           the replay window macros and the retire table registers     2,194   426.1 (155.4 to 503.8)
                      of ``u_quad_out``, with the sequence numbers in
                      ``u_quad_out.g_slot_group[g]``
 save area            ``u_ctx.u_sram_0``, ``u_sram_1``                            2       30.1 (25.8 to 34.4)
@@ -275,24 +285,24 @@ reload               ``u_ctx.low_word``, ``u_ctx.high_word``                    
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_08)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             295.1      31%    +554.5     55.3, 0.0       M5 28%, M6 26%, M3 17%, M4 13%, M7 12%
-copy, save area (estimate)         449.1      48%    +388.0     32.7, 149.8     M6 33%, M4 25%, M5 19%
-sequencer, save area (estimate)    670.0      71%    +167.0     69.7, 340.0     M6 36%, M4 22%, M5 20%
-sequencer, store (estimate)        652.9      69%    +189.2     40.9, 143.7     M6 54%, M4 29%
-checkpoint, save area (estimate)   771.1      82%    +72.7      65.1, 113.8     M6 58%, M7 21%
-save area, reload (estimate)       440.6      47%    +434.3     29.1, 107.8     M6 51%, M5 24%, M4 13%
-reload, store (estimate)           564.2      60%    +305.8     24.2, 337.0     M6 34%, M5 27%, M4 15%, M3 13%
+store, copy (estimate)             307.0      33%    +567.9     67.2, 0.0       M5 28%, M6 25%, M3 17%, M4 13%, M7 12%
+copy, save area (estimate)         460.1      49%    +387.3     32.9, 169.5     M6 35%, M4 22%, M5 20%
+sequencer, save area (estimate)    734.1      78%    +111.6     55.1, 374.8     M6 37%, M4 20%, M5 20%
+sequencer, store (estimate)        650.4      69%    +167.7     41.1, 221.9     M6 57%, M4 24%, M2 12%
+checkpoint, save area (estimate)   776.5      82%    +77.9      67.3, 124.9     M6 59%, M7 22%
+save area, reload (estimate)       451.3      48%    +413.9     47.0, 98.6      M6 50%, M5 23%, M4 14%
+reload, store (estimate)           508.3      54%    +339.4     25.0, 268.4     M6 35%, M5 26%, M4 14%, M3 12%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
 one cycle from ``u_quad_out.head`` in the quad output to the write data of
 ``u_ctx.u_sram_0`` at the west end.
 
-The checkpoint station holds 2,194 members on route_08 against 1,170 on
-route_07. On route_07 its pattern took the first sequence numbers
-(``u_quad_out.first_seq``) but not the last ones. On route_08 it takes the
+The checkpoint station holds 2,194 members on route_08 and route_09 against
+1,170 on route_07. On route_07 its pattern took the first sequence numbers
+(``u_quad_out.first_seq``) but not the last ones. Since route_08 it takes the
 whole slot groups (``u_quad_out.g_slot_group[g]``), which hold both, so the
 station gains the 1,024 flops of the last sequence numbers. The worst path of
 the header segment still starts at ``u_quad_out.head``.
@@ -316,28 +326,28 @@ request        0     ``u_regs.request*``                                        
 control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       274.5 (273.8 to 275.1)
 Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     262.0 (176.4 to 373.3)
                      ``u_hiz.tiles_rejected``
-sequencer            ``u_ctx`` phase, saved state and restore registers           35      247.4 (201.1 to 313.1)
-sources              status and event registers of setup, input, store, Z,        58      210.7 (53.9 to 437.5)
+sequencer            ``u_ctx`` phase, saved state and restore registers           35      247.3 (201.1 to 313.1)
+sources              status and event registers of setup, input, store, Z,        58      210.8 (54.0 to 437.5)
                      quad output and sequencer
-samples              ``u_regs`` status, count and event samples                   30      290.5 (274.2 to 297.7)
-read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      295.6 (281.4 to 303.6)
+samples              ``u_regs`` status, count and event samples                   30      290.5 (274.2 to 297.9)
+read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      295.6 (281.4 to 303.8)
 north pins           ``reg_ack``, ``reg_rdata``                                   33      293.2 (285.6 to 300.9)
 ============== ===== ============================================================ ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_08)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-north pins, request                197.7      21%    +155.3     1.9, 195.8      M3 42%, M2 31%, M4 22%
-request, control                   478.6      51%    +404.2     5.8, 13.1       M3 66%, M4 15%, M2 13%
-control, Z banks (estimate)        694.8      74%    +193.6     21.7, 366.9     M5 40%, M4 22%, M3 16%
-control, sequencer                 468.2      50%    +408.2     21.3, 60.1      M4 55%, M3 15%, M6 14%, M2 13%
-sources, samples                   488.3      52%    +384.9     27.9, 194.2     M4 39%, M6 26%, M3 13%, M5 12%
-samples, read-out                  253.0      27%    +638.3     2.1, 21.1       M3 55%, M5 31%
-read-out, north pins               142.5      15%    +259.8     1.1, 63.3       M3 51%, M2 29%, M4 17%
+north pins, request                184.3      20%    +169.8     1.7, 182.6      M3 45%, M2 30%, M4 20%
+request, control                   440.0      47%    +443.3     5.7, 13.2       M3 58%, M5 17%, M2 14%, M4 11%
+control, Z banks (estimate)        649.3      69%    +206.2     21.2, 293.7     M5 42%, M4 22%, M3 17%
+control, sequencer                 446.2      47%    +431.4     11.5, 29.6      M4 43%, M2 26%, M3 17%, M6 12%
+sources, samples                   451.0      48%    +397.4     39.9, 192.3     M4 33%, M6 30%, M5 14%, M3 12%
+samples, read-out                  254.0      27%    +637.3     1.7, 21.4       M3 47%, M5 36%
+read-out, north pins               150.6      16%    +250.9     0.6, 83.1       M3 51%, M2 29%, M4 17%
 ================================== ========== ====== ========== =============== ======================================
 
-The worst path from the sources starts at ``u_prim_in.sender_credits`` in
-the input unit.
+The worst path from the sources starts at ``u_prim_in.closed`` in the input
+unit.
 
 Primitive input and quad bus
 ----------------------------
@@ -346,38 +356,40 @@ The primitive input and the quad bus are not buses with stations in the
 architecture, but they meet the strip's two short edges with 257 bits each.
 The quad port registers stand in the east column. The port registers of the
 primitive input are not held. On route_07 their mean lay east of the save
-area. On route_08 it lies at 49.8 um, just west of the save area's east edge
-at 51.1 um in the final layout, and the members stand on both sides of the
-save area, from the west edge as far east as the setup stage.
+area. On route_08 it lay at 49.8 um, and on route_09 it lies at 50.0 um, just
+west of the save area's east edge at 51.1 um in the final layout. The members
+stand on both sides of the save area, from the west edge as far east as the
+setup stage.
 
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
 west pins            ``prim_valid``, ``prim_data``                   257     0.0
-input port     0     ``u_prim_in.port_valid``, ``port_data``         257     49.8 (1.9 to 148.5)
-setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     99.4 (62.0 to 147.3)
+input port     0     ``u_prim_in.port_valid``, ``port_data``         257     50.0 (1.9 to 148.5)
+setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     99.4 (62.7 to 147.3)
 block          12    ``u_fine.block``, ``block_valid``               128     465.7 (397.6 to 504.2)
 number         13    ``u_quad_out.number_*``                         137     485.4 (448.8 to 505.1)
-window         14    ``u_quad_out.window_*``, replay window macros   261     510.4 (479.9 to 518.6)
+window         14    ``u_quad_out.window_*``, replay window macros   261     510.3 (462.9 to 518.6)
 quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     524.0 (523.2 to 526.9)
 east pins            ``quad_valid``, ``quad_data``                   257     539.4
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
-segment (route_08)             delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_09)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          293.9      31%    +160.8     66.0, 228.0     M6 26%, M5 24%, M4 18%, M3 13%, M7 11%
-input port, setup              807.1      86%    +41.4      18.5, 28.8      M4 27%, M6 24%, M3 18%, M2 16%, M5 11%
-block, number                  469.9      50%    +402.6     12.3, 288.7     M4 36%, M3 27%, M2 19%, M6 15%
-number, window (estimate)      480.4      51%    +370.6     49.0, 254.0     M5 31%, M4 25%, M7 14%, M3 11%, M6 11%
-window, quad port (estimate)   551.4      58%    +330.8     20.1, 171.5     M4 46%, M2 29%, M3 14%
-quad port, east pins           290.5      31%    +242.0     21.1, 180.4     M5 34%, M4 22%, M6 21%, M7 10%
+west pins, input port          348.9      37%    +106.3     51.8, 297.1     M6 27%, M5 25%, M4 17%, M3 13%, M7 11%
+input port, setup              805.8      85%    +33.6      22.6, 87.9      M4 26%, M6 26%, M3 17%, M2 14%, M5 11%
+block, number                  467.9      50%    +406.4     10.3, 267.8     M4 32%, M3 31%, M2 20%, M6 15%
+number, window (estimate)      471.5      50%    +379.9     49.9, 251.8     M5 29%, M4 23%, M7 15%, M3 13%, M6 13%
+window, quad port (estimate)   528.6      56%    +338.4     10.3, 215.0     M4 52%, M2 26%, M3 15%
+quad port, east pins           282.0      30%    +253.5     16.9, 171.9     M5 34%, M4 22%, M6 21%, M7 10%
 ============================== ========== ====== ========== =============== ======================================
 
 The segment from the input port to setup keeps the least slack of the two
-buses. It kept the least of every bus on route_06, and on route_07 and
-route_08 the tile bus from the walker to the Z read keeps less. Its worst
-path runs from ``u_prim_in.port_data`` into the first setup stage.
+buses. It kept the least of every bus on route_06. On route_07 and route_08
+the tile bus from the walker to the Z read kept less, and on route_09 both
+the first two segments of the tile bus keep less. Its worst path runs from
+``u_prim_in.port_data`` into the first setup stage.
 
 Measuring the figures
 ---------------------
@@ -435,7 +447,7 @@ end to end. The report fails on a negative slack, on a kind of scan path
 with no path, on a scan data pin without a timed path, or on a figure that is
 not a number.
 
-On route_08 the slack in ps was as follows. There were 16 paths from the scan
+On route_09 the slack in ps was as follows. There were 16 paths from the scan
 inputs, 13,048 between flops and 16 to the scan outputs, and every chain was
 timed.
 
@@ -443,13 +455,13 @@ timed.
 corner    check  scan_in to    flop to      last flop to  whole mode flop to flop
                  first flop    flop (10 ns) scan_out                 at 943 ps
 ========= ====== ============= ============ ============= ========== ================
-SS        setup  +6,696.2      +9,567.3     +6,660.8      +6,193.4   +510.3
-FF        hold   +24.3         +9.2         +78.1         +9.2       +9.2
+SS        setup  +6,712.1      +9,493.2     +6,677.3      +6,197.2   +436.2
+FF        hold   +24.9         +9.2         +72.7         +9.2       +9.2
 ========= ====== ============= ============ ============= ========== ================
 
 The worst setup path between flops at 943 ps ends at
-``u_quad_out.ack_port_seq[2]``, and the worst hold path at
-``u_setup.record[363]``.
+``u_prim_in.port_data[45]``, and the worst hold path at
+``u_ctx.high_word[18]``.
 
 To check that the report fails, ``tests/cases/shift_short_period.mk`` sets
 ``SHIFT_PERIOD_PS`` to 150 ps, and you run it with
@@ -490,8 +502,8 @@ from these.
 Open points
 -----------
 
-route_08, like route_07, still departs from the plan in the ways below, and
-a later pass must settle each of them. None is changed here.
+route_09, like route_08 and route_07, still departs from the plan in the
+ways below, and a later pass must settle each of them. None is changed here.
 
 - The port registers of ``prim_valid`` and ``prim_data`` are spread from the
   west edge as far east as the setup stage, with their mean at the save
@@ -512,9 +524,10 @@ a later pass must settle each of them. None is changed here.
   logic rather than wire. A station on any of them costs a cycle of the
   first-quad or the acknowledge path, and each of these has one cycle in
   hand. The sixth is the checkpoint header into the save area, which fell
-  from +95.0 ps on route_06 to +25.0 ps on route_07, stands at +72.7 ps on
-  route_08 and belongs to the save-area point above. Any change of placement
-  or RTL must be measured again against these segments.
+  from +95.0 ps on route_06 to +25.0 ps on route_07, rose to +72.7 ps on
+  route_08, stands at +77.9 ps on route_09 and belongs to the save-area point
+  above. Any change of placement or RTL must be measured again against these
+  segments.
 
 The whole sign-off figures of route_08 are given in the run record of
 release 1.1. Sign-off gives no figure for each segment, so the segment

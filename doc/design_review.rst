@@ -22,7 +22,9 @@ the specification's section Clock gating describes. That change was reviewed
 by the same method, from the requirements, the plan and the specification,
 with the RTL read to check the specification's claims. Rows G-1 to G-5 give
 what it found. It found no functional fault: every gate's enable equals the
-bank's earlier load condition.
+bank's earlier load condition. Rows G-6 and G-7 come from a later reading of
+route_08's clock report and Liberty check against the release record's
+claims.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -423,3 +425,26 @@ so far says so.
      - low
      - As G-1.
      - As G-1.
+   * - G-6
+     - The release record said that every SRAM came within 5.4 ps before the
+       registers' mean, but route_08's clock report put Z bank 0's macros
+       48 to 51 ps and the store's 24 ps after it, against the requirement
+       that each SRAM be clocked close to the registers that launch into it
+       and capture from it.
+     - medium
+     - The clock repair times the tree and moves each SRAM gate along its
+       leaf's chain until the macro lies within 20 ps of its registers'
+       mean arrival, as the section Clock gating states. The release layout
+       became route_09, and the record is corrected.
+     - The clock report of route_09, which gives each macro's arrival, and
+       the run record "Timing models and SRAM clocks of release 1.1".
+   * - G-7
+     - The Liberty check missed by up to 4.02 ps on ``quad_ready``, and the
+       release record blamed the model's single setup figure for each
+       input. The cause was that the place-and-route tool times gate inputs
+       that carry one signal as switching together, and sign-off's timer
+       does not.
+     - low
+     - The timing-model sessions time each input on its own, and the record
+       is corrected.
+     - The Liberty check of route_09.

@@ -64,18 +64,22 @@ counts from.
 corner      latency to balance to clock tree in the model    model's minimum
                                                              period
 =========== ===================== ========================== =================
-SS          260.7 ps              225.3 to 300.5 ps          927.0 ps
-TT          194.8 ps              171.1 to 222.3 ps          749.2 ps
-FF          158.5 ps              139.6 to 178.5 ps          655.7 ps
+SS          262.3 ps              224.6 to 284.8 ps          921.6 ps
+TT          196.1 ps              170.4 to 217.6 ps          727.1 ps
+FF          159.7 ps              139.7 to 180.3 ps          642.6 ps
 =========== ===================== ========================== =================
 
-The latencies to balance to come from the sign-off run of route_08, the
+The latencies to balance to come from the sign-off run of route_09, the
 layout of release 1.1. They are about 30 ps later than release 1.0's, since
 the clock gates of release 1.1 deepen the tree, so rebalance a top that was
 built to release 1.0. The clock tree columns give the earliest and the latest
 clock pin that the timing models state, timed with the SPEF views and without
-derates. That span is wider than the registers' in the clock report of
-route_08, 246.6 to 279.9 ps at SS, and the difference was not traced.
+derates. At SS the earliest is ``u_fine.pixel_value[355]`` and the latest
+``u_attr_pipe.stage1[106]``, both registers. The clock report of route_09
+reads its registers from 246.1 to 291.8 ps at SS, with the flow's SPEF, the
+middle of the derated early and late arrivals and the constraints' driver on
+the clock port, and that difference from the models' span was not traced. On
+route_08 the models' latest clock pin was Z bank 0's macro, at 300.6 ps.
 Sign-off's constraints drive every input, the clock too, through a
 ``BUFx4_ASAP7_75t_R``, while the SDC views name no driver, and sign-off
 extracts the layout on its own.
@@ -99,13 +103,11 @@ least 0 ps after the clock, with the specification's hold uncertainty of 8 ps.
 
 Keep a further hold margin of 6 ps at the top on paths into and out of the
 block. The timing models agree with flat timing of the routed block within
-1.3 ps on every hold figure, and the one figure that differs by more than
-2 ps is a setup figure on which the models are the more pessimistic (see
-Views), so the margin does not cover the models. It covers the
-top's own clock tree, which drives the block's clock pin with another slew
-than the block alone sees. Hold paths inside a hardened block have been seen
+0.6 ps on every figure that the Liberty check compares (see Views), so the
+margin does not cover the models. It covers the top's own clock tree, which
+drives the block's clock pin with another slew than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 8.9 ps (route_08).
+alone. The block's own hold at FF in sign-off is 8.8 ps (route_09).
 
 Reset
 -----
@@ -142,7 +144,7 @@ specification's section Power grid gives every layer of the grid.
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
 block's worst static drop at the slow corner is 1.23% on VDD and 1.64% on VSS
-(route_08), against a limit of 3% for the two levels together. Keep the
+(route_09), against a limit of 3% for the two levels together. Keep the
 cluster grid's own drop to the bumps below 1.36% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
@@ -162,14 +164,14 @@ macros, the specification's figures          48.0         48.0
 macros, SRAM Liberty                         47.8         14.5
 registers                                    13.3         5.9
 clock network                                5.8          2.6
-combinational                                6.4          6.7
-total                                        121.3        77.7
+combinational                                6.4          7.1
+total                                        121.3        78.1
 ============================================ ============ ============
 
-Release 1.0 is route_07 and release 1.1 is route_08. The SRAM Liberty of the
+Release 1.0 is route_07 and release 1.1 is route_09. The SRAM Liberty of the
 kit charges clock energy on every edge of a macro's clock pin, and most of
 the saving comes from edges that the gates now stop. A compiled SRAM's own
-model may charge an idle edge less, so the SRAM part of the saving, 33.4 mW,
+model may charge an idle edge less, so the SRAM part of the saving, 33.3 mW,
 is an estimate. The specification's per-macro figures are added to every
 macro whether it is used or not.
 
@@ -251,9 +253,10 @@ Constraints
 The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
-``u_quad_out.window_beat[79]$_DFFE_PP_/CLK``, which the views' SDC writer
-picks as the port register nearest the mean arrival. Its arrival with the
-SPEF views was not measured for release 1.1. The shift mode counts from
+``u_quad_out.number_lanes[84]$_DFFE_PP_/CLK``, which the views' SDC writer
+picks as the port register nearest the mean arrival. With the SPEF views it
+arrives at 259.7 ps at SS, 193.4 ps at TT and 157.3 ps at FF, within 0.2 ps
+of the registers' mean at each corner (route_09). The shift mode counts from
 another register of the same kind, named in its file.
 
 The derates are 5% on every cell and wire, early and late, and a further 10%
@@ -289,13 +292,14 @@ register.
 
 Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold
-uncertainty of 8 ps. The models interpolate their tables between the points
-at which they were written, and on route_07 the worst difference was 0.62 ps,
-at the scan output at FF. On route_08 every figure but one keeps the bound,
-the worst of them 1.27 ps on the earliest arrival of ``quad_ready`` at SS.
-The latest arrival of ``quad_ready`` misses it at every corner, by 2.98 ps at
-FF, 3.46 ps at SS and 4.02 ps at TT, with the model the more pessimistic. The
-models hold one setup figure for each input, and among the 276 registers
-that ``quad_ready`` reaches, the latest data arrival against the earliest
-clock accounts for 2.7 of the 4.0 ps at TT. The check fails on route_08 and
-stays as it is. Capacitances may differ by at most 0.05 fF.
+uncertainty of 8 ps. Capacitances may differ by at most 0.05 fF. The models
+interpolate their tables between the points at which they were written, and
+on route_09 the worst difference is 0.59 ps, on the late output of
+``prim_credit[0]`` at TT.
+
+The place-and-route tool times the inputs of a gate that carry one signal as
+switching together, and sign-off's timer times each input on its own. The
+models are written with that setting off, so that they follow sign-off. With
+it on, the models of route_08 read the latest arrival of ``quad_ready`` up to
+4.0 ps earlier than flat timing, through an OA331 gate of the east port's
+enable whose three inputs carry that port's signal.

@@ -597,11 +597,16 @@ feedthrough has no valid, and the others load in about 90% of the
 workload's cycles or hold less than 0.1 mW.
 
 Each SRAM's gate stands beside its macro's clock pin and drives it directly.
-The layout hangs the gate on the register tree two levels above the nearest
-ungated register leaf, since the gate takes about as long as two tree levels
-into the pin. The tree builder balances that leaf with the gated banks that
-launch into the macro and capture from it, so the macro is clocked with them.
-The gates are ICGx3 cells of the LVT library, like the rest of the tree.
+The layout first hangs the gate on the register tree two levels above the
+nearest ungated register leaf, since the gate takes about as long as two tree
+levels into the pin. It then times the tree and moves the gate one level up
+or down that leaf's chain of nets while the macro lies more than 20 ps from
+the mean arrival of the registers that launch into it and capture from it.
+The nearest leaf of a macro can sit a level deeper than its neighbours', and
+without this step a Z bank's macros came 43 ps after their registers. The
+allowance is 20 ps rather than half a level because a gate that moves up
+loads a net higher in the tree, which delays the other gates on it. The gates
+are ICGx3 cells of the LVT library, like the rest of the tree.
 
 Floorplan
 ---------
@@ -702,8 +707,8 @@ VDD                 7.7 mV      1.23%       1.77%
 VSS                 10.3 mV     1.64%       1.36%
 =================== =========== =========== ==========================
 
-The figures come from the sign-off run of route_08, at the release 1.1
-power of 77.7 mW. The worst points lie at the supply pins of
+The figures come from the sign-off run of route_09, at the release 1.1
+power of 78.1 mW. The worst points lie at the supply pins of
 the replay window's macros, where the M4 pins of each macro are fed through
 the M5 straps that cross them. The drops of the block and of the cluster grid
 add, so the cluster grid must keep its own drop to the bump below 1.36% of the

@@ -28,8 +28,13 @@ a latency of 244.4 to 265.2 ps where ICGx1 gave 278.8 to 305.3 ps::
     [INFO CTS-0901]  Latency 244.4 - 265.2 ps, skew 20.8 ps   (ICGx3, LVT)
 
 An SRAM gate hung one level above the nearest register leaf clocked the
-macros 37 to 46 ps after the registers' mean. Two levels above it, they
-arrive 5.4 ps to 0.0 ps before the mean on route_08.
+macros 37 to 46 ps after the registers' mean. Two levels above it, the
+replay window's four macros arrive 5.4 ps to 0.0 ps before the mean on
+route_08. This record first gave that range for every macro, but the clock
+report of route_08 puts Z bank 0's macros 47.9 and 50.8 ps and the store's
+23.6 and 23.7 ps after the mean. The run record "Timing models and SRAM
+clocks of release 1.1" gives the fix, which made route_09 the layout of
+release 1.1.
 
 Sign-off read two scan_en leaves up to 25 ps over the 320 ps slew limit at
 SS. Power recovery had shrunk their buffers to BUFx2 and BUFx3, and the clock
@@ -105,11 +110,12 @@ Not checked
 The Liberty check fails on route_08. The timing models read the latest
 arrival of ``quad_ready`` 2.98 ps (FF), 3.46 ps (SS) and 4.02 ps (TT) earlier
 than flat timing, against a bound of 2 ps, with the models the more
-pessimistic. Every other figure keeps the bound. The models hold one setup
-figure for each input, and among the 276 registers that ``quad_ready``
-reaches, the latest data arrival against the earliest clock accounts for
-2.7 of the 4.0 ps at TT. The rest was not traced, and the check stays as it
-is.
+pessimistic. Every other figure keeps the bound. This record first put most
+of the gap down to the models' single setup figure for each input. That was
+wrong. The place-and-route tool times the inputs of a gate that carry one
+signal as switching together, and sign-off's timer does not, as the run
+record "Timing models and SRAM clocks of release 1.1" shows. That record
+gives the fix.
 
 M6 over the save area is the most crowded place of the layout. Of the nine
 layouts built in this work, four left shorts there after detailed routing,
@@ -120,6 +126,6 @@ changes also moved the tree builder's latency by up to 30 ps, from 244.4 to
 279.9 ps in the clock report leaves 20 ps to the limit.
 
 The timing models' clock tree spans 225.3 to 300.5 ps at SS, wider than the
-clock report's registers, and the difference was not traced. The arrival of
-the SDC views' reference register with the SPEF views was not measured. The
-SRAM part of the saving rests on the kit's SRAM Liberty.
+clock report's registers. The latest clock pin of that span is Z bank 0's
+macro, which the clock report does not count among its registers. The SRAM
+part of the saving rests on the kit's SRAM Liberty.
