@@ -35,9 +35,14 @@ gate_1      trial     GDS, ECO,        +12.3     0          +9.1 (FF)       -   
                       timing checks
 gate_2      trial     GDS, ECO,        +21.2     0          +9.4 (FF)       -         0     -
                       timing checks
-route_08    fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       4         0     12,434
+route_08    fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       8         0     12,434
                       sign-off
-release_2   fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       4         0     12,434
+release_2   fd0eb8c   GDS, ECO, views, +23.7     0          +8.9 (FF)       8         0     12,434
+                      release
+sram_12     trial     detailed route   +4.3      0          -               2         66    -
+route_09    c7228c4   GDS, ECO, views, +31.0     0          +8.8 (FF)       3         0     12,432
+                      sign-off
+release_3   2855f3a   GDS, ECO, views, +31.0     0          +8.8 (FF)       3         0     12,432
                       release
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
@@ -65,3 +70,12 @@ the RVT library), gate_2 (ICGx3 gates of the LVT library, with the skid
 register gated and the SRAM gates one level above their leaf) and route_08,
 the layout of release 1.1 from a clean checkout of commit fd0eb8c, and
 release_2, the recording and release runs of release 1.1 on that build.
+route_09.rst records sram_12 (the SRAM clock balance with a 12 ps allowance,
+whose WNS is the flow's estimate at global routing and whose DRC count is
+the router's after detailed routing), route_09 (the balance with 20 ps,
+built as a trial from route_08's placement and again from a clean checkout
+of commit c7228c4, with identical DEFs) and release_3, the release and
+recording runs of release 1.1 on route_09 with its timing models committed.
+The overflow of route_08 and release_2 was first given as 4, and the global
+router's last report of that build reads 8 gcell edges, which the rows now
+give.
