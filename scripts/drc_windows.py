@@ -25,11 +25,18 @@ def fail(message):
     sys.exit(f"drc windows: FAIL {message}")
 
 
+# Routing layers M2 to M9 and vias V1 to V9 of the platform's layer map
+ROUTING_LAYERS = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (80, 0), (90, 0),
+                  (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0), (95, 0)}
+
+
 # Find the window of one clip
 # The clip keeps every shape that touches the window and its margin, so rails
 # and straps reach far beyond it along their length. Across their length they
 # lie inside, so shapes under 1 um wide give the window's x range, and shapes
-# under 1 um tall its y range.
+# under 1 um tall its y range. Only the routing layers count. A cell that
+# touches the margin is kept whole, and the narrow shapes at its far edge
+# once put a clip across two windows.
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
@@ -38,6 +45,9 @@ def window_of(path):
     x_range = db.Box()
     y_range = db.Box()
     for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) not in ROUTING_LAYERS:
+            continue
         region = db.Region(top.begin_shapes_rec(index))
         x_range += region.with_bbox_width(0, narrow, False).bbox()
         y_range += region.with_bbox_height(0, narrow, False).bbox()
