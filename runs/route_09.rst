@@ -105,7 +105,53 @@ Result
 ------
 
 The trial layout of commit c7228c4 was built from route_08's placement, and
-the release build from a clean checkout of the same commit is route_09.
+the release build from a clean checkout of the same commit is route_09. The
+two final DEFs are identical.
+
+``make signoff`` on the clean checkout of commit c7228c4 passed its 15 own
+checks, and its whole sign-off run failed only the rebuilt check, since the
+committed timing models were still route_08's::
+
+    FAIL  rebuilt      1 of 4 items passed, 2 s
+            fail views/vrast_SS.lib: 1 entries differ from build/views/vrast_SS.lib: (its groups)
+    SIGNOFF FAIL vrast (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Commit 2855f3a holds route_09's models. ``signoff run --release`` on that
+commit and the same build then passed in 24 minutes at 8 threads::
+
+    SIGNOFF PASS vrast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first release run had ended in errors of the IR and SDC checks, because the
+disk filled while DRC draws ran beside it. The run above started after the
+space was freed. ``signoff run --record`` on the same build then passed in
+25 minutes and renewed ``runs/signoff.csv``::
+
+    SIGNOFF PASS vrast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Last, ``make signoff`` ran on a clean checkout of commit 70fb3e6, which adds
+only documents and the DRC-window report to commit 2855f3a, with an empty
+build folder. It took 63 minutes, rebuilt a final DEF and views identical to
+the ones above, and passed every own check::
+
+    signoff: failed: none
+    16 passed, 0 failed
+    SIGNOFF PASS vrast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Continuous integration on a clean checkout of the same commit, with an empty
+home folder, passed 9 of 9 checks.
+
+=============================================== ============== ==============
+figure                                          route_08       route_09
+=============================================== ============== ==============
+power at SS, mW                                 77.7           78.1
+SLVT share of standard cells                    14.9%          17.1%
+standard-cell area, um2 (sign-off)              12,434         12,432
+port registers from mean arrival, sign-off, SS  21.8 ps        33.0 ps
+clock slew at TT                                32.8 ps        33.2 ps
+IR drop, VDD and VSS                            1.23%, 1.64%   1.23%, 1.64%
+Liberty check, worst difference                 4.02 ps        0.59 ps
+scan paths between flops at 943 ps, setup       +510.3 ps      +436.2 ps
+=============================================== ============== ==============
 
 =============================================== ============== ==============
 figure                                          route_08       route_09 trial
@@ -121,10 +167,48 @@ global router's last overflow (gcell edges)     8              3
 router violations                               0              0
 =============================================== ============== ==============
 
+DRC windows
+-----------
+
+Sign-off's DRC deck checks 98 of the die's 486 windows per draw. On route_09
+the default draw of the clean build and eleven more seeds passed, each with
+no judged marker, and ``make drc-windows`` finds that together they covered
+344 windows::
+
+    drc windows: build/signoff/vrast/drc: 98 windows, 98 new, 98 covered in all
+    drc windows: build/seeds/drc3/drc: 98 windows, 61 new, 159 covered in all
+    drc windows: build/seeds/drc5/drc: 98 windows, 47 new, 206 covered in all
+    drc windows: build/seeds/drc7/drc: 98 windows, 28 new, 234 covered in all
+    drc windows: build/seeds/drc8/drc: 98 windows, 26 new, 260 covered in all
+    drc windows: build/seeds/drc11/drc: 98 windows, 21 new, 281 covered in all
+    drc windows: build/seeds/drc13/drc: 98 windows, 21 new, 302 covered in all
+    drc windows: build/seeds/drc14/drc: 98 windows, 10 new, 312 covered in all
+    drc windows: build/seeds/drc18/drc: 98 windows, 8 new, 320 covered in all
+    drc windows: build/seeds/drc25/drc: 98 windows, 9 new, 329 covered in all
+    drc windows: build/seeds/drc27/drc: 98 windows, 8 new, 337 covered in all
+    drc windows: build/seeds/drc31/drc: 98 windows, 7 new, 344 covered in all
+    drc windows: 344 of 486 covered, 142 left
+
+A draw writes all its clips in its first two minutes, so each seed was
+started, its clips placed in windows, and the draw let run only if it added
+enough windows that no running draw held. Seeds 2, 4, 6, 9, 10, 12, 15 to 17,
+19 to 24, 26 and 28 to 30 were stopped that way after their clips, and they
+count for nothing. Seeds 34 and 35 failed when the disk filled. The 142
+windows left lie mostly in the four southern rows, where the store, the Z
+banks and the replay window stand, and at the east end. The draws reach them
+rarely, and the last draws added 7 to 9 windows each. The 265 windows that
+the draws of route_08 covered do not carry over, since route_09 differs
+from the clock tree on.
+
+The report first stopped on seed 11, whose clip of one window held a whole
+cell that touches its margin. ``make drc-windows`` now places clips by their
+routing layers alone.
+
 Not checked
 -----------
 
-The trial ran sign-off's slack and electrical checks only. The allowance of
+The trial ran sign-off's slack, electrical and clocks checks only, and the
+release build ran every check. The allowance of
 20 ps was set from the two trials, and no other value was tried. The
 balancing uses the flow's estimated parasitics after the tree is built, and
 the clock report reads the routed layout, so the two disagree by a few ps.
