@@ -43,7 +43,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/vrast_func.sdc flow/co
 	$(ORFS) synth
 
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl macro_tracks.tcl \
-  taps.tcl pdn.tcl stations.tcl scan_stitch.tcl)
+  taps.tcl pdn.tcl stations.tcl scan_stitch.tcl after_global_place.tcl spares.tcl)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/1_synth.odb $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(ORFS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/3_3_place_gp.odb
