@@ -79,10 +79,16 @@ export SKIP_REPORT_METRICS = 1
 # columns of the core before global placement.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stations.tcl
 
-# Scan stitching
+# Scan stitching and spare cells
 # The pins are placed with the floorplan, so the flow skips its placement
-# without pins, and the chains are stitched after the first full global placement.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# without pins. The chains are stitched after the first full global placement,
+# and the spare-cell clusters are added after them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+
+# Spare cells
+# The step must place exactly this many clusters, and the floorplan check
+# counts them. The specification derives the number (section Spare cells).
+export SPARE_CLUSTERS = 57
 
 # Clock tree
 # BUFx12f buffers with wires estimated on M5 give about 245 ps of insertion
