@@ -58,9 +58,13 @@ check-floorplan-bad: $(PLACED_DEF)
 	mkdir -p $(FLOORPLAN_BAD_DIR)
 	sed -f tests/cases/floorplan_moved.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/moved.def
 	grep -q '^DIEAREA ( 0 0 ) ( 540000 90000 )' $(FLOORPLAN_BAD_DIR)/moved.def
+	sed -f tests/cases/floorplan_no_cluster.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/no_cluster.def
+	grep -q '^ *- spare_030_' $(PLACED_DEF)
+	! grep -q '^ *- spare_030_' $(FLOORPLAN_BAD_DIR)/no_cluster.def
 	set -e; \
 	for case in "tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk frozen_outline frozen_orientations frozen_pin_sides no_south_pins routing_layers" \
 	    "$(FLOORPLAN_BAD_DIR)/moved.def flow/config.mk frozen_outline frozen_orientations" \
+	    "$(FLOORPLAN_BAD_DIR)/no_cluster.def flow/config.mk spare_clusters" \
 	    "$(PLACED_DEF) tests/cases/floorplan_outline.mk frozen_settings"; do \
 	  set -- $$case; def=$$1; settings=$$2; shift 2; \
 	  echo "check-floorplan-bad: $$(basename $$def) with $$(basename $$settings)"; \
@@ -442,7 +446,7 @@ PIN_ORDER_BAD_DIR = $(BUILD)/pin_order_bad
 CHECK_LEF ?= $(VIEWS_DIR)/vrast.lef
 CHECK_LEF_BAD_DIR = $(BUILD)/check_lef_bad
 
-.PHONY: picture-floorplan pin-order pin-order-compare pin-order-bad views-check-lef views-check-lef-bad
+.PHONY: picture-floorplan picture-spares pin-order pin-order-compare pin-order-bad views-check-lef views-check-lef-bad
 
 # Draw the floorplan: placed cells, macros by function, stations and edge pins
 # The drawing runs in openroad's GUI offscreen, with no saved GUI settings.
@@ -454,6 +458,17 @@ picture-floorplan:
 	  PICTURE_LEFS="$(KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_settings -threads 4 -exit scripts/layout_picture.tcl
 	test -f $(FLOORPLAN_PICTURE)
+
+# Draw the spare-cell map: the floorplan with every cluster marked
+SPARES_PICTURE = $(BUILD)/vrast_spares.png
+picture-spares:
+	test -f $(FINAL_RESULTS)/6_final.def
+	mkdir -p $(dir $(SPARES_PICTURE))
+	rm -f $(SPARES_PICTURE)
+	PICTURE_MODE=spares PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(SPARES_PICTURE)) \
+	  PICTURE_LEFS="$(KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_settings -threads 4 -exit scripts/layout_picture.tcl
+	test -f $(SPARES_PICTURE)
 
 # Write the pin order of the final layout, checking every pin's edge and layer
 pin-order:

@@ -116,6 +116,9 @@ set spacer_area 0.0
 set plain_flops {}
 set scan_flops 0
 set unknown {}
+set spare_area 0.0
+set spare_cells {}
+set standard_cells {}
 foreach item [section $def COMPONENTS] {
   if {![regexp {^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $item -> name master x y orient]} {
     lappend unknown $name
@@ -138,8 +141,15 @@ foreach item [section $def COMPONENTS] {
     lappend macros [list $name $master $orient {*}$box]
   } elseif {[dict exists $spacers $master]} {
     set spacer_area [expr {$spacer_area + $area}]
+  } elseif {[regexp {^spare_(\d+)_(.*)$} $name -> cluster kind]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend spare_cells $cluster [list [regsub {_\d+$} $kind {}] $master {*}$box]
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
+    if {![string match TAPCELL* $master]} {
+      lappend standard_cells [list [expr {$x + $width / 2}] [expr {$y + $height / 2}] $name]
+    }
   }
   if {[string match DFF* $master]} {
     lappend plain_flops $name
@@ -150,13 +160,14 @@ foreach item [section $def COMPONENTS] {
 result [expr {[llength $unknown] == 0}] components "[llength $unknown] unreadable or unknown, such as [lindex $unknown 0]"
 
 # Utilization
-# Filler and decap cells of a routed layout fill the free rows and are left out.
+# Filler and decap cells of a routed layout fill the free rows and are left
+# out, and the spare cells are counted apart.
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings FLOORPLAN_UTILIZATION]
 result [expr {abs($utilization - $target) <= 3.0}] utilization \
-  [format "%.1f%% of the core (cells %.1f, macros %.1f um2, fill %.1f um2 left out), target %s%% within 3 points" \
-    $utilization $cell_area $macro_area $spacer_area $target]
+  [format "%.1f%% of the core (cells %.1f, macros %.1f um2; spares %.1f and fill %.1f um2 left out), target %s%% within 3 points" \
+    $utilization $cell_area $macro_area $spare_area $spacer_area $target]
 
 # Outline
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
@@ -428,6 +439,132 @@ result [expr {$counts eq $frozen_counts}] frozen_pin_sides "pins by edge {$count
 set low [dict get $settings MIN_ROUTING_LAYER]
 set high [dict get $settings MAX_ROUTING_LAYER]
 result [expr {[regexp {^M[1-7]$} $low] && $high eq "M7"}] routing_layers "signals from $low to $high"
+
+# Spare-cell clusters
+# Every cluster holds the same cells, among them the kinds that an ECO
+# usually needs, and the flow settings give the number of clusters.
+set spare_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 aoi22 oai22 ao22 tie dff}
+set expected_clusters [expr {[dict exists $settings SPARE_CLUSTERS] ? [dict get $settings SPARE_CLUSTERS] : 0}]
+set reference ""
+set incomplete {}
+set centers {}
+dict for {cluster cells} $spare_cells {
+  set content [lsort [lmap cell $cells { lrange $cell 0 1 }]]
+  if {$reference eq ""} {
+    set reference $content
+  }
+  set kinds [lsort -unique [lmap cell $cells { lindex $cell 0 }]]
+  set missing [lmap kind $spare_kinds { if {$kind in $kinds} continue; set kind }]
+  if {$content ne $reference || [llength $missing] > 0} {
+    lappend incomplete "spare_$cluster [expr {[llength $missing] ? "lacks [join $missing]" : "differs from the first cluster"}]"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap cell $cells { lindex $cell 2 }]]
+  set y0 [tcl::mathfunc::min {*}[lmap cell $cells { lindex $cell 3 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap cell $cells { lindex $cell 4 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap cell $cells { lindex $cell 5 }]]
+  if {$x1 - $x0 > 20.0 || $y1 - $y0 > 5.0} {
+    lappend incomplete [format "spare_%s spread over %.1f x %.1f um" $cluster [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+  lappend centers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $cluster]
+}
+result [expr {$expected_clusters > 0 && [dict size $spare_cells] == $expected_clusters && [llength $incomplete] == 0}] \
+  spare_clusters [format "%d clusters of %d cells, SPARE_CLUSTERS %s; %d incomplete %s; %.1f um2, %.2f%% of the other standard cells" \
+    [dict size $spare_cells] [llength $reference] [expr {$expected_clusters ? $expected_clusters : "unset"}] \
+    [llength $incomplete] [lindex $incomplete 0] $spare_area [expr {100.0 * $spare_area / max($cell_area, 1.0)}]]
+
+# Reach of the clusters
+# Every standard cell must have a cluster within 40 um. Cells between two
+# macros less than 12 um apart, in a macro channel or in the gap beside the
+# save area, may lie 55 um away, since no cluster stands in those rows. So may
+# cells within 2 um of a macro's sides and 3 um of its ends, where global
+# placement leaves cells that legalization then moves to the macro's edge. The north half, the north edge's pins and each end's port
+# registers must have clusters.
+set reach_limit 40.0
+set narrow_limit 55.0
+set narrow_gap 12.0
+proc between_macros {x y gap} {
+  global macros
+  set west 0
+  set east 0
+  foreach macro $macros {
+    lassign $macro - - - x0 y0 x1 y1
+    if {$y < $y0 - 3.0 || $y > $y1 + 3.0} continue
+    if {$x > $x0 - 2.0 && $x < $x1 + 2.0} {
+      return 1
+    }
+    if {$x1 <= $x && $x - $x1 < $gap} {
+      set west 1
+    }
+    if {$x0 >= $x && $x0 - $x < $gap} {
+      set east 1
+    }
+  }
+  expr {$west && $east}
+}
+set reach 0.0
+set farthest ""
+set narrow_reach 0.0
+set narrow_farthest ""
+set narrow_cells 0
+foreach cell $standard_cells {
+  lassign $cell x y name
+  set nearest 1e9
+  foreach center $centers {
+    set distance [expr {hypot([lindex $center 0] - $x, [lindex $center 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {[between_macros $x $y $narrow_gap]} {
+    incr narrow_cells
+    if {$nearest > $narrow_reach} {
+      set narrow_reach $nearest
+      set narrow_farthest $name
+    }
+  } elseif {$nearest > $reach} {
+    set reach $nearest
+    set farthest $name
+  }
+}
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+set north_half [llength [lmap center $centers { if {[lindex $center 1] <= $middle_y} continue; set center }]]
+set north_pins [expr {[dict exists $edges north] ? [lmap pin [dict get $edges north] { lindex $pin 1 }] : {}}]
+set at_north_pins 0
+if {[llength $north_pins] > 0} {
+  set north_x0 [tcl::mathfunc::min {*}$north_pins]
+  set north_x1 [tcl::mathfunc::max {*}$north_pins]
+  foreach center $centers {
+    lassign $center x y
+    if {$x >= $north_x0 - 6.0 && $x <= $north_x1 + 6.0 && $y >= $core_y1 - 6.0} {
+      incr at_north_pins
+    }
+  }
+}
+set port_ends {}
+foreach item [section $def REGIONS] {
+  if {![regexp {^- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $item -> region x0 y0 x1 y1]} continue
+  if {![string match *_ports $region]} continue
+  set x0 [expr {double($x0) / $dbu}]
+  set x1 [expr {double($x1) / $dbu}]
+  set inside 0
+  foreach center $centers {
+    if {[lindex $center 0] >= $x0 - 4.0 && [lindex $center 0] <= $x1 + 4.0} {
+      incr inside
+    }
+  }
+  lappend port_ends "$region $inside"
+}
+set ports_ok [expr {[llength $port_ends] == 2}]
+foreach end $port_ends {
+  if {[lindex $end 1] == 0} {
+    set ports_ok 0
+  }
+}
+result [expr {[llength $centers] > 0 && $reach <= $reach_limit && $narrow_reach <= $narrow_limit \
+    && $north_half > 0 && $at_north_pins > 0 && $ports_ok}] spare_reach \
+  [format "farthest cell %.1f um from a cluster (%s), limit %.0f um; %d cells between or beside macros, farthest %.1f um (%s), limit %.0f um; %d clusters in the north half, %d at the north pins, by port registers: %s" \
+    $reach $farthest $reach_limit $narrow_cells $narrow_reach $narrow_farthest $narrow_limit \
+    $north_half $at_north_pins [expr {[llength $port_ends] ? [join $port_ends {, }] : "no port regions"}]]
 
 # Scan flops
 result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] scan_flops \

@@ -9,8 +9,8 @@ set mode routed
 if {[info exists ::env(PICTURE_MODE)]} {
   set mode $::env(PICTURE_MODE)
 }
-if {$mode ni {routed floorplan}} {
-  error "picture: unknown PICTURE_MODE $mode, expected routed or floorplan"
+if {$mode ni {routed floorplan spares}} {
+  error "picture: unknown PICTURE_MODE $mode, expected routed, floorplan or spares"
 }
 
 # Draw the whole die without the supply nets
@@ -26,7 +26,9 @@ if {$mode eq "routed"} {
 }
 
 # Draw the floorplan: cells, macros by function, stations and pins
+# In the spares mode the spare-cell clusters are marked on top.
 proc draw_floorplan {} {
+  global mode
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -190,6 +192,31 @@ proc draw_floorplan {} {
         gui::add_label [expr {($die_x0 + $die_x1) / 2}] [expr {$die_y0 - 1.5}] $text "top center" gray 10
       }
     }
+  }
+
+  # Mark each spare-cell cluster at its center
+  # A cluster is a few um wide, so a marker shows where it stands.
+  if {$mode eq "spares"} {
+    set clusters {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+      set box [$inst getBBox]
+      dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    if {[dict size $clusters] == 0} {
+      error "picture: the DEF holds no spare cell"
+    }
+    dict for {cluster points} $clusters {
+      set xs [lmap {x y} $points { set x }]
+      set ys [lmap {x y} $points { set y }]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      gui::add_label $x $y "\u25cf" center yellow 12
+    }
+    gui::add_label [expr {$die_x0 + 0.8 * ($die_x1 - $die_x0)}] [expr {$die_y0 - 1.5}] \
+      "\u25cf [dict size $clusters] spare-cell clusters" "top center" yellow 10
+    puts "picture: [dict size $clusters] spare-cell clusters"
   }
 
   # Save the die with room for markers and labels

@@ -106,7 +106,8 @@ for pin in activity:
 # clkbuf_LEVEL_INDEX__f_NET and clkbuf_leaf_INDEX_NET, NET being clk or the
 # output net of a clock gate, so the script takes every instance named clkbuf_
 # as a tree cell. The SRAM clock pins have their own buffers named
-# clock_sram_buffer_INDEX, and the clock gates are ICG cells.
+# clock_sram_buffer_INDEX, and the clock gates are ICG cells. Spare cells are
+# named spare_CLUSTER_KIND_INDEX and counted apart.
 flop_cell = re.compile(r"(SDF|DFF)\w*_ASAP7_")
 empty_cell = re.compile(r"(FILLER|DECAP|TAPCELL)\w*_ASAP7_")
 
@@ -116,6 +117,8 @@ def part_of(name, cell):
         return "macro"
     if "_ASAP7_" not in cell:
         fail(f"instance {name} of cell {cell} is no standard cell and has no macro_mw figure")
+    if name.startswith("spare_"):
+        return "spare"
     if flop_cell.match(cell):
         return "register"
     if name.startswith(("clkbuf_", "clock_sram_buffer_")):
@@ -132,7 +135,7 @@ def part_of(name, cell):
 # at the top, such as repair buffers, carry no unit.
 instances = [(part_of(row[0], row[1]), *row) for row in instances]
 parts = {part: [0, 0.0, 0.0, 0.0, 0.0] for part in
-         ("macro", "register", "clock buffer", "clock gate", "combinational", "empty")}
+         ("macro", "register", "clock buffer", "clock gate", "combinational", "spare", "empty")}
 units = {}
 unit_group = {"clock buffer": "clock", "clock gate": "clock", "empty": "combinational"}
 for part, name, cell, *power in instances:
@@ -192,7 +195,7 @@ share = lambda value: f"{value:.4f}"
 # Tabulate power by part
 # The specification's macro figures come on top of the Liberty power, as in sign-off.
 macros, registers, buffers, gates = parts["macro"], parts["register"], parts["clock buffer"], parts["clock gate"]
-combinational, empty = parts["combinational"], parts["empty"]
+combinational, spares, empty = parts["combinational"], parts["spare"], parts["empty"]
 clock = [buffers[index] + gates[index] for index in range(5)]
 specification_mw = sum(macro_mw[cell.split("_ASAP7_")[0]] for part, name, cell, *_ in instances if part == "macro")
 liberty = [sum(sums[index] for sums in parts.values()) for index in range(5)]
@@ -204,6 +207,7 @@ rows = [
     ["clock network", f"{buffers[0]} buffers, {gates[0]} gates", *map(mw, clock[1:]),
      mw(figures["clock_power_mw"])],
     ["combinational", f"{combinational[0]} cells", *map(mw, combinational[1:]), mw(figures["combinational_power_mw"])],
+    ["spare cells", f"{spares[0]} cells", *map(mw, spares[1:]), ""],
     ["fill, decap and taps", f"{empty[0]} cells", *map(mw, empty[1:]), ""],
     ["total", f"{len(instances)} instances", *map(mw, liberty[1:4]), mw(specification_mw + liberty[4]),
      mw(figures["power_mw"])],
@@ -211,16 +215,17 @@ rows = [
      mw(figures["leakage_power_mw"]), mw(figures["power_mw"]), ""],
 ]
 table("Power by part (mW)", ["part", "count", "internal", "switching", "leakage", "total", "sign-off"], rows, False,
-      "The sign-off column holds the figures of the run's own report.")
+      "The sign-off column holds the figures of the run's own report. Sign-off counts the spare cells "
+      "among its registers and combinational cells, so those two rows differ from it by the spares' share.")
 
 # Tabulate power by unit
-groups = ("register", "clock", "combinational", "macro")
+groups = ("register", "clock", "combinational", "spare", "macro")
 unit_names = sorted(units, key=lambda unit: (unit == "top", -sum(units[unit].values())))
 rows = [[unit, *[mw(units[unit].get(group, 0.0)) for group in groups], mw(sum(units[unit].values()))]
         for unit in unit_names]
 rows.append(["total", *[mw(sum(units[unit].get(group, 0.0) for unit in units)) for group in groups], mw(liberty[4])])
 table("Power by unit, macros at their Liberty power (mW)",
-      ["unit", "registers", "clock network", "combinational", "macros", "total"], rows,
+      ["unit", "registers", "clock network", "combinational", "spare cells", "macros", "total"], rows,
       note="Synthesis names logic cells without their hierarchy, and the clock tree and repair "
            "cells sit at the top, so these fall under top.")
 

@@ -22,18 +22,23 @@ if {[string match *.def $design_file]} {
     puts "FAIL slvt: no COMPONENTS in $design_file"
     exit 1
   }
-  set masters [lmap {-> master} [regexp -all -inline {\n\s*- \S+ (\S+)} [string range $text $start $end]] { set master }]
+  set instances [lmap {-> name master} [regexp -all -inline {\n\s*- (\S+) (\S+)} [string range $text $start $end]] { list $name $master }]
 } else {
-  set masters [lmap {-> master} [regexp -all -inline {\n\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s+\S+\s*\(} $text] { set master }]
+  set instances [lmap {-> master name} [regexp -all -inline {\n\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(} $text] { list $name $master }]
 }
 
 # Count the standard cells by threshold voltage
-# Taps, fill and decap are physical only, and the SRAMs are macros.
+# Taps, fill and decap are physical only, the SRAMs are macros, and the
+# spare cells are counted apart.
 set counts [dict create L 0 R 0 SL 0]
 set physical 0
 set other 0
-foreach master $masters {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+set spares 0
+foreach instance $instances {
+  lassign $instance name master
+  if {[string match spare_* $name]} {
+    incr spares
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     incr physical
   } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
     dict incr counts $flavor
@@ -43,8 +48,8 @@ foreach master $masters {
 }
 set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
 puts "slvt: $design_file"
-puts [format "slvt: %d standard cells (LVT %d, RVT %d, SLVT %d); %d physical-only and %d other instances left out" \
-  $cells [dict get $counts L] [dict get $counts R] [dict get $counts SL] $physical $other]
+puts [format "slvt: %d standard cells (LVT %d, RVT %d, SLVT %d); %d spare cells, %d physical-only and %d other instances left out" \
+  $cells [dict get $counts L] [dict get $counts R] [dict get $counts SL] $spares $physical $other]
 if {$cells == 0} {
   puts "FAIL slvt: no standard cells found"
   exit 1
