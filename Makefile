@@ -91,7 +91,7 @@ ROUTED_PICTURE = $(BUILD)/vrast_routed.png
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 
-.PHONY: cts global-route route final eco clock-report picture-routed
+.PHONY: cts global-route route final eco clock-report clock-latency picture-routed
 
 # Build the clock tree and repair timing
 cts: $(CTS_DEF)
@@ -110,7 +110,8 @@ eco: $(ECO_DEF) $(ECO_GDS)
 
 # Report insertion delay and port register arrivals of the latest layout
 # CLOCK_DEF picks another stage, CLOCK_SPEF gives its parasitics, and
-# CLOCK_LIMIT_PS tightens the port register limit.
+# CLOCK_LIMIT_PS tightens the port register limit. A routed stage without a
+# SPEF is extracted as sign-off extracts it.
 CLOCK_DEF ?= $(lastword $(wildcard $(CTS_DEF) $(ROUTE_DEF) $(FINAL_DEF)))
 CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_DEF)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
 CLOCK_LIMIT_PS ?=
@@ -121,6 +122,17 @@ clock-report:
 	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_RC=$(ASAP7)/setRC.tcl CLOCK_RULES=$(ASAP7)/rcx_patterns.rules \
 	  openroad -exit -threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT); \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# Report the hand-off clock latency of the final layout
+# It is the clock report with the parasitics that sign-off extracted and timed,
+# so it runs after make signoff. SIGNOFF_RUN names another sign-off run folder.
+SIGNOFF_RUN ?= $(BUILD)/signoff/vrast
+CLOCK_LATENCY_REPORT = $(BUILD)/clock_latency.txt
+clock-latency:
+	test -f $(SIGNOFF_RUN)/parasitics/SS.spef
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+	  CLOCK_REPORT=$(CLOCK_LATENCY_REPORT)
+	grep '^clock:' $(CLOCK_LATENCY_REPORT)
 
 # Draw the routed layout of the final folder
 # FINAL_RESULTS is set further down, so the DEF is named in the recipe only.

@@ -56,46 +56,102 @@ Clock
 ``clk`` is the only clock. It runs at 943 ps in the functional mode and at
 10 ns in scan shift. The block's tree is built and propagated, so the top
 must treat the block's clock pin as a sink with the latency below and
-balance its own tree to it. The latency is the mean clock arrival at the
-block's port registers, which is also the point that every port budget
-counts from.
+balance its own tree to it.
 
-=========== ===================== ========================== =================
-corner      latency to balance to clock tree in the model    model's minimum
-                                                             period
-=========== ===================== ========================== =================
-SS          262.3 ps              224.6 to 284.8 ps          921.6 ps
-TT          196.1 ps              170.4 to 217.6 ps          727.1 ps
-FF          159.7 ps              139.7 to 180.3 ps          642.6 ps
-=========== ===================== ========================== =================
+The block's clock latency is the time from the clock edge to each clock pin
+inside the block. The table gives it at the slow corner for route_09, the
+layout of release 1.1, from that release's sign-off run and ``make
+clock-latency`` on that run. The earliest and the latest figure bound every
+register and SRAM clock pin. The mean is the figure that sign-off reports as
+the block's clock latency, and every port budget counts from it.
 
-The latencies to balance to come from the sign-off run of route_09, the
-layout of release 1.1. They are about 30 ps later than release 1.0's, since
-the clock gates of release 1.1 deepen the tree, so rebalance a top that was
-built to release 1.0. The clock tree columns give the earliest and the latest
-clock pin that the timing models state, timed with the SPEF views and without
-derates. At SS the earliest is ``u_fine.pixel_value[355]`` and the latest
-``u_attr_pipe.stage1[106]``, both registers. The clock report of route_09
-reads its registers from 246.1 to 291.8 ps at SS, with the flow's SPEF, the
-middle of the derated early and late arrivals and the constraints' driver on
-the clock port, and that difference from the models' span was not traced. On
-route_08 the models' latest clock pin was Z bank 0's macro, at 300.6 ps.
-Sign-off's constraints drive every input, the clock too, through a
-``BUFx4_ASAP7_75t_R``, while the SDC views name no driver, and sign-off
-extracts the layout on its own.
+======================== ========== ===========================================
+figure                   SS         clock pin
+======================== ========== ===========================================
+earliest, early arrival  228.6 ps   ``u_fine.pixel_value[355]$_DFFE_PP_/CLK``
+mean, midway arrival     262.3 ps   mean of all 13,064 registers
+latest, late arrival     318.5 ps   ``u_attr_pipe.stage1[106]$_DFF_P_/CLK``
+======================== ========== ===========================================
 
-If your top is timed with the timing models, they already carry the clock
-tree, so balance the top's tree to the models' figures. If you time the top
-flat with the block's netlist, balance to the latency in the first column.
+Every figure of the table is timed under these conditions.
+
+- The corner is SS, with the slow Liberty of the cells and the typical view
+  of the SRAMs.
+- The parasitics are sign-off's own extraction of the final layout, with the
+  kit's single set of extraction rules.
+- Cells and wires are derated by 0.95 for the early arrival and by 1.05 for
+  the late one, as the functional constraints set. The midway arrival is the
+  mean of the two at each pin.
+- The edge is ideal at the input of a ``BUFx4_ASAP7_75t_R`` that drives
+  ``clk``, as the constraints and sign-off assume. That buffer's delay into
+  the pin, about 12 ps, is part of every figure, and the pin sees its
+  transition of 31 to 33 ps.
+- The tree counts from the pin through the wire, every buffer, the 49 clock
+  gates and every net to the clock pins. The clock gates are stages of the
+  tree, not its sinks.
+- The sinks are the clock pins of the 13,064 registers and of the 16 SRAMs.
+  The SRAMs lie inside the span, and the mean counts the registers only, as
+  sign-off does.
+
+At TT and FF the same run gives a mean of 196.1 ps and 159.7 ps. These
+latencies are about 30 ps later than release 1.0's, since the clock gates of
+release 1.1 deepen the tree, so rebalance a top that was built to release
+1.0.
+
+Balance your tree so that the block's mean arrival meets the arrival at
+your own registers. With a ``BUFx4_ASAP7_75t_R`` as your last buffer, the
+block's registers arrive on average 262.3 ps after the edge at that buffer's
+input. A stronger buffer or a shorter wire to the pin makes them arrive a
+little earlier. The span from the earliest to the latest pin is what flat
+timing of the top sees with these derates, and it is not a target for
+balancing.
+
+The timing models and the clock report give other spans for the same tree.
+Each span ends at the same two registers, so the difference lies in the
+conditions alone, which the table lists for route_09 at SS.
+
+=================== ===================== ===================== =====================
+condition           latency above         timing model          clock report
+=================== ===================== ===================== =====================
+span                228.6 to 318.5 ps     224.6 to 284.8 ps     246.1 to 291.8 ps
+figure at each end  early and late        early and late        midway
+parasitics          sign-off's extraction SPEF view             flow's SPEF
+derate              0.95 and 1.05         none                  0.95 and 1.05
+``clk`` driven by   ``BUFx4_ASAP7_75t_R`` a 20 ps transition    ``BUFx4_ASAP7_75t_R``
+sinks               registers and SRAMs   registers and SRAMs   registers
+=================== ===================== ===================== =====================
+
+The early and the late arrival at one pin differ by more than the derate.
+The timer takes the lower end of each clock pin's capacitance range in the
+Liberty for the early arrival and the upper end for the late one, so even
+without a derate the two lie 13.5 ps apart at the earliest register and
+15.5 ps apart at the latest. Against the model's 20 ps transition, the
+constraints' driver makes every arrival about 14 ps later. Sign-off's
+extraction times the tree 2.4 to 3.7 ps later than the flow's SPEF and the
+SPEF views, which agree with each other.
+
+The timing models carry the tree from the clock pin as two arcs,
+``min_clock_tree_path`` and ``max_clock_tree_path``, over the transition at
+the pin. Their delays are nominal, timed with the SPEF view, as the Liberty
+check shows (see Views). A timer that reads a model adds these arcs to the
+top's latency at the pin without the top's derates, so under the conditions
+above the top reads 238.2 to 301.1 ps through the model. Balance to the mean
+above, and time the paths into and out of the block with the model's data
+arcs, which the top's derates do reach.
+
+``make signoff`` ends with ``make clock-latency``, which times the final
+layout with the parasitics of its sign-off run and writes these figures with
+their clock pins to ``build/clock_latency.txt``. ``SIGNOFF_RUN`` names
+another sign-off run folder.
 
 Port budgets and hold
 ---------------------
 
 The budgets of every port stand in the interface guide (Ports). They are
-counted from the mean clock arrival at the port registers, and they assume
-that a ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives
-4 fF. A stronger driver or a lighter load only helps. The wire from the top's
-driver to the pin counts against the budget.
+counted from the mean clock arrival of the block's registers (Clock), and
+they assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every
+output drives 4 fF. A stronger driver or a lighter load only helps. The wire
+from the top's driver to the pin counts against the budget.
 
 Every input and output has a minimum delay of 0 ps. Hold at the block's
 ports is therefore met inside the block for any top path whose delay is at
@@ -254,10 +310,12 @@ The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
 ``u_quad_out.number_lanes[84]$_DFFE_PP_/CLK``, which the views' SDC writer
-picks as the port register nearest the mean arrival. With the SPEF views it
+picks as the register nearest the mean arrival of all registers at every
+corner. With the SPEF views and the constraints' driver on ``clk`` it
 arrives at 259.7 ps at SS, 193.4 ps at TT and 157.3 ps at FF, within 0.2 ps
-of the registers' mean at each corner (route_09). The shift mode counts from
-another register of the same kind, named in its file.
+of the registers' mean at each corner (route_09). Sign-off's extraction puts
+the mean a little later, as the section Clock gives. The shift mode counts
+from another register of the same kind, named in its file.
 
 The derates are 5% on every cell and wire, early and late, and a further 10%
 on the SRAMs, whose kit view is typical only.
@@ -279,7 +337,9 @@ and its size from the LEF abstract.
 
 The models' delay arcs carry no global derate. Apply the top's own derates of
 5%, early and late, to the block as to any other cell, as the sign-off
-corners do.
+corners do. The models' clock tree arcs carry none either, and the top's
+derates do not reach them (Clock). The models give a minimum period for
+``clk`` of 921.6 ps at SS, 727.1 ps at TT and 642.6 ps at FF (route_09).
 
 The Liberty check compares each model with flat timing of the routed
 netlist and its SPEF view at the same corner, both with the SDC view's clock,
@@ -288,7 +348,8 @@ output loaded with 4 fF. For a sample of 17 inputs and 12 outputs on all
 three edges, and for the clock pin, it compares the earliest and latest
 arrival that each input allows, each output's earliest and latest time after
 the clock, each pin's capacitance and the clock tree's earliest and latest
-register.
+clock pin. The clock tree is compared without derates on the flat side,
+since the model's clock tree arcs are nominal.
 
 Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold

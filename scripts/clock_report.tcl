@@ -16,8 +16,9 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # Read, extract or estimate the parasitics
-# A routed layout takes the flow's SPEF when one is given, else it is extracted
-# here. Placed clock wires are estimated on M5, where the tree's trunks run.
+# A routed layout takes the SPEF that is given, else it is extracted here with
+# the kit's rules, as sign-off extracts it. Placed clock wires are estimated on
+# M5, where the tree's trunks run.
 source $::env(CLOCK_RC)
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
@@ -27,6 +28,14 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 } elseif {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+
+  # Pass the extraction to the timer
+  # The timer sees extracted wires only through a SPEF. Without one it timed
+  # the tree with no wires, about 95 ps early at SS.
+  close [file tempfile spef clock_report.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   puts "clock: routed layout, parasitics extracted"
 } else {
   set_wire_rc -clock -layer M5
@@ -50,11 +59,12 @@ foreach inst [$block getInsts] {
   dict set layout_insts [string map {\\ {}} [$inst getName]] $inst
 }
 
-# Collect the arrival at every register
-# The arrival is midway between the early and the late one. Macros and clock
-# gates are not registers of the tree.
+# Collect the arrival at every register and SRAM clock pin
+# The arrival is midway between the early and the late one, as sign-off
+# measures it. Clock gates are stages of the tree, not its sinks.
 set arrivals {}
 set macro_arrivals {}
+set sinks {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
@@ -68,6 +78,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {![dict exists $layout_insts [get_full_name $cell]]} {
     error "clock: no instance [get_full_name $cell] in the layout"
   }
+  lappend sinks [list [get_full_name $pin] $early $arrival $late]
   if {[[[dict get $layout_insts [get_full_name $cell]] getMaster] isBlock]} {
     dict set macro_arrivals [get_full_name $cell] $arrival
   } else {
@@ -78,25 +89,33 @@ if {[dict size $arrivals] == 0} {
   error "clock: no register reached by core_clk"
 }
 
-# Sum up insertion delay and skew
+# Sum up the registers' arrivals
 set total 0.0
 set earliest {}
 set latest {}
-set insertion 0.0
-set late_insertion 0.0
 dict for {name times} $arrivals {
-  lassign $times arrival late
+  lassign $times arrival
   set total [expr {$total + $arrival}]
   if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
   if {$latest eq "" || $arrival > $latest} { set latest $arrival }
-  set late_insertion [expr {max($late_insertion, $late)}]
 }
-set insertion $latest
 set mean [expr {$total / [dict size $arrivals]}]
 puts [format "clock: %d registers, arrival mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps" \
   [dict size $arrivals] $mean $earliest $latest [expr {$latest - $earliest}]]
-puts [format "clock: insertion delay %.1f ps at the slow corner (%.1f ps with the late derate), limit %.1f ps" \
-  $insertion $late_insertion $insertion_limit]
+
+# Find the insertion delay and latency span over every sink
+# The insertion delay is the latest midway arrival. The span runs from the
+# earliest early arrival to the latest late one, with the derates of the
+# constraints, which is what the integration notes hand off.
+set by_arrival [lsort -real -index 2 $sinks]
+set insertion [lindex $by_arrival end 2]
+set insertion_pin [lindex $by_arrival end 0]
+set first [lindex [lsort -real -index 1 $sinks] 0]
+set last [lindex [lsort -real -index 3 $sinks] end]
+puts [format "clock: insertion delay %.1f ps at the slow corner, at %s, limit %.1f ps" \
+  $insertion $insertion_pin $insertion_limit]
+puts [format "clock: latency span %.1f ps early at %s to %.1f ps late at %s, over %d registers and %d SRAM clock pins" \
+  [lindex $first 1] [lindex $first 0] [lindex $last 3] [lindex $last 0] [dict size $arrivals] [dict size $macro_arrivals]]
 dict for {name arrival} $macro_arrivals {
   puts [format "clock: SRAM %s at %+.1f ps from the mean" $name [expr {$arrival - $mean}]]
 }

@@ -56,6 +56,9 @@ check pin-order-bad make pin-order-bad
 # Whole sign-off run
 check signoff signoff run signoff/vrast.toml -j 4
 
+# Hand-off clock latency with sign-off's parasitics
+check clock-latency make clock-latency ECO_DEF="$final/6_final.def"
+
 echo "signoff: failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
