@@ -713,3 +713,112 @@ the replay window's macros, where the M4 pins of each macro are fed through
 the M5 straps that cross them. The drops of the block and of the cluster grid
 add, so the cluster grid must keep its own drop to the bump below 1.36% of the
 supply, the share that the worse rail leaves.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a fix after tape-out can be made on
+the metal and via layers alone, without new base-layer masks for the twelve
+copies of the block on the die. The cells stand in clusters, which the flow
+places right after global placement, once the scan chains are stitched, so
+that no chain takes a spare.
+
+Each cluster holds what a small ECO usually needs. Inverters and buffers
+mend a polarity or a load, two-input gates gate or combine a signal, the
+AOI and OAI gates fold a small cone into one cell, the AO22 with an inverter
+on its select is a multiplexer, and the flops add a stage. The gates are RVT
+for their low leakage, and the flops are LVT like every other flop.
+
+====== ===================== ===== =======================
+kind   cell                  count inputs tied
+====== ===================== ===== =======================
+inv    INVx2                 2     2
+buf    BUFx2                 2     2
+nand2  NAND2x1               2     4
+nor2   NOR2x1                2     4
+and2   AND2x2                2     4
+or2    OR2x2                 1     2
+aoi21  AOI21x1               1     3
+oai21  OAI21x1               1     3
+aoi22  AOI22x1               1     4
+oai22  OAI22x1               1     4
+ao22   AO22x1                1     4
+xor2   XOR2x1                1     2
+dff    DFFHQNx1 (LVT)        2     4 (data and clock)
+tie    TIELOx1               1     none
+====== ===================== ===== =======================
+
+A cluster is 4.32 um wide on two rows and takes 2.33 um2. Its cells are
+named ``spare_CLUSTER_KIND_INDEX`` and its tie cell ``spare_CLUSTER_tie``,
+which drives the net ``spare_CLUSTER_low``. Every input of the cluster,
+the flops' clock pins included, is on that net, and every output is open.
+The spares and their tie nets are ``dont_touch``, so no repair step resizes,
+moves or removes them. An ECO finds its spares by query, by cell, by the
+``spare_`` prefix and by inputs that are still tied.
+
+Placement
+^^^^^^^^^
+
+Every standard cell should have a cluster of each kind within about 40 um,
+so that an ECO's new wires stay as short as the block's ordinary nets. The
+step puts a grid point every 25 um along three bands at 17%, 50% and 83% of
+the core's height, which leaves no point of the core more than 20 um from a
+grid point. A grid point over a macro moves to the nearest two free rows
+that keep 2 um clear of the ends of every channel blockage, and a point
+within 8 um of a cluster already placed is dropped. Before the grid, the
+step puts clusters beside each end's port registers, on the three bands of
+the west and east station columns, and one every 12 um along the north
+edge's pins, where the scan outputs and the register interface leave, so
+that test and control fixes find their spares next to the pins.
+
+The flow settings give the number of clusters (``SPARE_CLUSTERS``), and the
+step fails when it places another number. The trial layout spares_01 has the
+clusters below, shown in the map.
+
+=================================== =========================
+item                                value
+=================================== =========================
+clusters at the grid                46
+clusters by the west port registers 2
+clusters by the east port registers 3
+clusters along the north pins       6
+clusters in all                     57, 39 in the north half
+spare cells                         1,140
+spare area                          133.0 um2, 1.05% of the
+                                    12,660 um2 of standard cells
+farthest cell in open rows          27.4 um from a cluster
+farthest cell between macros        50.7 um from a cluster
+=================================== =========================
+
+.. figure:: ../runs/spares_01_map.png
+
+   Spare-cell clusters of spares_01, each marked by a yellow dot.
+
+No cluster stands in a macro channel or in the 2 um gap between the save
+area and the store, since those rows are kept for the macro pins' buffers.
+Cells there lie up to 51 um from a cluster, and the floorplan check allows
+55 um for them and 40 um for every other cell. The check also counts the
+clusters against ``SPARE_CLUSTERS``, compares each cluster's content with the
+first one's, and requires clusters in the north half, at the north pins and
+by each end's port registers.
+
+Spare flops and the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare flops' clock pins are tied low, like their data pins, and are not
+on the clock tree. The tree builder refuses a ``dont_touch`` flop on a clock
+net, and a spare flop without ``dont_touch`` could be resized by the repair
+steps. On the tree, the 114 spare flops would also add sinks all
+along the strip, with their clock power and skew, to a tree whose insertion
+delay stands close to its limit, for flops that may never be used. An ECO
+that uses a spare flop moves its clock pin from the tie net onto the nearest
+leaf net of the tree, on metal. That adds a sink to the tree, so the ECO's
+clock-tree comparison must list the flop.
+
+Counting
+^^^^^^^^
+
+Spare cells are counted apart from the design's cells in every figure of
+the project. Synthesis never sees them. The floorplan check's utilization,
+the SLVT share and the power breakdown report them on a line of their own.
+Sign-off's own totals, such as its power and cell counts, include them.
