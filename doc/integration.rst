@@ -189,6 +189,48 @@ clock ``clk`` at 10 ns. ``scan_en`` reaches the flops and the clock gates
 through a buffer tree of its own, and shift has a budget of 3.0 ns at every
 port.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a fix after tape-out can be made on
+the metal and via layers alone and every copy of the block keeps its base
+layers. They stand in 57 clusters of 20 cells (1,140 cells, 133 um2), spread
+along the whole strip on three bands, beside each end's port registers and
+along the north edge's pins. Every standard cell has a cluster within 40 um,
+and the cells in the macro channels within 55 um. The specification's
+section Spare cells derives the content, pitch and count.
+
+====== ====================== =========================
+kind   cell                   per cluster
+====== ====================== =========================
+inv    INVx2                  2
+buf    BUFx2                  2
+nand2  NAND2x1                2
+nor2   NOR2x1                 2
+and2   AND2x2                 2
+or2    OR2x2                  1
+aoi21  AOI21x1                1
+oai21  OAI21x1                1
+aoi22  AOI22x1                1
+oai22  OAI22x1                1
+ao22   AO22x1 (a multiplexer  1
+       with an inverter)
+xor2   XOR2x1                 1
+dff    DFFHQNx1, LVT          2
+tie    TIELOx1                1
+====== ====================== =========================
+
+.. figure:: ../runs/spares_01_map.png
+
+   Spare-cell clusters of the trial layout spares_01, each marked by a
+   yellow dot.
+
+Every input of a spare, the flops' clocks included, is tied low, and every
+output is open, so the spares draw only leakage. A metal-only ECO keeps the
+outline, the pins and their order, the placement and the clock tree, so the
+LEF abstract stays valid for the top. The netlists, parasitics and timing
+models of the ECO's layout are handed off again.
+
 Supplies and IR drop
 --------------------
 
