@@ -61,17 +61,23 @@ foreach inst [$block getInsts] {
 
 # Collect the arrival at every register and SRAM clock pin
 # The arrival is midway between the early and the late one, as sign-off
-# measures it. Clock gates are stages of the tree, not its sinks.
+# measures it. Clock gates are stages of the tree, not its sinks, and the
+# spare flops have tied clocks.
 set arrivals {}
 set macro_arrivals {}
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
   if {[string match ICG* $master]} continue
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spares
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq ""} {
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
     error "clock: no arrival at [get_full_name $pin]"
   }
   set arrival [expr {($late + $early) / 2.0}]
@@ -100,8 +106,8 @@ dict for {name times} $arrivals {
   if {$latest eq "" || $arrival > $latest} { set latest $arrival }
 }
 set mean [expr {$total / [dict size $arrivals]}]
-puts [format "clock: %d registers, arrival mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps" \
-  [dict size $arrivals] $mean $earliest $latest [expr {$latest - $earliest}]]
+puts [format "clock: %d registers, arrival mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps; %d spare flops left out" \
+  [dict size $arrivals] $mean $earliest $latest [expr {$latest - $earliest}] $spares]
 
 # Find the insertion delay and latency span over every sink
 # The insertion delay is the latest midway arrival. The span runs from the
