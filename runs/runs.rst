@@ -44,6 +44,8 @@ route_09    c7228c4   GDS, ECO, views, +31.0     0          +8.8 (FF)       3   
                       sign-off
 release_3   2855f3a   GDS, ECO, views, +31.0     0          +8.8 (FF)       3         0     12,432
                       release
+spares_01   ff2c672   GDS, ECO,        +32.0     0          +8.8 (FF)       -         0     12,591
+                      timing checks
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -79,3 +81,6 @@ recording runs of release 1.1 on route_09 with its timing models committed.
 The overflow of route_08 and release_2 was first given as 4, and the global
 router's last report of that build reads 8 gcell edges, which the rows now
 give.
+spares_01.rst records spares_01, the first layout with spare-cell clusters,
+whose area includes the 133 um2 of spares and whose global-routing overflow
+was not read.
