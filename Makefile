@@ -63,7 +63,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	! grep -q '^ *- spare_030_' $(FLOORPLAN_BAD_DIR)/no_cluster.def
 	set -e; \
 	for case in "tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk frozen_outline frozen_orientations frozen_pin_sides no_south_pins routing_layers" \
-	    "$(FLOORPLAN_BAD_DIR)/moved.def flow/config.mk frozen_outline frozen_orientations" \
+	    "$(FLOORPLAN_BAD_DIR)/moved.def flow/config.mk frozen_outline frozen_orientations west_port_registers" \
 	    "$(FLOORPLAN_BAD_DIR)/no_cluster.def flow/config.mk spare_clusters" \
 	    "$(PLACED_DEF) tests/cases/floorplan_outline.mk frozen_settings"; do \
 	  set -- $$case; def=$$1; settings=$$2; shift 2; \

@@ -55,12 +55,13 @@ foreach inst [$block getInsts] {
 set halo 2.0
 set width 8.0
 
-# Hold the first attribute stage and the credit register just east of the save area
-# The column west of the save area is too narrow for the west port registers
-# and the first stage. With them there, detailed routing over the save area
-# ended with 986 violations.
+# Hold the west port registers just east of the save area
+# Only the west pins' own nets then cross the save area on M6. Left free, the
+# primitive input's registers spread from the west edge to 150 um and added
+# crossings, and in the column west of the save area they missed setup into
+# the first setup stage by 20.9 ps at global routing.
 station west_ports [expr {$save_east + $halo}] [expr {$save_east + $halo + $width}] \
-  {u_attr_pipe.stage1* u_prim_in.prim_credit*}
+  {u_attr_pipe.stage1* u_prim_in.prim_credit* u_prim_in.port_*}
 
 # Hold the east port registers and the last attribute stage at the east edge
 station east_ports [expr {$replay_east + $halo}] $core_x1 {

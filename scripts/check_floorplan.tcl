@@ -115,6 +115,7 @@ set macro_area 0.0
 set spacer_area 0.0
 set plain_flops {}
 set scan_flops 0
+set west_registers {}
 set unknown {}
 set spare_area 0.0
 set spare_cells {}
@@ -149,6 +150,11 @@ foreach item [section $def COMPONENTS] {
     set cell_area [expr {$cell_area + $area}]
     if {![string match TAPCELL* $master]} {
       lappend standard_cells [list [expr {$x + $width / 2}] [expr {$y + $height / 2}] $name]
+    }
+  }
+  foreach pattern {u_prim_in.port_* u_prim_in.prim_credit* u_attr_pipe.stage1*} {
+    if {[string match $pattern $name]} {
+      lappend west_registers [list $name $x]
     }
   }
   if {[string match DFF* $master]} {
@@ -306,6 +312,19 @@ dict for {name orient} $frozen_orientations {
 }
 result [expr {[llength $turned] == 0}] frozen_orientations \
   "[dict size $frozen_orientations] macros held to their frozen orientation, [llength $turned] differ [lindex $turned 0]"
+
+# West port registers beside the save area
+# Each west pin has one register, in the column that starts 2 um east of the
+# save area and is 8 um wide.
+set save_x1 [tcl::mathfunc::max 0 {*}[lmap macro $macros { if {[lindex $macro 1] ne "fakeram_256x128"} continue; lindex $macro 5 }]]
+set strays [lmap register $west_registers {
+  lassign $register name x
+  if {$x >= $save_x1 && $x <= $save_x1 + 10.0} continue
+  format "%s at %.1f um" $name $x
+}]
+result [expr {[llength $west_registers] == 392 && [llength $strays] == 0}] west_port_registers \
+  [format "%d registers, %d outside %.1f to %.1f um %s" [llength $west_registers] [llength $strays] \
+    $save_x1 [expr {$save_x1 + 10.0}] [lindex $strays 0]]
 
 # Channels between facing pin edges
 # Each pin edge is held to the nearest macro that it faces. Channels between
