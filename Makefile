@@ -280,6 +280,36 @@ bus-report:
 	  BUS_EXTRA=$(BUS_EXTRA) openroad -exit -threads 2 scripts/bus_report.tcl 2>&1 | tee $(BUS_REPORT); \
 	  test $${PIPESTATUS[0]} -eq 0
 
+.PHONY: m6-crossing m6-crossing-bad
+
+# Measure the M6 demand and capacity over the save area and the store
+# It reads the DEF and guides that make global-route leaves, and the guides
+# are those written before the hold repair. M6_RESULTS picks another layout
+# folder, and the recipes name its files only, so they never start the flow.
+M6_RESULTS ?= $(FLOW_RESULTS)
+M6_REPORT = $(BUILD)/m6_crossing.txt
+m6-crossing:
+	test -f $(M6_RESULTS)/5_1_grt.def
+	python3 scripts/m6_crossing.py $(M6_RESULTS)/5_1_grt.def $(M6_RESULTS)/route.guide "$(KIT_LEFS)" \
+	  2>&1 | tee $(M6_REPORT); test $${PIPESTATUS[0]} -eq 0
+
+# Show that the measurement fails on its bad guides
+# One guide holds a box line without its layer. The other gives nine nets a
+# guide over the whole eastern save-area macro, 1,323 tracks of demand in
+# each of its columns against about 1,100 usable ones.
+m6-crossing-bad:
+	test -f $(M6_RESULTS)/5_1_grt.def
+	for expected in "m6_guide_unparsed|line 4 does not parse" "m6_guide_crowded|u_ctx.u_sram_1.u_macro needs"; do \
+	  case=$${expected%%|*}; message=$${expected#*|}; \
+	  echo "m6-crossing-bad: $$case"; \
+	  if python3 scripts/m6_crossing.py $(M6_RESULTS)/5_1_grt.def tests/cases/$$case.guide "$(KIT_LEFS)" \
+	      > $(BUILD)/$$case.log 2>&1; then \
+	    echo "m6-crossing-bad: $$case passed, which it should not"; exit 1; fi; \
+	  tail -1 $(BUILD)/$$case.log; \
+	  tail -1 $(BUILD)/$$case.log | grep "^m6: FAIL" | grep -qF -- "$$message" || { echo "m6-crossing-bad: $$case failed otherwise"; exit 1; }; \
+	done
+	@echo "m6-crossing-bad: the measurement failed on every bad guide"
+
 .PHONY: power-breakdown power-breakdown-bad
 
 # Break the sign-off power down by part, unit, register bank and SRAM
