@@ -30,6 +30,13 @@ and the RTL of route_06 (commit 7b1f980) and added the flow's timing repair
 at global routing. The shift figures were measured on route_09 by
 ``make shift-timing``.
 
+The figures of the west end come from route_10, the final layout after the
+ECO stage of the flow that holds the primitive input's port registers in the
+west column. It keeps route_09's outline, pins, macros, RTL and every other
+column, and it holds the spare-cell clusters of spares_01. These are the west column, the save-area bus and the primitive
+input, and each of their tables names route_10. The table of buses below
+gives both layouts, and every other table still gives route_09.
+
 Buses and their spans
 ---------------------
 
@@ -38,20 +45,21 @@ primitive input and the quad bus) that were measured to check their span.
 Edges are counted as in the specification (Pipeline and latency). The span is
 the distance between the mean x positions of the first and the last station,
 pins included. The worst slack is the least setup slack of any segment of
-the bus at the slow corner.
+the bus at the slow corner. Span and worst slack are given for route_09, and
+the last column gives the worst slack of route_10.
 
-============================= ================= ========= ========== ============
-bus                           width (bits)      stations  span (um)  worst slack
-============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +155.3 ps
-tile bus                      398, then 319     5         155.2      +23.9 ps
-record bus                    401               4         78.2       +188.2 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +74.2 ps
-save-area bus                 256               6         396.0      +77.9 ps
-register distribution         3 out, 30 back    7 + pins  84.8       +169.8 ps
-primitive input               257               2 + pins  99.4       +33.6 ps
-quad bus                      257               4 + pins  73.7       +253.5 ps
-============================= ================= ========= ========== ============
+============================= ================= ========= ========== ============ ============
+bus                           width (bits)      stations  span (um)  worst slack  route_10
+============================= ================= ========= ========== ============ ============
+attribute pipe                128               4 + pins  539.4      +155.3 ps    +217.8 ps
+tile bus                      398, then 319     5         155.2      +23.9 ps     +36.0 ps
+record bus                    401               4         78.2       +188.2 ps    +197.9 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +74.2 ps     +90.8 ps
+save-area bus                 256               6         396.0      +77.9 ps     +81.6 ps
+register distribution         3 out, 30 back    7 + pins  84.8       +169.8 ps    +184.8 ps
+primitive input               257               2 + pins  99.4       +33.6 ps     +42.7 ps
+quad bus                      257               4 + pins  73.7       +253.5 ps    +191.9 ps
+============================= ================= ========= ========== ============ ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
@@ -59,7 +67,9 @@ members reach further, as the sections below show. The worst setup slack of
 the whole layout in the same session is +21.5 ps. That is less than the
 slack of any bus segment, so on route_09 the worst path of the layout lies
 outside the buses of this plan. The least slack of a bus segment is
-+23.9 ps, on the tile bus from the Z read to the Z test. On route_08 the
++23.9 ps, on the tile bus from the Z read to the Z test. On route_10 the
+whole layout keeps +29.2 ps and the least bus segment +36.0 ps, on the tile
+bus from the walker to the Z read. On route_08 the
 flow's ECO stage ended its worst setup path inside edge setup, at
 ``u_setup.s3_product_x1``.
 
@@ -72,23 +82,29 @@ A column keeps its registers inside it but does not keep other cells out,
 and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
-below are those that the flow printed when it placed route_08, and they are
-the same as on route_07. The layout route_09 keeps these columns.
+below are those that the flow printed when it placed route_10. They are the
+same as on route_07 to route_09, except that the west column now also holds
+the primitive input's 257 port registers.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
 ================== ======================================================= ========== ================
-west column        ``u_attr_pipe.stage1``, ``u_prim_in.prim_credit``       135        53.1 to 61.1
+west column        ``u_attr_pipe.stage1``, ``u_prim_in.prim_credit``,      392        53.1 to 61.1
+                   ``u_prim_in.port_valid``, ``port_data``
 attribute stage 2  ``u_attr_pipe.stage2``                                  128        176.2 to 184.2
 attribute stage 3  ``u_attr_pipe.stage3``                                  128        355.3 to 363.3
 east column        ``u_quad_out.quad_data``, ``quad_valid``,               402        522.5 to 538.4
                    ``ack_port_*``, ``u_attr_pipe.stage4``
 ================== ======================================================= ========== ================
 
-The port registers of the primitive input are not held. The space between
-the west core edge and the save area is too narrow for them and the first
-attribute stage together, and a trial that held them there ended detailed
-routing with violations over the save area.
+The west column holds one register for each of the 392 west pins, 53 to
+61 um from its pin, so only the pins' own nets cross the save area. Up to
+route_09 the primitive input's port registers were not held. They spread
+from the west edge to 148.5 um, and those west of the save area added M6
+crossings over it. The column west of the save area holds none, because
+there the primitive input missed setup into the first setup stage by
+20.9 ps at global routing (run west_inside). The specification's section
+West end gives the M6 demand over the save area.
 
 Reading the tables
 ^^^^^^^^^^^^^^^^^^
@@ -268,37 +284,49 @@ at 25.8 and 34.4 um.
 The record words pass through ``u_ctx.copy_record``, whose flops lie near the
 west end. The sequencer's registers drive the macros' address, enable and
 write data, and ``u_quad_out.head`` drives the header, with no station beside
-the macros. Each of these crosses to the save area in one cycle.
+the macros. Each of these crosses to the save area in one cycle. The tables
+give route_10.
 
 ============== ===== =========================================================== ======= ==========================
 station        edge  registers                                                   members x (um)
 ============== ===== =========================================================== ======= ==========================
 store                ``u_prim_store.u_sram_0``, ``u_sram_1``                     2       96.0 (90.3 to 101.8)
-copy                 ``u_ctx.copy_record``                                       401     90.4 (1.9 to 145.2)
-sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      224.0 (191.7 to 276.5)
+copy                 ``u_ctx.copy_record``                                       401     95.8 (1.9 to 150.3)
+sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      197.0 (145.5 to 282.4)
                      slots
-checkpoint           the replay window macros and the retire table registers     2,194   426.1 (155.4 to 503.8)
+checkpoint           the replay window macros and the retire table registers     2,194   429.7 (155.7 to 503.8)
                      of ``u_quad_out``, with the sequence numbers in
                      ``u_quad_out.g_slot_group[g]``
 save area            ``u_ctx.u_sram_0``, ``u_sram_1``                            2       30.1 (25.8 to 34.4)
-reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     401     83.3 (1.9 to 146.5)
+reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     401     87.4 (1.9 to 147.1)
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
-segment (route_09)                 delay (ps) share  slack (ps) wire, repeaters layers
+segment (route_10)                 delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             307.0      33%    +567.9     67.2, 0.0       M5 28%, M6 25%, M3 17%, M4 13%, M7 12%
-copy, save area (estimate)         460.1      49%    +387.3     32.9, 169.5     M6 35%, M4 22%, M5 20%
-sequencer, save area (estimate)    734.1      78%    +111.6     55.1, 374.8     M6 37%, M4 20%, M5 20%
-sequencer, store (estimate)        650.4      69%    +167.7     41.1, 221.9     M6 57%, M4 24%, M2 12%
-checkpoint, save area (estimate)   776.5      82%    +77.9      67.3, 124.9     M6 59%, M7 22%
-save area, reload (estimate)       451.3      48%    +413.9     47.0, 98.6      M6 50%, M5 23%, M4 14%
-reload, store (estimate)           508.3      54%    +339.4     25.0, 268.4     M6 35%, M5 26%, M4 14%, M3 12%
+store, copy (estimate)             324.7      34%    +540.7     84.9, 0.0       M5 32%, M6 22%, M3 17%, M4 15%
+copy, save area (estimate)         499.2      53%    +335.3     26.2, 225.1     M6 42%, M4 18%, M5 18%
+sequencer, save area (estimate)    676.4      72%    +158.5     78.4, 335.8     M6 47%, M5 18%, M4 15%
+sequencer, store (estimate)        683.2      72%    +159.5     41.4, 170.1     M6 66%, M4 13%
+checkpoint, save area (estimate)   760.3      81%    +81.6      63.1, 203.9     M6 62%, M7 15%
+save area, reload (estimate)       415.7      44%    +464.9     57.6, 69.0      M6 48%, M5 25%, M4 15%
+reload, store (estimate)           594.3      63%    +243.8     32.5, 283.9     M6 37%, M5 23%, M3 13%, M4 13%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
 one cycle from ``u_quad_out.head`` in the quad output to the write data of
-``u_ctx.u_sram_0`` at the west end.
+``u_ctx.u_sram_0`` at the west end. The same segments kept +77.9 ps (header)
+and +111.6 ps (sequencer) on route_09, and +50.7 and +140.6 ps on spares_01.
+
+The bus has no station beside the macros, and none is planned. The header
+segment keeps 81.6 ps, 8.7% of the period, and it kept +24.6 to +60.4 ps at
+global routing over five placer seeds of the held registers (run record "West
+end of the strip"), so it met setup in every layout measured. The least slack
+of any bus segment of route_10 is +36.0 ps, on the tile bus. A station would
+cost a cycle for each copy word and reload read and a change of the frozen
+RTL. Row RC-7 of the design review records the decision. Sign-off's slack
+check passed on route_10 in both modes at every corner, so these segments also
+meet hold.
 
 The checkpoint station holds 2,194 members on route_08 and route_09 against
 1,170 on route_07. On route_07 its pattern took the first sequence numbers
@@ -354,19 +382,30 @@ Primitive input and quad bus
 
 The primitive input and the quad bus are not buses with stations in the
 architecture, but they meet the strip's two short edges with 257 bits each.
-The quad port registers stand in the east column. The port registers of the
-primitive input are not held. On route_07 their mean lay east of the save
-area. On route_08 it lay at 49.8 um, and on route_09 it lies at 50.0 um, just
-west of the save area's east edge at 51.1 um in the final layout. The members
-stand on both sides of the save area, from the west edge as far east as the
-setup stage.
+The port registers of the primitive input stand in the west column and those
+of the quad bus in the east column. Up to route_09 the primitive input's
+port registers were not held, and on route_09 they stood from the west edge
+to 148.5 um with their mean at 50.0 um. The first tables give route_10 for
+the primitive input, the second ones route_09 for the quad bus.
 
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
 west pins            ``prim_valid``, ``prim_data``                   257     0.0
-input port     0     ``u_prim_in.port_valid``, ``port_data``         257     50.0 (1.9 to 148.5)
-setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     99.4 (62.7 to 147.3)
+input port     0     ``u_prim_in.port_valid``, ``port_data``         257     56.0 (53.9 to 60.4)
+setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            344     107.2 (62.5 to 144.5)
+============== ===== =============================================== ======= ==========================
+
+============================== ========== ====== ========== =============== ======================================
+segment (route_10)             delay (ps) share  slack (ps) wire, repeaters layers
+============================== ========== ====== ========== =============== ======================================
+west pins, input port          272.4      29%    +170.8     47.4, 225.0     M6 38%, M5 22%, M7 19%
+input port, setup              818.8      87%    +42.7      24.2, 53.2      M4 37%, M6 32%, M3 11%
+============================== ========== ====== ========== =============== ======================================
+
+============== ===== =============================================== ======= ==========================
+station        edge  registers                                       members x (um)
+============== ===== =============================================== ======= ==========================
 block          12    ``u_fine.block``, ``block_valid``               128     465.7 (397.6 to 504.2)
 number         13    ``u_quad_out.number_*``                         137     485.4 (448.8 to 505.1)
 window         14    ``u_quad_out.window_*``, replay window macros   261     510.3 (462.9 to 518.6)
@@ -377,8 +416,6 @@ east pins            ``quad_valid``, ``quad_data``                   257     539
 ============================== ========== ====== ========== =============== ======================================
 segment (route_09)             delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          348.9      37%    +106.3     51.8, 297.1     M6 27%, M5 25%, M4 17%, M3 13%, M7 11%
-input port, setup              805.8      85%    +33.6      22.6, 87.9      M4 26%, M6 26%, M3 17%, M2 14%, M5 11%
 block, number                  467.9      50%    +406.4     10.3, 267.8     M4 32%, M3 31%, M2 20%, M6 15%
 number, window (estimate)      471.5      50%    +379.9     49.9, 251.8     M5 29%, M4 23%, M7 15%, M3 13%, M6 13%
 window, quad port (estimate)   528.6      56%    +338.4     10.3, 215.0     M4 52%, M2 26%, M3 15%
@@ -386,10 +423,17 @@ quad port, east pins           282.0      30%    +253.5     16.9, 171.9     M5 3
 ============================== ========== ====== ========== =============== ======================================
 
 The segment from the input port to setup keeps the least slack of the two
-buses. It kept the least of every bus on route_06. On route_07 and route_08
-the tile bus from the walker to the Z read kept less, and on route_09 both
-the first two segments of the tile bus keep less. Its worst path runs from
-``u_prim_in.port_data`` into the first setup stage.
+buses. Held in the west column, the port registers' mean moved from 50.0 to
+56.0 um and their spread from 147 um to 7 um. On route_10 the pins' segment
+gained 64.5 ps of slack against route_09 and the segment to setup 9.1 ps. At
+global routing, over five placer seeds, the estimate of the worst path into
+setup ranged from -2.9 to +29.2 ps with the registers held and from +2.7 to
++24.2 ps on route_09's flow, so the column neither adds nor takes slack there
+beyond the spread of the placements. The segment kept the least slack of every
+bus on route_06. On route_07 and route_08 the tile bus from the walker to the
+Z read kept less, and on route_09 and route_10 both the first two segments of
+the tile bus keep less. Its worst path runs from ``u_prim_in.port_data`` into
+the first setup stage.
 
 Measuring the figures
 ---------------------
@@ -502,32 +546,33 @@ from these.
 Open points
 -----------
 
-route_09, like route_08 and route_07, still departs from the plan in the
-ways below, and a later pass must settle each of them. None is changed here.
+route_10 settles the two points of the west end that route_07 to route_09
+left open. The primitive input's port registers now stand in the west column
+beside the credit register and the first attribute stage, 53 to 61 um from
+their pins, as the specification's section West end states. The save-area
+bus keeps no station, for the reason given under Save-area bus and in row
+RC-7 of the design review.
 
-- The port registers of ``prim_valid`` and ``prim_data`` are spread from the
-  west edge as far east as the setup stage, with their mean at the save
-  area's east edge, and the credit register stands in the west column. The
-  interface guide registers every port next to its pin. Either room is found for these registers west of the
-  save area without routing violations over it, or the specification and
-  the interface guide state how far a west port register may stand from its
-  pin.
-- The save-area bus has no station beside the macros. The sequencer's
-  address, enable and write data and the checkpoint header each cross to the
-  save area in one cycle. Row RC-7 of the design review names the remedy, one register
-  station beside the macros at the cost of a cycle for each copy word and
-  reload read. A later pass must decide whether it is needed.
-- Six segments keep less than 100 ps of setup slack. Five of them are the
-  primitive input from its port registers to setup, the tile bus from the
-  walker to the Z read and from there to the Z test, the tile bus into the
-  tile queue, and the acknowledge compare. Each of these five is mostly
-  logic rather than wire. A station on any of them costs a cycle of the
-  first-quad or the acknowledge path, and each of these has one cycle in
-  hand. The sixth is the checkpoint header into the save area, which fell
-  from +95.0 ps on route_06 to +25.0 ps on route_07, rose to +72.7 ps on
-  route_08, stands at +77.9 ps on route_09 and belongs to the save-area point
-  above. Any change of placement or RTL must be measured again against these
-  segments.
+One point is new on route_10. Each west input now runs about 55 um from its
+pin to its register, across the save area, and the hold repair puts its
+buffers beside the pins. On route_10 one such buffer, a HB1xp67 cell beside
+the pin of ``prim_data[49]``, drives that wire with a slew of 370.5 ps at the
+register, against sign-off's limit of 320 ps, so sign-off's electrical check
+fails there. The repair's estimate on the global routes saw no violation, and
+a trial that repaired slew again after the hold repair left 365.5 ps. A later
+pass must size or place such hold buffers by the extracted wire.
+
+Six segments keep less than 100 ps of setup slack on route_10. Five of them
+are the primitive input from its port registers to setup (+42.7 ps), the tile
+bus from the walker to the Z read and from there to the Z test, the tile bus
+into the tile queue, and the acknowledge compare, the last four as route_09
+gives them above. Each of these five is mostly logic rather than wire. A
+station on any of them costs a cycle of the first-quad or the acknowledge
+path, and each of these has one cycle in hand. The sixth is the checkpoint
+header into the save area, which fell from +95.0 ps on route_06 to +25.0 ps on
+route_07, rose to +72.7 ps on route_08 and +77.9 ps on route_09, fell to +50.7
+ps on spares_01 and stands at +81.6 ps on route_10. Any change of placement or
+RTL must be measured again against these segments.
 
 The whole sign-off figures of route_08 are given in the run record of
 release 1.1. Sign-off gives no figure for each segment, so the segment

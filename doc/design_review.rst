@@ -254,13 +254,36 @@ so far says so.
        to the macros' own supply stripes, and global routing found no access
        to any of their 267 pins (DRT-0073). Upright in the middle of the
        strip they left 884 horizontal tracks for 1,366 nets (GRT-0116).
+       Upright at the west end, every signal net of both macros still leaves
+       their shared channel on M6 across the eastern macro, beside the west
+       pins' nets, and two of five placements of route_09's scripts left
+       M6 shorts over it. The primitive input's port registers were not
+       held and spread from the west edge to 150 um, some of them west of
+       the save area.
      - high
-     - The save area stands upright at the west end, pins facing a shared
-       channel, where only the west pins cross it on M6. The save-area bus
-       has no latency bound. Its stations are given in the bus plan (RC-7).
-     - The routed runs recorded in runs/, which have no violation from the
-       detailed router, and the floorplan check in CI, which requires the
-       save area upright, west of the store, with its pins facing each other.
+     - The save area stands upright at the west end, both macros facing a
+       shared channel. The 392 west port registers stand in the column just
+       east of it, so only the pins' own nets cross it. At global routing the
+       eastern macro's worst M6 demand fell from 892 on route_09 and 861 on
+       spares_01 to 838 of its 1,117 usable tracks on route_10, and its
+       gcells with every M6 track taken from 1,530 and 1,415 to 158 of
+       4,410. Turned to face east, the
+       eastern macro took a further 69 to 128 tracks off (run west_both),
+       fewer than its 257 own nets, but it overflowed the first
+       global route by 47 to 470 gcell edges at the save area's north-west
+       corner and needed the store moved 2.7 um east. It stays facing the
+       channel. The save-area bus has no latency bound and no station
+       (RC-7). The held registers leave each west input's wire across the
+       save area to a hold buffer beside its pin, and on route_10 one such
+       net misses sign-off's slew limit (370.5 ps against 320 ps), which
+       stays open (bus plan, Open points).
+     - Five placer seeds of each arrangement routed in detail (run record
+       "West end of the strip"): route_09's scripts left 50 to 61
+       violations over the eastern macro in two of them, the held
+       registers in none. ``make m6-crossing`` measures the M6 demand, and the
+       floorplan check in CI requires the save area upright, west of the
+       store, with its pins facing each other, and the 392 west port
+       registers in their column.
    * - M-1 to M-6
      - The protocol models found six faults in the first wording of the
        specification: the checkpoint read before the last acknowledge that
@@ -361,11 +384,17 @@ so far says so.
        more than half the strip. The requirements ask for the stations and
        routed delays of every bus over a quarter of the strip.
      - medium
-     - The bus plan gives the save-area bus with its stations and the routed
-       delay of each segment against the period. If that leaves too little
-       margin, one register station stands beside the macros, which costs a
-       cycle for each copy word and reload read and meets no latency bound.
-     - Not covered yet.
+     - No station. On route_10 the header segment from ``u_quad_out.head``
+       keeps +81.6 ps of setup slack at the slow corner and the sequencer's
+       segment +158.5 ps, against +77.9 and +111.6 ps on route_09 and +50.7
+       and +140.6 ps on spares_01. At global routing the header segment kept
+       +24.6 to +60.4 ps over five placer seeds. The least slack of any bus
+       segment on route_10 is +36.0 ps, on the tile bus. A station beside the macros would cost a cycle for each
+       copy word and reload read and an RTL change, which these margins do
+       not call for.
+     - ``make bus-report`` on route_10 (bus plan, Save-area bus) for setup,
+       and sign-off's slack check on route_10, which passed setup and hold
+       in both modes at every corner.
    * - RC-8
      - Upright at the west end, the save area leaves 1,055 tracks for 1,016
        crossing nets only with no global-routing reserve on M6. The runs end

@@ -637,9 +637,8 @@ window stand against the south core edge. The two save-area macros stand
 upright, 8 um from the west core edge, centred in the core's height, with
 their pins facing a shared channel. They are 84 um tall, so the core must
 stay at least 84.3 um tall, which the 52% rule gives while the standard cells
-take more than about 9,500 um2. Over them M6 is the only horizontal signal
-layer, and the global router keeps no reserve on it. Row C-5 of the design
-review gives the history of this choice. Facing pin edges keep channels of at least 8 um, and
+take more than about 9,500 um2. The section West end below gives the routing
+over them. Facing pin edges keep channels of at least 8 um, and
 neighbouring macros keep a gap of 0.5 um. West and east pins alternate between M4 and
 M6, north pins are on M5, and the south edge has none. Signals route on M1 to
 M7, and M8 and M9 carry power only.
@@ -650,6 +649,47 @@ slow corner, and every port register within 5% of the period of the mean
 arrival. Each SRAM clock pin is driven by the macro's clock gate, which
 stands beside the pin and hangs on the register tree as the section Clock
 gating describes.
+
+West end
+^^^^^^^^
+
+The save area stands between the west pins and the logic. Every west pin has
+one register, and all 392 of them stand in the west column, 8 um wide, which
+starts 2 um east of the save area (53.1 to 61.1 um). The column holds the
+registers of ``prim_valid`` and ``prim_data``, the ``prim_credit`` register
+and the first attribute stage, so each register stands 53 to 61 um from its
+pin. Only the pins' own nets cross the save area, and the port budgets of the
+interface guide include that wire. The floorplan check fails when a west port
+register stands outside the column. The column west of the save area, 6 um
+of rows, holds no port register. Placed there, the primitive input's
+registers missed setup into the first setup stage by 20.9 ps at global
+routing (run west_inside), since every path from them to setup then crosses
+the save area.
+
+Over the macros M1 to M4 are obstructed, M7 runs north to south, and M8 and
+M9 carry power, so a net that crosses a macro does so on M6. The M6 power
+pairs take 192 of the 1,309 tracks over a save-area macro, and the global
+router keeps no reserve on M6. The nets of both save-area macros leave their
+shared channel eastward across the eastern macro, beside the nets of the west
+pins, which cross both. The table gives the M6 demand of route_10 at global
+routing, in the worst gcell column over each macro, as ``make m6-crossing``
+measures it from the route guides.
+
+================== ========== ============= ============= ===========
+macro              M6 tracks  usable tracks worst demand  share
+================== ========== ============= ============= ===========
+save area, west    1,309      1,117         512           46%
+save area, east    1,309      1,117         838           75%
+store, west        730        622           425           68%
+store, east        730        622           535           86%
+================== ========== ============= ============= ===========
+
+The eastern save-area macro stays facing the channel. Turned to face east
+(run west_both) it takes 69 to 128 tracks more off its M6 crossing, but it
+needs the store moved 2.7 um east to keep an 8 um channel in front of its
+pins, and it overflowed the first global route at the save area's north-west
+corner. Row C-5 of the design review and the run record "West end of the
+strip" give the figures.
 
 Power grid
 ----------
