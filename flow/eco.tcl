@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_input.odb 5_4_eco_input.sdc
 set block [ord::get_db_block]
+
+# Keep the flow's list of cells not to use
+# The flow's own stages set it, but a script of its own must set it again.
+# Without it, hold repair here took the weak HB1xp67 delay cell, and one of
+# them drove the 52 um wire from a west pin across the save area at 370 ps of
+# slew, over the 320 ps limit.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # Extract the routed layout
