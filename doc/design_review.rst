@@ -405,9 +405,12 @@ so far says so.
      - low
      - The specification's floorplan gives the save area's position, centred
        and 8 um from the west core edge, the core-height condition and the
-       routing margin. The history of the choice stays in row C-5.
-     - The specification, section Floorplan, the floorplan check in CI and
-       the routed runs in runs/.
+       routing margin. The history of the choice stays in row C-5. The
+       finding's track count was an estimate. Measured from the route guides
+       of route_10, each save-area macro has 1,117 usable M6 tracks, and the
+       worst gcell column over the eastern one needs 838 of them.
+     - The specification, sections Floorplan and West end, the floorplan
+       check in CI, ``make m6-crossing`` and the routed runs in runs/.
    * - G-1
      - With the first gate cell, ICGx1 of the RVT library, each gated branch
        added one slow gate to the tree. The clock report read 294.1 ps of
