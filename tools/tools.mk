@@ -163,6 +163,28 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/5_route.
 	$(ORFS_ECO) -o $(ECO_RESULTS_ABS)/1_2_yosys.v -o $(ECO_RESULTS_ABS)/1_2_yosys.sdc \
 	  -o $(ECO_RESULTS_ABS)/5_route.odb -o $(ECO_RESULTS_ABS)/5_route.sdc finish
 
+# ECO 1 on the base's final route
+# The routed layout of the variant eco is the base. It is copied into the
+# variant eco1, whose script rewires spare cells on metal and via layers alone,
+# and the flow then writes that variant's final database, report and GDS.
+ORFS_ECO1 = $(ORFS) FLOW_VARIANT=eco1
+ECO1_RESULTS_ABS = $(abspath $(ECO1_RESULTS))
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route.odb flow/eco1.tcl
+	rm -rf $(ECO1_RESULTS) $(FLOW_BUILD)/logs/asap7/vrast/eco1 $(FLOW_BUILD)/reports/asap7/vrast/eco1
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_4_eco1_input.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_4_eco1_input.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/scan_chains.txt
+	$(ORFS_ECO1) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=5_4_eco1
+	test -f $@
+
+$(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds &: $(ECO1_RESULTS)/5_route.odb flow/final_report.tcl
+	rm -f $(ECO1_RESULTS)/6_*
+	$(ORFS_ECO1) -o $(ECO1_RESULTS_ABS)/1_2_yosys.v -o $(ECO1_RESULTS_ABS)/1_2_yosys.sdc \
+	  -o $(ECO1_RESULTS_ABS)/5_route.odb -o $(ECO1_RESULTS_ABS)/5_route.sdc finish
+
 # Gate-level simulation of the routed netlist
 # Poppy runs the netlist in four states from an unknown start, with the kit's
 # cell models and without specify blocks, so every cell has zero delay. The
@@ -180,7 +202,7 @@ finalsim-scan:
 
 finalsim-reset:
 	mkdir -p $(FINALSIM_RESET_DIR)
-	$(FINALSIM_SIM) --top reset_x_tb tb/reset_x_tb.sv $(FINALSIM_RESET_NETLIST) \
+	$(FINALSIM_SIM) --top reset_x_tb $(FINALSIM_TB_DIR)/reset_x_tb.sv $(FINALSIM_RESET_NETLIST) \
 	  2>&1 | tee $(FINALSIM_RESET_DIR)/reset.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^RESET PASS' $(FINALSIM_RESET_DIR)/reset.log
 
@@ -188,6 +210,14 @@ finalsim-workload:
 	mkdir -p $(FINALSIM_LATENCY_DIR)
 	$(FINALSIM_SIM) --top vrast_tb $(filter %_pkg.sv,$(RTL_FILES)) model/vrast_model_pkg.sv tb/vrast_tb.sv \
 	  $(FINAL_NETLIST) +test=workload 2>&1 | tee $(FINALSIM_LATENCY_DIR)/workload.log; test $${PIPESTATUS[0]} -eq 0
+
+# The ECO's scan_out check wraps the top bench, whose workload then runs unchanged.
+finalsim-scan-out:
+	mkdir -p $(FINALSIM_SCAN_OUT_DIR)
+	$(FINALSIM_SIM) --top scan_out_low_tb $(filter %_pkg.sv,$(RTL_FILES)) model/vrast_model_pkg.sv tb/vrast_tb.sv \
+	  $(ECO1_TESTS)/tb/scan_out_low_tb.sv $(FINALSIM_SCAN_OUT_NETLIST) +test=workload \
+	  2>&1 | tee $(FINALSIM_SCAN_OUT_DIR)/scan_out.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^SCAN OUT PASS' $(FINALSIM_SCAN_OUT_DIR)/scan_out.log
 
 # Unit benches in the four-state simulator
 UNIT_SIM = $(POPPY) sim
