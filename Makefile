@@ -13,6 +13,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/vrast.v
 FLOW_BUILD = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/base
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/eco
+ECO1_RESULTS = $(FLOW_BUILD)/results/asap7/vrast/eco1
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 STAGE_DEFS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.def 2_2_floorplan_macro.def \
   2_3_floorplan_tapcell.def 2_4_floorplan_pdn.def 3_1_place_gp_skip_io.def 3_2_place_iop.def \
@@ -90,8 +91,10 @@ CLOCK_REPORT = $(BUILD)/clock_report.txt
 ROUTED_PICTURE = $(BUILD)/vrast_routed.png
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO1_DEF = $(ECO1_RESULTS)/6_final.def
+ECO1_GDS = $(ECO1_RESULTS)/6_final.gds
 
-.PHONY: cts global-route route final eco clock-report clock-latency picture-routed
+.PHONY: cts global-route route final eco eco1 clock-report clock-latency picture-routed
 
 # Build the clock tree and repair timing
 cts: $(CTS_DEF)
@@ -106,7 +109,11 @@ route: $(ROUTE_DEF)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Repair the routed layout by ECO, then write its final database, DEF and GDS
+# This is the last stage of the base layout.
 eco: $(ECO_DEF) $(ECO_GDS)
+
+# Hold scan_out low outside scan shift by a metal-only ECO on the base layout
+eco1: $(ECO1_DEF) $(ECO1_GDS)
 
 # Report insertion delay and port register arrivals of the latest layout
 # CLOCK_DEF picks another stage, CLOCK_SPEF gives its parasitics, and
@@ -172,7 +179,10 @@ ci:
 # ---------------------------------------------------------------------------
 
 # FINAL_RESULTS is the layout folder, holding 6_final.v and scan_chains.txt.
-FINAL_RESULTS ?= $(ECO_RESULTS)
+# The released layout is that of ECO 1. FINALSIM_TB_DIR picks the folder of
+# the reset testbench, which the ECO's patched copy replaces.
+FINAL_RESULTS ?= $(ECO1_RESULTS)
+FINALSIM_TB_DIR ?= tb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINALSIM_DIR = $(BUILD)/finalsim
 FINALSIM_CELLS = $(FINALSIM_DIR)/cells
@@ -181,6 +191,8 @@ FINALSIM_SCAN_DIR ?= $(FINALSIM_DIR)/scan
 FINALSIM_RESET_NETLIST ?= $(FINAL_NETLIST)
 FINALSIM_RESET_DIR ?= $(FINALSIM_DIR)/reset
 FINALSIM_LATENCY_DIR = $(FINALSIM_DIR)/latency
+FINALSIM_SCAN_OUT_NETLIST ?= $(FINAL_NETLIST)
+FINALSIM_SCAN_OUT_DIR ?= $(FINALSIM_DIR)/scan_out
 
 .PHONY: finalsim finalsim-scan finalsim-scan-table finalsim-reset finalsim-workload finalsim-latency finalsim-bad
 
@@ -368,7 +380,8 @@ drc-windows:
 # layout folder and SHIFT_PERIOD_PS the period for the paths between flops.
 SHIFT_RESULTS ?= $(FINAL_RESULTS)
 SHIFT_PERIOD_PS ?= 943
-SHIFT_REPORT = $(BUILD)/shift_timing
+SHIFT_REPORT ?= $(BUILD)/shift_timing
+SHIFT_SCRIPT ?= scripts/shift_timing.tcl
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
 shift-timing:
 	mkdir -p $(SHIFT_REPORT)
@@ -378,7 +391,7 @@ shift-timing:
 	  SHIFT_CORNER=$$corner SHIFT_LIBS="$$libs" SHIFT_LEFS="$(KIT_LEFS)" \
 	    SHIFT_DEF=$(SHIFT_RESULTS)/6_final.def SHIFT_SPEF=$(SHIFT_RESULTS)/6_final.spef \
 	    SHIFT_SDC=constraints/vrast_shift.sdc SHIFT_PERIOD_PS=$(SHIFT_PERIOD_PS) \
-	    openroad -exit -threads 2 scripts/shift_timing.tcl 2>&1 | tee $(SHIFT_REPORT)/$$corner.txt; \
+	    openroad -exit -threads 2 $(SHIFT_SCRIPT) 2>&1 | tee $(SHIFT_REPORT)/$$corner.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
 	exit $$status
@@ -389,18 +402,90 @@ shift-timing:
 
 .PHONY: signoff
 
-# Rebuild to GDS through the ECO stage, then run the project's checks of the
-# final layout and the whole sign-off
+# Rebuild the base to GDS and sign it off, then apply ECO 1 and sign that off
+# Each level runs the project's own checks of its final layout and the whole
+# sign-off of its configuration. The ECO is applied and checked even where
+# the base fails, and the target fails if either level does.
 signoff: eco
-	FINAL_RESULTS=$(ECO_RESULTS) bash scripts/signoff_checks.sh
+	status=0; \
+	bash scripts/signoff_checks.sh base || status=1; \
+	$(MAKE) --no-print-directory eco1 && bash scripts/signoff_checks.sh eco1 || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO 1: scan_out held low outside scan shift
+# ---------------------------------------------------------------------------
+# The ECO's test changes are patches in eco/eco1. They are applied to a copy
+# of tb/ and scripts/ in ECO1_TESTS, so the base's own tests stay as they are.
+
+ECO1_TESTS = $(BUILD)/eco1/tests
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BAD_DIR = $(BUILD)/eco1/bad
+ECO1_SHIFT_REPORT = $(BUILD)/eco1/shift_timing
+
+.PHONY: eco1-tests eco1-reset eco1-scan-out eco1-shift-timing eco1-bad
+
+# Copy the tests and apply the ECO's patches
+eco1-tests: $(ECO1_TESTS)/.patched
+$(ECO1_TESTS)/.patched: $(ECO1_PATCHES) $(wildcard tb/*.sv scripts/*.tcl)
+	test -n "$(ECO1_PATCHES)"
+	rm -rf $(ECO1_TESTS)
+	mkdir -p $(ECO1_TESTS)
+	cp -r tb scripts $(ECO1_TESTS)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_TESTS) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Reset from an unknown start, with scan_out low while scan_en is low
+eco1-reset: $(ECO1_TESTS)/.patched
+	$(MAKE) --no-print-directory finalsim-reset FINALSIM_TB_DIR=$(ECO1_TESTS)/tb \
+	  FINALSIM_RESET_DIR=$(FINALSIM_DIR)/eco1_reset
+
+# Watch scan_out through the workload of the top bench
+finalsim-scan-out: $(FINALSIM_CELLS)/.models $(ECO1_TESTS)/.patched
+eco1-scan-out: finalsim-scan-out
+	grep -q '^BENCH PASS' $(FINALSIM_SCAN_OUT_DIR)/scan_out.log
+
+# Time the scan outputs in shift, from the chain ends and from scan_en
+eco1-shift-timing: $(ECO1_TESTS)/.patched
+	$(MAKE) --no-print-directory shift-timing SHIFT_SCRIPT=$(ECO1_TESTS)/scripts/shift_timing.tcl \
+	  SHIFT_REPORT=$(ECO1_SHIFT_REPORT)
+
+# Show that the ECO's checks fail on the base layout
+# Each case must end in its check's own FAIL line with the scan_out findings,
+# so a crash does not count.
+eco1-bad: $(ECO1_TESTS)/.patched $(FINALSIM_CELLS)/.models
+	mkdir -p $(ECO1_BAD_DIR)
+	@echo "eco1-bad: reset test on the base netlist"
+	if $(MAKE) --no-print-directory finalsim-reset FINALSIM_TB_DIR=$(ECO1_TESTS)/tb \
+	    FINALSIM_RESET_NETLIST=$(ECO_RESULTS)/6_final.v FINALSIM_RESET_DIR=$(ECO1_BAD_DIR)/reset \
+	    > $(ECO1_BAD_DIR)/reset.log 2>&1; then \
+	  echo "eco1-bad: the reset test passed on the base netlist, which it should not"; exit 1; fi
+	grep -m 3 'ERROR scan_out .* with scan_en low' $(ECO1_BAD_DIR)/reset/reset.log
+	grep 'scan_out not low in' $(ECO1_BAD_DIR)/reset/reset.log
+	grep '^RESET FAIL' $(ECO1_BAD_DIR)/reset/reset.log
+	@echo "eco1-bad: scan_out watch on the base netlist"
+	if $(MAKE) --no-print-directory finalsim-scan-out FINALSIM_SCAN_OUT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    FINALSIM_SCAN_OUT_DIR=$(ECO1_BAD_DIR)/scan_out > $(ECO1_BAD_DIR)/scan_out.log 2>&1; then \
+	  echo "eco1-bad: the scan_out watch passed on the base netlist, which it should not"; exit 1; fi
+	grep -m 3 'ERROR scan_out .* with scan_en low' $(ECO1_BAD_DIR)/scan_out/scan_out.log
+	grep '^SCAN OUT FAIL' $(ECO1_BAD_DIR)/scan_out/scan_out.log
+	@echo "eco1-bad: shift timing on the base layout"
+	if $(MAKE) --no-print-directory shift-timing SHIFT_SCRIPT=$(ECO1_TESTS)/scripts/shift_timing.tcl \
+	    SHIFT_RESULTS=$(ECO_RESULTS) SHIFT_REPORT=$(ECO1_BAD_DIR)/shift_timing > $(ECO1_BAD_DIR)/shift_timing.log 2>&1; then \
+	  echo "eco1-bad: the shift timing passed on the base layout, which it should not"; exit 1; fi
+	grep 'shift: FAIL .*scan outputs timed from scan_en' $(ECO1_BAD_DIR)/shift_timing/slow.txt
+	@echo "eco1-bad: every check failed on the base layout, as it should"
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # The views are written from the final layout in FINAL_RESULTS into VIEWS_DIR
 # (build/views), and the router's rules for them stand in tools/tools.mk. They
-# follow the final database, which make eco writes, so make views never runs
-# the flow itself.
+# follow the final database of ECO 1, which make eco1 writes, so make views
+# never runs the flow itself.
 
 VIEWS_MODES = func shift
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/vrast_$(mode).sdc)
