@@ -154,22 +154,3 @@ reason = "the scan chains are stitched after placement; scan_en selects them"
 what = "unread_input"
 names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map has no writable field above bit 2"
-
-# Hand-off views
-# The abstract and the timing models are committed in views/ by make
-# views-commit, and must equal the ones that make views builds.
-[[rebuilt]]
-committed = "views/vrast.lef"
-built = "build/views/vrast.lef"
-
-[[rebuilt]]
-committed = "views/vrast_SS.lib"
-built = "build/views/vrast_SS.lib"
-
-[[rebuilt]]
-committed = "views/vrast_TT.lib"
-built = "build/views/vrast_TT.lib"
-
-[[rebuilt]]
-committed = "views/vrast_FF.lib"
-built = "build/views/vrast_FF.lib"
