@@ -189,6 +189,13 @@ clock ``clk`` at 10 ns. ``scan_en`` reaches the flops and the clock gates
 through a buffer tree of its own, and shift has a budget of 3.0 ns at every
 port.
 
+Each ``scan_out[i]`` is gated by ``scan_en`` and is low whenever ``scan_en``
+is low, so a four-state reset check at the cluster top sees it known and low
+after reset. Each gate reads ``scan_en`` from the nearest net of that tree,
+and the path from ``scan_en`` to ``scan_out`` is combinational. Give it both
+shift budgets in the same 10 ns cycle, as the interface guide's section Scan
+says.
+
 Spare cells
 -----------
 
@@ -230,6 +237,10 @@ output is open, so the spares draw only leakage. A metal-only ECO keeps the
 outline, the pins and their order, the placement and the clock tree, so the
 LEF abstract stays valid for the top. The netlists, parasitics and timing
 models of the ECO's layout are handed off again.
+
+The released layout is that of ECO 1, which gates ``scan_out`` with
+``scan_en`` through 16 spare AND2 cells, one for each chain. Its changes stand
+on the metal and via layers alone.
 
 Supplies and IR drop
 --------------------

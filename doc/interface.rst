@@ -61,7 +61,7 @@ north, M5   ``preempt_req`` in  1     470          preempt request
 north, M5   ``preempt_ack`` out 1     470          preempt acknowledge
 north, M5   ``scan_en``     in  1     half period  scan shift enable
 north, M5   ``scan_in``     in  16    half period  scan chain inputs
-north, M5   ``scan_out``    out 16    half period  scan chain outputs
+north, M5   ``scan_out``    out 16    half period  scan chain outputs, low while ``scan_en`` is low
 =========== =============== === ===== ============ ==============================================
 
 Primitive input
@@ -196,9 +196,24 @@ the RTL and in any netlist before stitching, ``scan_out`` is tied low and
 clock gates. Keep ``scan_en`` low in the functional mode. In scan shift you
 raise ``scan_en`` and clock ``clk`` at 10 ns.
 
-Outside scan shift, ``scan_out[i]`` shows the last flop of chain ``i``. Many
-of these flops hold data that the reset does not clear, so ``scan_out`` can be
-unknown after a reset. Read it only in scan shift.
+Each ``scan_out[i]`` is the AND of the last flop of chain ``i`` and
+``scan_en``. It therefore shows the chain only in scan shift and is low in
+every other cycle, in reset too, although many of the last flops hold data
+that the reset does not clear.
+
+=========== ===================================================
+``scan_en`` ``scan_out[i]``
+=========== ===================================================
+high        the last flop of chain ``i``, which passes on its QN
+low         0
+=========== ===================================================
+
+``scan_out`` follows ``scan_en`` through logic alone, in the same cycle. The
+path from ``scan_en`` to ``scan_out`` uses both shift budgets of 3.0 ns and
+fits the 10 ns shift period. In the functional mode ``scan_en`` is held low,
+so that path is not timed there. The gates are spare cells of the layout,
+wired by ECO 1, so a netlist before that ECO shows the last flop in every
+cycle and can give an unknown ``scan_out`` after a reset.
 
 Preemption
 ----------
@@ -297,8 +312,7 @@ output                              in reset
 ``reg_ack``, ``reg_rdata``          0
 ``preempt_ack``                     0
 ``attr_out``                        not reset, keeps passing ``attr_in``
-``scan_out``                        tied low before stitching, then the last flop of
-                                    each chain
+``scan_out``                        0 while ``scan_en`` is low
 =================================== =================================================
 
 In reset the engine acknowledges no register access and answers no preempt
