@@ -116,8 +116,9 @@ if {[llength $free_spares] < $chain_count} {
   error "eco1: [llength $free_spares] free spare AND2 cells for $chain_count scan outputs"
 }
 
-# Find each scan output's driver
-# The driver is the buffer that the scan stitching put at the port.
+# Find each scan output's buffer
+# The scan stitching put a buffer at every port. Sign-off wants a buffer
+# between each switching port and the logic, so the gate goes ahead of it.
 set drivers {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -133,13 +134,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$driver eq "NULL"} {
     error "eco1: scan_out\[$chain\] has no driver"
   }
-  lappend drivers [list $chain $port $driver [pin_center $driver]]
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  lassign [output_function $master] inputs function
+  set input [$buffer findITerm $function]
+  if {$inputs != 1 || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "eco1: scan_out\[$chain\] is driven by [$buffer getName] ($master), not by a buffer"
+  }
+  lappend drivers [list $chain $port $input [pin_center $input]]
 }
 
 # Pair scan outputs with spares, nearest pair first
 set pairs {}
 foreach entry $drivers {
-  lassign $entry chain port driver place
+  lassign $entry chain port buffer_input place
   foreach spare $free_spares {
     lappend pairs [list [distance $place [pin_center [$spare findITerm Y]]] $chain $spare]
   }
@@ -196,18 +204,19 @@ proc nearest_enable_net {place} {
 }
 
 # Rewire each scan output through its spare
-# The port keeps its net and name. The buffer's output moves to a new net,
-# which feeds A, and B reads scan_en, so the port is low whenever scan_en is.
+# The chain's end moves from the port buffer to A, B reads scan_en, and the
+# gate's output drives the buffer on a new net, so the port is low whenever
+# scan_en is. The port's own net and its wire stay as they are.
 global_route -start_incremental
 set touched [dict create]
 set tie_nets [dict create]
 foreach entry $drivers {
-  lassign $entry chain port driver place
+  lassign $entry chain port buffer_input place
   lassign [dict get $assigned $chain] spare length
-  set port_net [$port getNet]
-  set chain_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-  if {$chain_net eq "NULL"} {
-    error "eco1: net scan_out_${chain}_chain exists already"
+  set chain_net [$buffer_input getNet]
+  set gated_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  if {$gated_net eq "NULL"} {
+    error "eco1: net scan_out_${chain}_gated exists already"
   }
   set input_a [$spare findITerm A]
   set input_b [$spare findITerm B]
@@ -216,21 +225,21 @@ foreach entry $drivers {
   dict set tie_nets [[$input_b getNet] getName] [$input_b getNet]
   lassign [nearest_enable_net [pin_center $input_b]] enable_length enable_net
 
-  move_pin $driver $chain_net
+  move_pin $buffer_input $gated_net
   move_pin $input_a $chain_net
   move_pin $input_b $enable_net
   set open [$output getNet]
-  move_pin $output $port_net
+  move_pin $output $gated_net
   if {$open ne "NULL" && [llength [$open getITerms]] == 0 && [llength [$open getBTerms]] == 0} {
     odb::dbNet_destroy $open
   }
 
-  foreach net [list $port_net $chain_net $enable_net] {
+  foreach net [list $chain_net $gated_net $enable_net] {
     dict set touched [$net getName] $net
   }
-  puts [format "eco1: scan_out\[%d\] through %s (%s), %.1f um from %s; B on %s, %.1f um from its nearest pin" \
-    $chain [$spare getName] [[$spare getMaster] getName] $length [[$driver getInst] getName] \
-    [$enable_net getName] $enable_length]
+  puts [format "eco1: scan_out\[%d\] through %s (%s), %.1f um from %s; A on %s, B on %s, %.1f um from its nearest pin" \
+    $chain [$spare getName] [[$spare getMaster] getName] $length [[$buffer_input getInst] getName] \
+    [$chain_net getName] [$enable_net getName] $enable_length]
 }
 foreach {name net} $tie_nets {
   dict set touched $name $net

@@ -2,32 +2,52 @@ ECO 1: shift timing from scan_en through the scan output gates
 
 --- a/scripts/shift_timing.tcl
 +++ b/scripts/shift_timing.tcl
-@@ -101,6 +101,44 @@
+@@ -101,6 +101,64 @@
  set links [time_paths "flop to flop through SI" -from $registers -to $scan_data]
  set last [time_paths "last flop to scan_out" -from $registers -to $scan_outputs]
  
 +# Time scan_en through the scan output gates
-+# Each scan output is an AND of its chain's end and scan_en, so the enable
-+# reaches every scan output. The sign-off modes hold scan_en constant and
-+# never time these paths.
++# Each scan output is an AND of its chain's end and scan_en ahead of the port
++# buffer, so the enable reaches every scan output. The sign-off modes hold
++# scan_en constant and never time these paths.
 +set enable [time_paths "scan_en to scan_out" -from [get_ports scan_en] -to $scan_outputs]
 +if {$enable != [llength $scan_outputs]} {
 +  lappend failures "$enable of [llength $scan_outputs] scan outputs timed from scan_en"
 +}
 +
++# Give the driving cell of a net
++proc net_driver {net} {
++  foreach pin [get_pins -quiet -of_objects $net] {
++    if {[get_property $pin direction] eq "output"} {
++      return [get_cells -of_objects $pin]
++    }
++  }
++  return {}
++}
++
++# Give the input pins of a cell
++proc cell_inputs {cell} {
++  set inputs {}
++  foreach pin [get_pins -quiet -of_objects $cell] {
++    if {[get_property $pin direction] eq "input"} {
++      lappend inputs $pin
++    }
++  }
++  return $inputs
++}
++
 +# Report the worst slew at the scan output gates' inputs
-+# Their enable inputs hang on leaves of the scan_en tree, beside the flops'
-+# SE pins.
++# The gate is the cell behind the port buffer. Its enable input hangs on a
++# net of the scan_en tree, beside the flops' SE pins.
 +set gate_inputs {}
 +foreach port $scan_outputs {
-+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
-+    if {[get_property $pin direction] eq "output"} {
-+      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin]] {
-+        if {[get_property $input direction] eq "input"} {
-+          lappend gate_inputs $input
-+        }
-+      }
-+    }
++  set buffer [net_driver [get_nets -quiet [get_full_name $port]]]
++  if {$buffer eq ""} continue
++  set buffer_inputs [cell_inputs $buffer]
++  if {[llength $buffer_inputs] != 1} continue
++  set gate [net_driver [get_nets -quiet -of_objects [lindex $buffer_inputs 0]]]
++  if {$gate ne ""} {
++    lappend gate_inputs {*}[cell_inputs $gate]
 +  }
 +}
 +set worst_slew {}
