@@ -383,6 +383,10 @@ corner's clock-to-output at the fast one, which hides hold at the top. The
 SDC that the models are written from names no driver on the clock port,
 since that driver's delay would otherwise be counted into every arc.
 
+The functional SDC holds ``scan_en`` low, so the models give ``scan_out`` as
+constant low and carry no arc to it. Time the scan outputs in scan shift with
+the netlist, the SPEF views and the shift SDC view.
+
 The models hold timing only. They carry no power data, and their area
 attribute is the sum of the areas of the block's instances, 25,100 um2, not
 the die's. Take the block's power from sign-off, as the section Power gives,
