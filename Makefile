@@ -423,7 +423,8 @@ ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BAD_DIR = $(BUILD)/eco1/bad
 ECO1_SHIFT_REPORT = $(BUILD)/eco1/shift_timing
 
-.PHONY: eco1-tests eco1-reset eco1-scan-out eco1-shift-timing eco1-bad
+.PHONY: eco1-tests eco1-reset finalsim-scan-out eco1-scan-out eco1-shift-timing eco1-views-check-liberty \
+  eco1-views-check-liberty-bad eco1-bad
 
 # Copy the tests and apply the ECO's patches
 eco1-tests: $(ECO1_TESTS)/.patched
@@ -452,6 +453,14 @@ eco1-scan-out: finalsim-scan-out
 eco1-shift-timing: $(ECO1_TESTS)/.patched
 	$(MAKE) --no-print-directory shift-timing SHIFT_SCRIPT=$(ECO1_TESTS)/scripts/shift_timing.tcl \
 	  SHIFT_REPORT=$(ECO1_SHIFT_REPORT)
+
+# Compare the timing models with flat timing, without scan_out
+# The functional mode holds scan_out low after the ECO, so neither side times it.
+eco1-views-check-liberty: $(ECO1_TESTS)/.patched
+	$(MAKE) --no-print-directory views-check-liberty LIBERTY_SCRIPT=$(ECO1_TESTS)/scripts/check_liberty.tcl
+
+eco1-views-check-liberty-bad: $(ECO1_TESTS)/.patched
+	$(MAKE) --no-print-directory views-check-liberty-bad LIBERTY_SCRIPT=$(ECO1_TESTS)/scripts/check_liberty.tcl
 
 # Show that the ECO's checks fail on the base layout
 # Each case must end in its check's own FAIL line with the scan_out findings,
@@ -534,7 +543,9 @@ views-commit: $(VIEWS_DIR)/vrast.lef $(VIEWS_LIBERTY)
 
 # Compare the timing models with flat timing of the routed netlist
 # The integration notes give the reason for the bound (section Views).
+# LIBERTY_SCRIPT picks the check, which ECO 1 replaces with its patched copy.
 LIBERTY_BOUND_PS ?= 2.0
+LIBERTY_SCRIPT ?= scripts/check_liberty.tcl
 LIBERTY_CHECK_DIR = $(VIEWS_DIR)/check_liberty
 LIBERTY_BAD_DIR = $(VIEWS_DIR)/check_liberty_bad
 LIBERTY_ENV = LIBERTY_NETLIST=$(VIEWS_DIR)/vrast.v LIBERTY_SDC=$(VIEWS_DIR)/vrast_func.sdc \
@@ -544,7 +555,7 @@ LIBERTY_ENV = LIBERTY_NETLIST=$(VIEWS_DIR)/vrast.v LIBERTY_SDC=$(VIEWS_DIR)/vras
 views-check-liberty: $(VIEWS_DIR)/vrast.v $(VIEWS_DIR)/vrast_func.sdc $(VIEWS_SPEFS) $(VIEWS_LIBERTY)
 	mkdir -p $(LIBERTY_CHECK_DIR)
 	$(LIBERTY_ENV) LIBERTY_CORNERS="$(VIEWS_CORNERS)" LIBERTY_OUT=$(LIBERTY_CHECK_DIR) \
-	  sta -no_init -no_splash -exit scripts/check_liberty.tcl 2>&1 | tee $(LIBERTY_CHECK_DIR)/check.log; \
+	  sta -no_init -no_splash -exit $(LIBERTY_SCRIPT) 2>&1 | tee $(LIBERTY_CHECK_DIR)/check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	grep -q '^LIBERTY PASS' $(LIBERTY_CHECK_DIR)/check.log
 
@@ -555,7 +566,7 @@ views-check-liberty-bad: $(VIEWS_DIR)/vrast.v $(VIEWS_DIR)/vrast_func.sdc $(VIEW
 	tclsh scripts/views_liberty_case.tcl tests/cases/liberty_scaled_arc.txt $(VIEWS_DIR)/vrast_SS.lib \
 	  $(LIBERTY_BAD_DIR)/vrast_SS.lib
 	$(LIBERTY_ENV) LIBERTY_CORNERS=SS LIBERTY_MODEL_SS=$(LIBERTY_BAD_DIR)/vrast_SS.lib LIBERTY_OUT=$(LIBERTY_BAD_DIR) \
-	  sta -no_init -no_splash -exit scripts/check_liberty.tcl > $(LIBERTY_BAD_DIR)/check.log 2>&1; \
+	  sta -no_init -no_splash -exit $(LIBERTY_SCRIPT) > $(LIBERTY_BAD_DIR)/check.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "views-check-liberty-bad: the check ended with $$status, not 1"; exit 1; fi
 	grep 'FAIL$$' $(LIBERTY_BAD_DIR)/check.log

@@ -401,7 +401,7 @@ derates do not reach them (Clock). The models give a minimum period for
 The Liberty check compares each model with flat timing of the routed
 netlist and its SPEF view at the same corner, both with the SDC view's clock,
 case analysis and derates, every input driven by a 20 ps slew and every
-output loaded with 4 fF. For a sample of 17 inputs and 12 outputs on all
+output loaded with 4 fF. For a sample of 17 inputs and 11 outputs on all
 three edges, and for the clock pin, it compares the earliest and latest
 arrival that each input allows, each output's earliest and latest time after
 the clock, each pin's capacitance and the clock tree's earliest and latest

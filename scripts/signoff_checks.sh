@@ -70,13 +70,14 @@ check clock-tree make clock-report CLOCK_DEF="$final/6_final.def" CLOCK_SPEF="$f
 
 # Hand-off views and their checks
 # They come from the ECO layout. Its whole sign-off compares the committed
-# abstract and timing models with these, so the views are built first.
+# abstract and timing models with these, so the views are built first. The
+# Liberty check runs from the ECO's patched copy, which leaves out scan_out.
 if [ "$level" = eco1 ]; then
   check views make views FINAL_RESULTS="$final"
   check views-lef make views-check-lef FINAL_RESULTS="$final"
   check views-lef-bad make views-check-lef-bad FINAL_RESULTS="$final"
-  check views-liberty make views-check-liberty FINAL_RESULTS="$final"
-  check views-liberty-bad make views-check-liberty-bad FINAL_RESULTS="$final"
+  check views-liberty make eco1-views-check-liberty FINAL_RESULTS="$final"
+  check views-liberty-bad make eco1-views-check-liberty-bad FINAL_RESULTS="$final"
   check pin-order make pin-order-compare FINAL_RESULTS="$final"
   check pin-order-bad make pin-order-bad
 fi
