@@ -195,11 +195,19 @@ proc draw_floorplan {} {
   }
 
   # Mark each spare-cell cluster at its center
-  # A cluster is a few um wide, so a marker shows where it stands.
+  # A cluster is a few um wide, so a marker shows where it stands. A cluster
+  # with an input off its tie net has a spare in use by an ECO.
   if {$mode eq "spares"} {
     set clusters {}
+    set used {}
     foreach inst [$block getInsts] {
       if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![string match spare_*_low [[$iterm getNet] getName]]} {
+          dict set used $cluster 1
+        }
+      }
       set box [$inst getBBox]
       dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -212,11 +220,16 @@ proc draw_floorplan {} {
       set ys [lmap {x y} $points { set y }]
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      gui::add_label $x $y "\u25cf" center yellow 12
+      set color [expr {[dict exists $used $cluster] ? "red" : "yellow"}]
+      gui::add_label $x $y "\u25cf" center $color 12
     }
     gui::add_label [expr {$die_x0 + 0.8 * ($die_x1 - $die_x0)}] [expr {$die_y0 - 1.5}] \
       "\u25cf [dict size $clusters] spare-cell clusters" "top center" yellow 10
-    puts "picture: [dict size $clusters] spare-cell clusters"
+    if {[dict size $used] > 0} {
+      gui::add_label [expr {$die_x0 + 0.8 * ($die_x1 - $die_x0)}] [expr {$die_y0 - 6.0}] \
+        "\u25cf [dict size $used] with spares in use" "top center" red 10
+    }
+    puts "picture: [dict size $clusters] spare-cell clusters, [dict size $used] with spares in use"
   }
 
   # Save the die with room for markers and labels
@@ -224,8 +237,9 @@ proc draw_floorplan {} {
   if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
   }
+  set bottom [expr {$mode eq "spares" ? 13.0 : 9.0}]
   save_image -width $width \
-    -area [list [expr {$die_x0 - 14.0}] [expr {$die_y0 - 9.0}] [expr {$die_x1 + 14.0}] [expr {$die_y1 + 20.0}]] \
+    -area [list [expr {$die_x0 - 14.0}] [expr {$die_y0 - $bottom}] [expr {$die_x1 + 14.0}] [expr {$die_y1 + 20.0}]] \
     $::env(PICTURE_PNG)
   puts "picture: wrote $::env(PICTURE_PNG)"
 }
