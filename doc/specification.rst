@@ -537,6 +537,9 @@ numbers start from 0.
 Clock gates are ICG cells behind ``vrast_clock_gate``. Each gate's enable is
 forced on while the reset is asserted, because the reset is synchronous.
 Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
+Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it
+is low outside scan shift, in reset too. The AND gates are spare cells wired
+by ECO 1 on the routed layout, as the section Spare cells describes.
 
 Clock gating
 ------------
@@ -812,8 +815,9 @@ edge's pins, where the scan outputs and the register interface leave, so
 that test and control fixes find their spares next to the pins.
 
 The flow settings give the number of clusters (``SPARE_CLUSTERS``), and the
-step fails when it places another number. The trial layout spares_01 has the
-clusters below, shown in the map.
+step fails when it places another number. The base layout route_11 of
+release 1.2 has the clusters below, shown in the map, where the eight red
+clusters hold the spares that ECO 1 uses.
 
 =================================== =========================
 item                                value
@@ -824,15 +828,16 @@ clusters by the east port registers 3
 clusters along the north pins       6
 clusters in all                     57, 39 in the north half
 spare cells                         1,140
-spare area                          133.0 um2, 1.05% of the
-                                    12,660 um2 of standard cells
-farthest cell in open rows          27.4 um from a cluster
-farthest cell between macros        50.7 um from a cluster
+spare area                          133.0 um2, 1.07% of the
+                                    12,481 um2 of standard cells
+farthest cell in open rows          33.1 um from a cluster
+farthest cell between macros        50.9 um from a cluster
 =================================== =========================
 
-.. figure:: ../runs/spares_01_map.png
+.. figure:: ../runs/release_1_2_spares.png
 
-   Spare-cell clusters of spares_01, each marked by a yellow dot.
+   Spare-cell clusters of release 1.2, each marked by a dot. The red ones
+   hold the AND2 cells that ECO 1 wired to ``scan_out``.
 
 No cluster stands in a macro channel or in the 2 um gap between the save
 area and the store, since those rows are kept for the macro pins' buffers.
@@ -854,6 +859,20 @@ delay stands close to its limit, for flops that may never be used. An ECO
 that uses a spare flop moves its clock pin from the tie net onto the nearest
 leaf net of the tree, on metal. That adds a sink to the tree, so the ECO's
 clock-tree comparison must list the flop.
+
+Metal-only ECOs
+^^^^^^^^^^^^^^^
+
+An ECO runs as a script on the routed base layout. It finds free spares by
+query, moves pins between nets and routes only the touched nets again, and
+it adds, removes, moves and resizes no cell. Its own sign-off configuration
+holds the base layers, the placement, the clock tree, the pins, their order
+and the outline to the base's final layout.
+
+ECO 1 is the first. For each scan output it takes the free spare AND2 nearest
+the output's port buffer, puts the gate between the chain's last flop and
+that buffer, and reads ``scan_en`` from the nearest net of its buffer tree.
+It uses 16 AND2 cells of eight clusters and routes 48 nets again.
 
 Counting
 ^^^^^^^^
