@@ -59,8 +59,8 @@ must treat the block's clock pin as a sink with the latency below and
 balance its own tree to it.
 
 The block's clock latency is the time from the clock edge to each clock pin
-inside the block. The table gives it at the slow corner for route_09, the
-layout of release 1.1, from that release's sign-off run and ``make
+inside the block. The table gives it at the slow corner for eco1_01, the
+layout of release 1.2, from that layout's sign-off run and ``make
 clock-latency`` on that run. The earliest and the latest figure bound every
 register and SRAM clock pin. The mean is the figure that sign-off reports as
 the block's clock latency, and every port budget counts from it.
@@ -68,9 +68,9 @@ the block's clock latency, and every port budget counts from it.
 ======================== ========== ===========================================
 figure                   SS         clock pin
 ======================== ========== ===========================================
-earliest, early arrival  228.6 ps   ``u_fine.pixel_value[355]$_DFFE_PP_/CLK``
-mean, midway arrival     262.3 ps   mean of all 13,064 registers
-latest, late arrival     318.5 ps   ``u_attr_pipe.stage1[106]$_DFF_P_/CLK``
+earliest, early arrival  227.9 ps   ``u_fine.pixel_value[442]$_DFFE_PP_/CLK``
+mean, midway arrival     256.6 ps   mean of all 13,064 registers
+latest, late arrival     295.3 ps   ``u_prim_store.credit_grant[1]$_DFF_P_/CLK``
 ======================== ========== ===========================================
 
 Every figure of the table is timed under these conditions.
@@ -93,27 +93,26 @@ Every figure of the table is timed under these conditions.
   The SRAMs lie inside the span, and the mean counts the registers only, as
   sign-off does.
 
-At TT and FF the same run gives a mean of 196.1 ps and 159.7 ps. These
-latencies are about 30 ps later than release 1.0's, since the clock gates of
-release 1.1 deepen the tree, so rebalance a top that was built to release
-1.0.
+At TT and FF the same run gives a mean of 193.4 ps and 158.3 ps. Release
+1.1's layout had a mean of 262.3 ps at SS, and release 1.0's was about 30 ps
+earlier still, so rebalance a top that was built to an earlier release.
 
 Balance your tree so that the block's mean arrival meets the arrival at
 your own registers. With a ``BUFx4_ASAP7_75t_R`` as your last buffer, the
-block's registers arrive on average 262.3 ps after the edge at that buffer's
+block's registers arrive on average 256.6 ps after the edge at that buffer's
 input. A stronger buffer or a shorter wire to the pin makes them arrive a
 little earlier. The span from the earliest to the latest pin is what flat
 timing of the top sees with these derates, and it is not a target for
 balancing.
 
 The timing models and the clock report give other spans for the same tree.
-Each span ends at the same two registers, so the difference lies in the
-conditions alone, which the table lists for route_09 at SS.
+The difference lies in the conditions, which the table lists for eco1_01 at
+SS. The clock report counts registers only, so its latest pin differs.
 
 =================== ===================== ===================== =====================
 condition           latency above         timing model          clock report
 =================== ===================== ===================== =====================
-span                228.6 to 318.5 ps     224.6 to 284.8 ps     246.1 to 291.8 ps
+span                227.9 to 295.3 ps     228.8 to 278.1 ps     244.3 to 272.1 ps
 figure at each end  early and late        early and late        midway
 parasitics          sign-off's extraction SPEF view             flow's SPEF
 derate              0.95 and 1.05         none                  0.95 and 1.05
@@ -123,26 +122,29 @@ sinks               registers and SRAMs   registers and SRAMs   registers
 
 The early and the late arrival at one pin differ by more than the derate.
 The timer takes the lower end of each clock pin's capacitance range in the
-Liberty for the early arrival and the upper end for the late one, so even
-without a derate the two lie 13.5 ps apart at the earliest register and
-15.5 ps apart at the latest. Against the model's 20 ps transition, the
-constraints' driver makes every arrival about 14 ps later. Sign-off's
-extraction times the tree 2.4 to 3.7 ps later than the flow's SPEF and the
-SPEF views, which agree with each other.
+Liberty for the early arrival and the upper end for the late one. On
+route_09, even without a derate, the two lay 13.5 ps apart at the earliest
+register and 15.5 ps apart at the latest. Against the model's 20 ps
+transition, the constraints' driver made every arrival about 14 ps later,
+and sign-off's extraction timed the tree 2.4 to 3.7 ps later than the flow's
+SPEF and the SPEF views, which agree with each other. These were not
+measured again on eco1_01.
 
 The timing models carry the tree from the clock pin as two arcs,
 ``min_clock_tree_path`` and ``max_clock_tree_path``, over the transition at
 the pin. Their delays are nominal, timed with the SPEF view, as the Liberty
 check shows (see Views). A timer that reads a model adds these arcs to the
-top's latency at the pin without the top's derates, so under the conditions
-above the top reads 238.2 to 301.1 ps through the model. Balance to the mean
+top's latency at the pin without the top's derates, so a top reads a
+narrower span through the model than the one above. Balance to the mean
 above, and time the paths into and out of the block with the model's data
 arcs, which the top's derates do reach.
 
-``make signoff`` ends with ``make clock-latency``, which times the final
-layout with the parasitics of its sign-off run and writes these figures with
-their clock pins to ``build/clock_latency.txt``. ``SIGNOFF_RUN`` names
-another sign-off run folder.
+``make signoff`` ends each level with ``make clock-latency``, which times
+that level's final layout with the parasitics of its sign-off run and writes
+these figures with their clock pins, for the released layout to
+``build/clock_latency_eco1.txt``. Run alone, ``make clock-latency`` writes
+``build/clock_latency.txt``, and ``SIGNOFF_RUN`` names another sign-off run
+folder.
 
 Port budgets and hold
 ---------------------
@@ -163,7 +165,7 @@ block. The timing models agree with flat timing of the routed block within
 margin does not cover the models. It covers the top's own clock tree, which
 drives the block's clock pin with another slew than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 8.8 ps (route_09).
+alone. The block's own hold at FF in sign-off is 9.2 ps (eco1_01).
 
 Reset
 -----
@@ -227,10 +229,10 @@ dff    DFFHQNx1, LVT          2
 tie    TIELOx1                1
 ====== ====================== =========================
 
-.. figure:: ../runs/spares_01_map.png
+.. figure:: ../runs/release_1_2_spares.png
 
-   Spare-cell clusters of the trial layout spares_01, each marked by a
-   yellow dot.
+   Spare-cell clusters of release 1.2, each marked by a dot. The eight red
+   clusters hold the spares that ECO 1 uses.
 
 Every input of a spare, the flops' clocks included, is tied low, and every
 output is open, so the spares draw only leakage. A metal-only ECO keeps the
@@ -239,8 +241,9 @@ LEF abstract stays valid for the top. The netlists, parasitics and timing
 models of the ECO's layout are handed off again.
 
 The released layout is that of ECO 1, which gates ``scan_out`` with
-``scan_en`` through 16 spare AND2 cells, one for each chain. Its changes stand
-on the metal and via layers alone.
+``scan_en`` through 16 spare AND2 cells of eight clusters, one for each
+chain. Its changes stand on the metal and via layers alone, and 1,124 spares
+stay free for later ECOs, 98 of them AND2 cells.
 
 Supplies and IR drop
 --------------------
@@ -252,9 +255,9 @@ specification's section Power grid gives every layer of the grid.
 
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
-block's worst static drop at the slow corner is 1.23% on VDD and 1.64% on VSS
-(route_09), against a limit of 3% for the two levels together. Keep the
-cluster grid's own drop to the bumps below 1.36% of the supply. With fewer
+block's worst static drop at the slow corner is 1.30% on VDD and 1.65% on VSS
+(eco1_01), against a limit of 3% for the two levels together. Keep the
+cluster grid's own drop to the bumps below 1.35% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
 
@@ -266,18 +269,20 @@ functional mode, from the final netlist and its extracted parasitics.
 Release 1.1 gates the clocks of the SRAMs and of most register banks, as the
 specification describes in its section Clock gating.
 
-============================================ ============ ============
-part (mW)                                    release 1.0  release 1.1
-============================================ ============ ============
-macros, the specification's figures          48.0         48.0
-macros, SRAM Liberty                         47.8         14.5
-registers                                    13.3         5.9
-clock network                                5.8          2.6
-combinational                                6.4          7.1
-total                                        121.3        78.1
-============================================ ============ ============
+============================================ ============ ============ ============
+part (mW)                                    release 1.0  release 1.1  release 1.2
+============================================ ============ ============ ============
+macros, the specification's figures          48.0         48.0         48.0
+macros, SRAM Liberty                         47.8         14.5         14.5
+registers                                    13.3         5.9          6.0
+clock network                                5.8          2.6          2.6
+combinational                                6.4          7.1          6.6
+spare cells                                  none         none         0.003
+total                                        121.3        78.1         77.6
+============================================ ============ ============ ============
 
-Release 1.0 is route_07 and release 1.1 is route_09. The SRAM Liberty of the
+Release 1.0 is route_07, release 1.1 is route_09 and release 1.2 is
+eco1_01. The spare cells draw only leakage. The SRAM Liberty of the
 kit charges clock energy on every edge of a macro's clock pin, and most of
 the saving comes from edges that the gates now stop. A compiled SRAM's own
 model may charge an idle edge less, so the SRAM part of the saving, 33.3 mW,
@@ -314,8 +319,9 @@ Views
 -----
 
 ``make views`` builds every view from the final layout into
-``build/views/``, and ``make signoff`` builds them after its own layout checks
-and before the whole sign-off run. The LEF abstract and the three timing
+``build/views/``. The final layout is that of ECO 1, the released one, so the
+views include its ``scan_out`` gates. ``make signoff`` builds them after the
+ECO's own layout checks and before its whole sign-off run. The LEF abstract and the three timing
 models are also committed in ``views/``, and the sign-off run fails unless
 they equal the ones just built. The GDS, the netlists, the SPEF and the SDC
 are built only. Each view says in its first line that it is generated and by
@@ -362,11 +368,11 @@ Constraints
 The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
-``u_quad_out.number_lanes[84]$_DFFE_PP_/CLK``, which the views' SDC writer
+``u_quad_out.g_slot_group[2].group_last[15]$_DFFE_PP_/CLK``, which the views' SDC writer
 picks as the register nearest the mean arrival of all registers at every
 corner. With the SPEF views and the constraints' driver on ``clk`` it
-arrives at 259.7 ps at SS, 193.4 ps at TT and 157.3 ps at FF, within 0.2 ps
-of the registers' mean at each corner (route_09). Sign-off's extraction puts
+arrives at 255.3 ps at SS, 192.0 ps at TT and 156.7 ps at FF, within 0.1 ps
+of the registers' mean at each corner (eco1_01). Sign-off's extraction puts
 the mean a little later, as the section Clock gives. The shift mode counts
 from another register of the same kind, named in its file.
 
@@ -388,7 +394,7 @@ constant low and carry no arc to it. Time the scan outputs in scan shift with
 the netlist, the SPEF views and the shift SDC view.
 
 The models hold timing only. They carry no power data, and their area
-attribute is the sum of the areas of the block's instances, 25,100 um2, not
+attribute is the sum of the areas of the block's instances, 25,078 um2, not
 the die's. Take the block's power from sign-off, as the section Power gives,
 and its size from the LEF abstract.
 
@@ -396,7 +402,7 @@ The models' delay arcs carry no global derate. Apply the top's own derates of
 5%, early and late, to the block as to any other cell, as the sign-off
 corners do. The models' clock tree arcs carry none either, and the top's
 derates do not reach them (Clock). The models give a minimum period for
-``clk`` of 921.6 ps at SS, 727.1 ps at TT and 642.6 ps at FF (route_09).
+``clk`` of 913.9 ps at SS, 727.1 ps at TT and 640.4 ps at FF (eco1_01).
 
 The Liberty check compares each model with flat timing of the routed
 netlist and its SPEF view at the same corner, both with the SDC view's clock,
@@ -412,8 +418,8 @@ Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold
 uncertainty of 8 ps. Capacitances may differ by at most 0.05 fF. The models
 interpolate their tables between the points at which they were written, and
-on route_09 the worst difference is 0.59 ps, on the late output of
-``prim_credit[0]`` at TT.
+on eco1_01 the worst difference is 0.58 ps, on the early output of
+``quad_data[0]`` at SS.
 
 The place-and-route tool times the inputs of a gate that carry one signal as
 switching together, and sign-off's timer times each input on its own. The
