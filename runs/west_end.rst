@@ -211,7 +211,14 @@ routes met the limit. A trial that added ``repair_design -slew_margin 10``
 after the hold repair of ``flow/route_repair.tcl`` left 365.5 ps on the same
 pin, so it is not part of this change, and that file lies outside it. The
 pre-spares build west_ports passed the same check with a worst slew of
-223.8 ps. The miss stays open for the repair steps.
+223.8 ps.
+
+The buffer came from the hold repair of the ECO stage, not from that after
+global routing. The flow's own stages set the list of cells not to use, but
+the ECO stage is a script of its own and did not, so its repair took
+HB1xp67. Commit 224bae0 sets the list there. Its build route_11 inserted 34
+ordinary hold buffers in that stage, and sign-off's electrical check passed
+on it with every other check of the release (see "Release 1.2").
 
 What was not checked
 --------------------
