@@ -140,6 +140,30 @@ sources.VSS = [
 figure = "power_mw"
 max = 92
 
+# Targets of the ECO itself
+# The ECO wires 16 spares on 48 nets and touches no cell. A router that
+# ripped up neighbouring nets, or a step that added, moved or resized a cell,
+# fails here even where the frozen items still hold.
+[[goal]]
+figure = "nets_rerouted"
+max = 48
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
