@@ -553,14 +553,14 @@ their pins, as the specification's section West end states. The save-area
 bus keeps no station, for the reason given under Save-area bus and in row
 RC-7 of the design review.
 
-One point is new on route_10. Each west input now runs about 55 um from its
-pin to its register, across the save area, and the hold repair puts its
-buffers beside the pins. On route_10 one such buffer, a HB1xp67 cell beside
-the pin of ``prim_data[49]``, drives that wire with a slew of 370.5 ps at the
-register, against sign-off's limit of 320 ps, so sign-off's electrical check
-fails there. The repair's estimate on the global routes saw no violation, and
-a trial that repaired slew again after the hold repair left 365.5 ps. A later
-pass must size or place such hold buffers by the extracted wire.
+Each west input now runs about 55 um from its pin to its register, across
+the save area, and the hold repair puts its buffers beside the pins. On
+route_10 one such buffer, a HB1xp67 cell beside the pin of ``prim_data[49]``,
+drove that wire with a slew of 370.5 ps at the register, against sign-off's
+limit of 320 ps. The buffer came from the ECO stage's hold repair, which did
+not set the flow's list of cells not to use. With the list set, route_11 and
+its ECO layout eco1_01 pass sign-off's electrical check, and no HB1xp67 is
+left in them.
 
 Six segments keep less than 100 ps of setup slack on route_10. Five of them
 are the primitive input from its port registers to setup (+42.7 ps), the tile

@@ -274,9 +274,10 @@ so far says so.
        corner and needed the store moved 2.7 um east. It stays facing the
        channel. The save-area bus has no latency bound and no station
        (RC-7). The held registers leave each west input's wire across the
-       save area to a hold buffer beside its pin, and on route_10 one such
-       net misses sign-off's slew limit (370.5 ps against 320 ps), which
-       stays open (bus plan, Open points).
+       save area to a hold buffer beside its pin. On route_10 one such net
+       missed sign-off's slew limit (370.5 ps against 320 ps) through a
+       HB1xp67 buffer of the ECO stage's hold repair, which lacked the
+       flow's dont-use list. route_11 sets the list and passes.
      - Five placer seeds of each arrangement routed in detail (run record
        "West end of the strip"): route_09's scripts left 50 to 61
        violations over the eastern macro in two of them, the held

@@ -391,7 +391,11 @@ since that driver's delay would otherwise be counted into every arc.
 
 The functional SDC holds ``scan_en`` low, so the models give ``scan_out`` as
 constant low and carry no arc to it. Time the scan outputs in scan shift with
-the netlist, the SPEF views and the shift SDC view.
+the netlist, the SPEF views and the shift SDC view. That view holds
+``scan_en`` high by case analysis, so it times the chains' ends but not the
+path from ``scan_en`` through the gates to ``scan_out``. Time that path with
+the case on ``scan_en`` removed, as the project's shift timing does. It takes
+about 0.5 ns inside the block at SS.
 
 The models hold timing only. They carry no power data, and their area
 attribute is the sum of the areas of the block's instances, 25,078 um2, not

@@ -196,6 +196,19 @@ the RTL and in any netlist before stitching, ``scan_out`` is tied low and
 clock gates. Keep ``scan_en`` low in the functional mode. In scan shift you
 raise ``scan_en`` and clock ``clk`` at 10 ns.
 
+Each scan flop passes on the complement of what it holds, so a chain of odd
+length inverts. With ``scan_en`` high, ``scan_out[i]`` gives the bit that
+entered ``scan_in[i]`` as many edges earlier as the chain is long, inverted
+where the table says so. The layout's chain file lists every flop in shift
+order.
+
+========== ====== =========
+chains     flops  inverts
+========== ====== =========
+0 to 7     817    yes
+8 to 15    816    no
+========== ====== =========
+
 Each ``scan_out[i]`` is the AND of the last flop of chain ``i`` and
 ``scan_en``. It therefore shows the chain only in scan shift and is low in
 every other cycle, in reset too, although many of the last flops hold data

@@ -834,6 +834,13 @@ farthest cell in open rows          33.1 um from a cluster
 farthest cell between macros        50.9 um from a cluster
 =================================== =========================
 
+Of the three clusters that the step places for the east port registers,
+``spare_002`` stands 21 um west of the east column, so the floorplan check
+counts two there. The west column's south band has no cluster, and its
+southmost port register lies 49.8 um from a cluster, inside the 55 um that
+the check allows between macros. Distances are straight lines between cell
+origins, while an ECO's wires run along x and y.
+
 .. figure:: ../runs/release_1_2_spares.png
 
    Spare-cell clusters of release 1.2, each marked by a dot. The red ones
@@ -857,7 +864,11 @@ steps. On the tree, the 114 spare flops would also add sinks all
 along the strip, with their clock power and skew, to a tree whose insertion
 delay stands close to its limit, for flops that may never be used. An ECO
 that uses a spare flop moves its clock pin from the tie net onto the nearest
-leaf net of the tree, on metal. That adds a sink to the tree, so the ECO's
+leaf net of the tree that is not behind a clock gate, on metal. Of the 464
+leaf nets, 358 lie behind one of the 49 gates, and a flop on one of those
+sees edges only while that gate is open. Use a gated leaf only where the new
+flop loads under that gate's enable anyway, and name the gate in the ECO's
+record. That adds a sink to the tree, so the ECO's
 clock-tree comparison must list the flop.
 
 Metal-only ECOs
