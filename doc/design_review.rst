@@ -24,7 +24,10 @@ with the RTL read to check the specification's claims. Rows G-1 to G-5 give
 what it found. It found no functional fault: every gate's enable equals the
 bank's earlier load condition. Rows G-6 and G-7 come from a later reading of
 route_08's clock report and Liberty check against the release record's
-claims.
+claims. Release 1.2's spare cells, ECO 1, west end and clock hand-off were
+reviewed by the same method from the scripts, the documents and the outputs
+of route_11 and eco1_01, without running a flow, and rows E-1 to E-11 give
+what that review found. It found no fault in ECO 1's function.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -481,3 +484,96 @@ so far says so.
      - The timing-model sessions time each input on its own, and the record
        is corrected.
      - The Liberty check of route_09.
+   * - E-1
+     - The spare flops are plain ``DFFHQNx1`` cells, while every other flop
+       is a scan flop. An ECO that adds a stage with a spare flop leaves a
+       flop on no chain, and the floorplan check's ``scan_flops`` test skips
+       every spare cell, so nothing would say so.
+     - medium
+     - Open. The next base layout should take a scan flop with SI and SE
+       tied as its spare flop, and the check should count a used spare flop
+       as a plain one. Until then an ECO that uses a spare flop must stitch
+       no chain and must say that the block is no longer full scan.
+     - Nothing so far.
+   * - E-2
+     - The specification moved a used spare flop's clock pin onto the
+       nearest leaf net, but 358 of the 464 leaf nets lie behind a clock
+       gate, and for 78 of the 114 spare flops the nearest register is
+       gated. A stage added there would see edges only while that gate is
+       open.
+     - medium
+     - The specification (Spare flops and the clock tree) now names the
+       nearest ungated leaf, and a gated one only where the new flop loads
+       under that gate's enable.
+     - The specification. No ECO has used a spare flop yet.
+   * - E-3
+     - The six clusters along the north pins hold 12 AND2 cells for 16 scan
+       outputs. Four of ECO 1's gates lie 37.9 to 47.1 um from their port
+       buffers, and afterwards no free AND2 lies within 40 um of
+       ``scan_out[8]`` or ``reg_rdata[31]``. The floorplan check measures the
+       reach to any cluster, not to a free cell of the kind needed.
+     - medium
+     - Open for the next base layout: closer north clusters or more
+       two-input gates in them, and a reach check on free cells of each kind.
+     - Nothing so far.
+   * - E-4
+     - The ECO's sign-off configuration had the base's power bound as its one
+       goal, and no frozen item holds the wires of untouched nets, so a
+       router that ripped up neighbouring nets would have passed.
+     - medium
+     - ``signoff/vrast_eco1.toml`` now bounds ``nets_rerouted`` at 48 and the
+       cells added, removed, moved and resized at 0.
+     - Sign-off's goals check of eco1_01.
+   * - E-5
+     - The shift SDC view holds ``scan_en`` high by case analysis, so a top
+       that times the scan outputs with it never times ``scan_en`` through
+       the gates to ``scan_out``. The ECO script's comment puts that path at
+       about 0.1 ns, and the shift timing reads 483 ps at SS.
+     - low
+     - The integration notes (Timing models) say to time the path with the
+       case removed and give about 0.5 ns. The script's comment still gives
+       0.1 ns, and the shift timing is the figure to use.
+     - The project's shift timing of eco1_01, 16 paths, +3,489.0 ps.
+   * - E-6
+     - The ECO pairs scan outputs with spares greedily, nearest pair first,
+       which leaves ``scan_out[10]`` 47.1 um from its gate. An assignment
+       that minimizes the longest distance keeps all 16 within 29.5 um.
+     - low
+     - Open. The longest wire has 134.7 ps of slew at SS, inside the limit,
+       and a change of the assignment would be a new ECO layout.
+     - The ECO stage's report of each gate's distance and the shift timing.
+   * - E-7
+     - The interface guide gave no chain length and did not say which chains
+       invert, so the expected scan stream could not be written from it.
+     - low
+     - The interface guide (Scan) gives each chain's length and polarity.
+     - The scan shift simulation of eco1_01.
+   * - E-8
+     - Row C-5 and the bus plan's Open points still called route_10's slew
+       miss open and blamed the wrong repair step.
+     - low
+     - Both now give the cause, the ECO stage's missing dont-use list, and
+       route_11's pass.
+     - Sign-off's electrical check of route_11 and eco1_01.
+   * - E-9
+     - The specification gave three clusters by the east port registers,
+       where the floorplan check counts two, and the west column's south
+       band has no cluster, so its southmost register lies 49.8 um from one.
+     - low
+     - The specification (Spare cells) says where the port clusters stand.
+       A cluster on every band of both columns is open for the next base.
+     - The floorplan check's ``spare_reach`` line.
+   * - E-10
+     - The floorplan check accepts west port registers from 51.1 um, 2 um
+       outside the column that the specification gives, and its list of
+       spare kinds lacks ``xor2``.
+     - low
+     - Open for the check: the column from the DEF's region, whole cell
+       boxes, ``xor2`` in the kinds and a halo case among its bad inputs.
+     - ``make check-floorplan-bad``, moved case only.
+   * - E-11
+     - The ECO's run record gave its judged DRC markers only, while the
+       stock-class markers rose from 85,350 to 85,359.
+     - low
+     - The record gives both counts.
+     - Sign-off's DRC check of route_11 and eco1_01.
