@@ -20,3 +20,24 @@ vrast,setup_slack_ns,0.030975
 vrast,synth_cells,72690
 vrast,timed_endpoints,56110
 vrast,wire_length_um,808940
+vrast_eco1,bench_ack_credit_cycles,5
+vrast_eco1,bench_attr_cycles,4
+vrast_eco1,bench_first_quad_cycles,16
+vrast_eco1,bench_quad_lanes,2
+vrast_eco1,bench_quad_rate,1.98
+vrast_eco1,bench_restore_first_beat_cycles,1072
+vrast_eco1,bench_triangle_interval_cycles,2
+vrast_eco1,cell_area_um2,12411.5
+vrast_eco1,core_area_um2,47148.1
+vrast_eco1,die_area_um2,48502.8
+vrast_eco1,die_aspect,6
+vrast_eco1,excepted_endpoints,0
+vrast_eco1,exceptions,2
+vrast_eco1,hold_slack_ns,0.009155
+vrast_eco1,period_ns,0.943
+vrast_eco1,power_mw,77.6368
+vrast_eco1,quad_lane_efficiency,0.99
+vrast_eco1,setup_slack_ns,0.035526
+vrast_eco1,synth_cells,72690
+vrast_eco1,timed_endpoints,56094
+vrast_eco1,wire_length_um,801607
