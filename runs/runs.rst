@@ -46,6 +46,8 @@ release_3   2855f3a   GDS, ECO, views, +31.0     0          +8.8 (FF)       3   
                       release
 spares_01   ff2c672   GDS, ECO,        +32.0     0          +8.8 (FF)       -         0     12,591
                       timing checks
+drc_1_2     25055e5   GDS, ECO 1,      -         -          -               -         0     -
+                      DRC draws
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -84,3 +86,6 @@ give.
 spares_01.rst records spares_01, the first layout with spare-cell clusters,
 whose area includes the 133 um2 of spares and whose global-routing overflow
 was not read.
+drc_1_2.rst records drc_1_2, six draws of sign-off's DRC deck on the layout
+of ECO 1 (release 1.2), whose DRC figure is the detailed router's count after
+the ECO's route.
