@@ -46,6 +46,14 @@ release_3   2855f3a   GDS, ECO, views, +31.0     0          +8.8 (FF)       3   
                       release
 spares_01   ff2c672   GDS, ECO,        +32.0     0          +8.8 (FF)       -         0     12,591
                       timing checks
+route_10    33dab66   GDS, ECO,        +35.5     0          +9.2 (FF)       1         0     -
+                      timing checks
+route_11    0b96f87   GDS, ECO,        +35.5     0          +9.2 (FF)       1         0     12,411
+                      sign-off
+eco1_01     c7ebf1d   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1         0     12,411
+                      views, sign-off
+release_4   65e8860   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1         0     12,411
+                      views, release
 drc_1_2     25055e5   GDS, ECO 1,      -         -          -               -         0     -
                       DRC draws
 =========== ========= ================ ========= ========== =============== ========= ===== ========
@@ -86,6 +94,14 @@ give.
 spares_01.rst records spares_01, the first layout with spare-cell clusters,
 whose area includes the 133 um2 of spares and whose global-routing overflow
 was not read.
+west_end.rst records route_10, the west port registers held beside the save
+area, on which sign-off ran its slack, clocks and electrical checks, and
+the variants and placer seeds that decided it. release_1_2.rst records
+route_11, the base layout of release 1.2 (route_10 with the ECO stage's
+dont-use fix), and release_4, the release and recording runs of release 1.2.
+eco1_01.rst records ECO 1 on route_11, the released layout of release 1.2,
+whose overflow is route_11's, since the ECO routes only its own nets. From
+route_11 on, area includes the spare cells.
 drc_1_2.rst records drc_1_2, six draws of sign-off's DRC deck on the layout
 of ECO 1 (release 1.2), whose DRC figure is the detailed router's count after
 the ECO's route.
