@@ -98,7 +98,9 @@ west_end.rst records route_10, the west port registers held beside the save
 area, on which sign-off ran its slack, clocks and electrical checks, and
 the variants and placer seeds that decided it. release_1_2.rst records
 route_11, the base layout of release 1.2 (route_10 with the ECO stage's
-dont-use fix), and release_4, the release and recording runs of release 1.2.
+dont-use fix), and release_4, the release and recording runs of release 1.2,
+whose figures are the recording runs' and whose release run of
+``vrast_eco1`` had not ended when the record was written.
 eco1_01.rst records ECO 1 on route_11, the released layout of release 1.2,
 whose overflow is route_11's, since the ECO routes only its own nets. From
 route_11 on, area includes the spare cells.
