@@ -62,10 +62,27 @@ check-floorplan-bad: $(PLACED_DEF)
 	sed -f tests/cases/floorplan_no_cluster.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/no_cluster.def
 	grep -q '^ *- spare_030_' $(PLACED_DEF)
 	! grep -q '^ *- spare_030_' $(FLOORPLAN_BAD_DIR)/no_cluster.def
+	sed -f tests/cases/floorplan_west_halo.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/west_halo.def
+	grep -q 'port_data\\\[100\\\]\$$_DFF_P_ [A-Za-z0-9_]* + PLACED ( 51618 ' $(FLOORPLAN_BAD_DIR)/west_halo.def
+	sed -f tests/cases/floorplan_west_overhang.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/west_overhang.def
+	grep -q 'port_data\\\[101\\\]\$$_DFF_P_ [A-Za-z0-9_]* + PLACED ( 60500 ' $(FLOORPLAN_BAD_DIR)/west_overhang.def
+	sed -f tests/cases/floorplan_west_region.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/west_region.def
+	grep -q '^ *- west_ports ( 51118 ' $(FLOORPLAN_BAD_DIR)/west_region.def
+	sed -f tests/cases/floorplan_no_region.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/no_region.def
+	grep -q '^ *- west_ports ( ' $(PLACED_DEF)
+	! grep -q '^ *- west_ports ( ' $(FLOORPLAN_BAD_DIR)/no_region.def
+	sed -f tests/cases/floorplan_no_xor2.sed $(PLACED_DEF) > $(FLOORPLAN_BAD_DIR)/no_xor2.def
+	grep -q '^ *- spare_[0-9]*_xor2_' $(PLACED_DEF)
+	! grep -q '^ *- spare_[0-9]*_xor2_' $(FLOORPLAN_BAD_DIR)/no_xor2.def
 	set -e; \
 	for case in "tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk frozen_outline frozen_orientations frozen_pin_sides no_south_pins routing_layers" \
 	    "$(FLOORPLAN_BAD_DIR)/moved.def flow/config.mk frozen_outline frozen_orientations west_port_registers" \
 	    "$(FLOORPLAN_BAD_DIR)/no_cluster.def flow/config.mk spare_clusters" \
+	    "$(FLOORPLAN_BAD_DIR)/west_halo.def flow/config.mk west_port_registers" \
+	    "$(FLOORPLAN_BAD_DIR)/west_overhang.def flow/config.mk west_port_registers" \
+	    "$(FLOORPLAN_BAD_DIR)/west_region.def flow/config.mk west_port_registers" \
+	    "$(FLOORPLAN_BAD_DIR)/no_region.def flow/config.mk west_port_registers spare_reach" \
+	    "$(FLOORPLAN_BAD_DIR)/no_xor2.def flow/config.mk spare_clusters" \
 	    "$(PLACED_DEF) tests/cases/floorplan_outline.mk frozen_settings"; do \
 	  set -- $$case; def=$$1; settings=$$2; shift 2; \
 	  echo "check-floorplan-bad: $$(basename $$def) with $$(basename $$settings)"; \

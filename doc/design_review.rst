@@ -568,9 +568,17 @@ so far says so.
        outside the column that the specification gives, and its list of
        spare kinds lacks ``xor2``.
      - low
-     - Open for the check: the column from the DEF's region, whole cell
-       boxes, ``xor2`` in the kinds and a halo case among its bad inputs.
-     - ``make check-floorplan-bad``, moved case only.
+     - The check takes the column from the placed DEF's region
+       ``west_ports``, fails unless the region is the specified column,
+       tests each register's whole cell box against it and requires
+       ``xor2`` in every cluster.
+     - ``make check-floorplan`` on the base placement of release 1.2, and
+       ``make check-floorplan-bad``, whose new cases put one register
+       1.5 um into the save area's halo and one 0.7 um over the column's
+       east edge, widen the region over the halo, remove it, and take the
+       XOR2 cell out of every cluster. Before the fix the check passed
+       every one of them except the removed region, which failed only its
+       ``spare_reach`` line.
    * - E-11
      - The ECO's run record gave its judged DRC markers only, while the
        stock-class markers rose from 85,350 to 85,359.

@@ -662,9 +662,13 @@ starts 2 um east of the save area (53.1 to 61.1 um). The column holds the
 registers of ``prim_valid`` and ``prim_data``, the ``prim_credit`` register
 and the first attribute stage, so each register stands 53 to 61 um from its
 pin. Only the pins' own nets cross the save area, and the port budgets of the
-interface guide include that wire. The floorplan check fails when a west port
-register stands outside the column. The column west of the save area, 6 um
-of rows, holds no port register. Placed there, the primitive input's
+interface guide include that wire. The flow holds these registers in the
+placement region ``west_ports``, and the floorplan check takes the column
+from that region. The check fails when the region is missing or does not
+cover exactly this column over the core's height, or when any part of a west
+port register's cell box lies outside the region by more than 5 nm, the
+rounding of global placement. The column west of the save area, 6 um of
+rows, holds no port register. Placed there, the primitive input's
 registers missed setup into the first setup stage by 20.9 ps at global
 routing (run west_inside), since every path from them to setup then crosses
 the save area.
@@ -850,9 +854,9 @@ No cluster stands in a macro channel or in the 2 um gap between the save
 area and the store, since those rows are kept for the macro pins' buffers.
 Cells there lie up to 51 um from a cluster, and the floorplan check allows
 55 um for them and 40 um for every other cell. The check also counts the
-clusters against ``SPARE_CLUSTERS``, compares each cluster's content with the
-first one's, and requires clusters in the north half, at the north pins and
-by each end's port registers.
+clusters against ``SPARE_CLUSTERS``, requires every cluster to hold each kind
+in the table above and the same cells as the first one, and requires clusters
+in the north half, at the north pins and by each end's port registers.
 
 Spare flops and the clock tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

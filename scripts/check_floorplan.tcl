@@ -154,7 +154,7 @@ foreach item [section $def COMPONENTS] {
   }
   foreach pattern {u_prim_in.port_* u_prim_in.prim_credit* u_attr_pipe.stage1*} {
     if {[string match $pattern $name]} {
-      lappend west_registers [list $name $x]
+      lappend west_registers [list $name {*}$box]
     }
   }
   if {[string match DFF* $master]} {
@@ -314,17 +314,45 @@ result [expr {[llength $turned] == 0}] frozen_orientations \
   "[dict size $frozen_orientations] macros held to their frozen orientation, [llength $turned] differ [lindex $turned 0]"
 
 # West port registers beside the save area
-# Each west pin has one register, in the column that starts 2 um east of the
-# save area and is 8 um wide.
+# The flow holds them in its region west_ports, the column that starts 2 um
+# east of the save area and is 8 um wide. The region must stand there, and
+# each register's whole box must lie inside it.
 set save_x1 [tcl::mathfunc::max 0 {*}[lmap macro $macros { if {[lindex $macro 1] ne "fakeram_256x128"} continue; lindex $macro 5 }]]
-set strays [lmap register $west_registers {
-  lassign $register name x
-  if {$x >= $save_x1 && $x <= $save_x1 + 10.0} continue
-  format "%s at %.1f um" $name $x
-}]
-result [expr {[llength $west_registers] == 392 && [llength $strays] == 0}] west_port_registers \
-  [format "%d registers, %d outside %.1f to %.1f um %s" [llength $west_registers] [llength $strays] \
-    $save_x1 [expr {$save_x1 + 10.0}] [lindex $strays 0]]
+set column_x0 [expr {$save_x1 + 2.0}]
+set column_x1 [expr {$column_x0 + 8.0}]
+
+# Read the column from the region
+set column {}
+foreach item [section $def REGIONS] {
+  if {![regexp {^- west_ports ((?:\( -?\d+ -?\d+ \) ?)+)} $item -> points]} continue
+  set values [lmap value [regexp -all -inline -- {-?\d+} $points] { expr {double($value) / $dbu} }]
+  foreach {x0 y0 x1 y1} $values {
+    lappend column [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+  }
+}
+set column_ok [expr {[llength $column] == 1 && [same_box [lindex $column 0] [list $column_x0 $core_y0 $column_x1 $core_y1]]}]
+
+# Allow for the global placer's rounding
+# Global placement keeps a cell inside its region only to within 2 nm, so a
+# box may cross the region's edge by up to 5 nm.
+set rounding 0.005
+set strays {}
+if {[llength $column] == 1} {
+  lassign [lindex $column 0] region_x0 region_y0 region_x1 region_y1
+  set strays [lmap register $west_registers {
+    lassign $register name x0 y0 x1 y1
+    if {$x0 >= $region_x0 - $rounding && $x1 <= $region_x1 + $rounding \
+        && $y0 >= $region_y0 - $rounding && $y1 <= $region_y1 + $rounding} continue
+    format "%s at x %.3f to %.3f, y %.3f to %.3f um" $name $x0 $x1 $y0 $y1
+  }]
+  set column_text [format "region west_ports %.3f to %.3f um" $region_x0 $region_x1]
+  set register_text "[llength $west_registers] registers, [llength $strays] outside [lindex $strays 0]"
+} else {
+  set column_text [expr {[llength $column] ? "region west_ports of [llength $column] boxes" : "no region west_ports"}]
+  set register_text "[llength $west_registers] registers, none tested"
+}
+result [expr {$column_ok && [llength $west_registers] == 392 && [llength $strays] == 0}] west_port_registers \
+  [format "%s, specified %.3f to %.3f um over the core; %s" $column_text $column_x0 $column_x1 $register_text]
 
 # Channels between facing pin edges
 # Each pin edge is held to the nearest macro that it faces. Channels between
@@ -462,7 +490,7 @@ result [expr {[regexp {^M[1-7]$} $low] && $high eq "M7"}] routing_layers "signal
 # Spare-cell clusters
 # Every cluster holds the same cells, among them the kinds that an ECO
 # usually needs, and the flow settings give the number of clusters.
-set spare_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 aoi22 oai22 ao22 tie dff}
+set spare_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 aoi22 oai22 ao22 xor2 tie dff}
 set expected_clusters [expr {[dict exists $settings SPARE_CLUSTERS] ? [dict get $settings SPARE_CLUSTERS] : 0}]
 set reference ""
 set incomplete {}
