@@ -27,7 +27,9 @@ route_08's clock report and Liberty check against the release record's
 claims. Release 1.2's spare cells, ECO 1, west end and clock hand-off were
 reviewed by the same method from the scripts, the documents and the outputs
 of route_11 and eco1_01, without running a flow, and rows E-1 to E-11 give
-what that review found. It found no fault in ECO 1's function.
+what that review found. It found no fault in ECO 1's function. Rows E-12
+and E-13 come from comparing route_11's placed and final DEFs while the
+floorplan check was brought to row E-10's fix.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -585,3 +587,29 @@ so far says so.
      - low
      - The record gives both counts.
      - Sign-off's DRC check of route_11 and eco1_01.
+   * - E-12
+     - The specification says that no repair step moves a spare cell, but
+       detailed placement does. Between route_11's global placement and its
+       final layout, 583 of the 1,140 spare cells moved more than 0.5 um.
+       The clusters at the west end moved most, ``spare_002`` by 32.5 um
+       and ``spare_003`` and ``spare_004`` by 12 to 15 um, each moving as a
+       whole.
+     - low
+     - Open. The spare-cell figures of the specification and the floorplan
+       check's reach come from the final layout, so they stand. The next
+       base layout should legalize the clusters in the spare step and hold
+       them fixed, and the specification should say where they end.
+     - The floorplan check on the final layout, which measures the reach
+       where the clusters stand.
+   * - E-13
+     - The placement step's comment says that repair buffers join no
+       group, but the repair steps put a new buffer into its driver's
+       group. In route_11 the group ``west_ports`` holds 692 hold buffers
+       and 133 repair buffers beside its 392 registers, all kept inside the
+       8 um column, and ``east_ports`` holds 89.
+     - low
+     - Open. Timing and routing of route_11 are signed off with these
+       buffers where they stand. The next base layout should either take
+       them out of the groups after each repair or say in the comment and
+       the specification that they stay.
+     - Nothing so far.
