@@ -111,8 +111,17 @@ figures and targets::
 
     SIGNOFF PASS vrast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release run of ``vrast_eco1`` started at 16:16 and had not ended when
-this record was committed. Every check that it had finished by then passed.
+The first release run of ``vrast_eco1`` had passed every check that it had
+finished when the machine's session ended, and it died with it. It was run
+again on the same build at commit ff9f00a, which changes only documents
+after 65e8860, and took 88 minutes at four jobs::
+
+    PASS  frozen       7 of 7 items passed, 375 s
+    PASS  drc          3 of 3 items passed, 5155 s
+    PASS  mutants      2 of 2 items passed, 5284 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vrast_eco1: 31 passed; not applicable: antenna, levels, faults
 
 The recording run of each level ran only the checks that give recorded
 figures (bench, size, placement, routing, power, slack, constrained,
