@@ -47,26 +47,41 @@ compare its figures with until a recording run has written them. The
 recording run of ``vrast_eco1`` was run on the same build and committed as
 65e8860, and ECO 1's own sign-off targets of commit 537ffd1 came with it.
 
-The clean ``make signoff`` ran in a fresh checkout of commit c7ebf1d with
-an empty build folder. Before the sign-off run of its ECO level began, the
-checkout was brought
-to commit 65e8860, which adds ECO 1's targets, its recorded figures and
-documents, and changes no script or source. Its base level ended::
+A first clean ``make signoff`` ran in a fresh checkout of commit c7ebf1d,
+brought to 65e8860 before its ECO level's sign-off run. Its base level
+passed, and its ECO level passed all 17 of its own checks ahead of sign-off,
+but that sign-off run died unfinished with the machine's session.
+
+The clean ``make signoff`` of record then ran in a fresh checkout of commit
+ff9f00a with an empty build folder, from 18:27 to 22:56 on a machine shared
+with DRC draws and the release run below. Its final DEFs were identical to
+the first build's::
+
+    76631be77f6c0e5415688f29243640e2  build/flow/results/asap7/vrast/eco/6_final.def
+    62c16aebcd7bceaa8fec3963df6ebe4c  build/flow/results/asap7/vrast/eco1/6_final.def
+
+The base level ran its 10 own checks and the sign-off run of ``vrast``, and
+the ECO level its 19 own checks, from scan shift, reset, the ``scan_out``
+watch, shift timing and the ECO's bad cases to the views, pin order, the
+sign-off run of ``vrast_eco1`` and clock latency::
 
     signoff base: 10 passed, 0 failed
     SIGNOFF PASS vrast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff eco1: 19 passed, 0 failed
+    PASS  frozen       7 of 7 items passed, 549 s
+    PASS  drc          3 of 3 items passed, 5845 s
+    PASS  mutants      2 of 2 items passed, 5980 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vrast_eco1: 31 passed; not applicable: antenna, levels, faults
 
-Its ECO level wrote a final DEF identical to the first build's::
+The sign-off figures of both levels equal the first build's to the last
+digit that the reports give (setup 0.035526 ns, hold 0.009155 ns, cell area
+12,411.5 um2). The floorplan check was corrected after this run, as row
+E-10 of the design review describes. The corrected check ran on the final
+DEF of each level and passed 19 of 19 lines on both::
 
-    62c16aebcd7bceaa8fec3963df6ebe4c  build/flow/results/asap7/vrast/eco1/6_final.def
-
-and passed all 17 of its own checks that come before the sign-off run (scan
-shift, reset, ``scan_out`` watch, shift timing, the ECO's bad cases,
-latencies, bus report, SLVT, utilization, clock tree, the views and their
-checks, and pin order). Its sign-off run of ``vrast_eco1`` started at 16:46
-and had not ended when this release was committed, so the clean run's ECO
-level stands without its sign-off verdict. The development sign-off and the
-release run of the same layout give it.
+    PASS west_port_registers: region west_ports 53.118 to 61.118 um, specified 53.118 to 61.118 um over the core; 392 registers, 0 outside
 
 Figures
 -------
@@ -153,8 +168,8 @@ What failed or was not checked
   on eco1_01 covered 274 of the 486 windows. The record "DRC windows of
   release 1.2" lists the 212 windows left unchecked and what stands in for
   them.
-- The review of release 1.2 left rows E-1, E-3, E-6 and E-10 of the design
-  review open, as the README lists.
+- The review of release 1.2 left rows E-1, E-3, E-6, E-12 and E-13 of the
+  design review open, as the README lists.
 - The figures of route_09 that the integration notes give for the clock
   tree's derate and driver effects were not measured again.
 - The routed-netlist simulations run with zero cell delay, so ECO 1's gates

@@ -54,6 +54,8 @@ eco1_01     c7ebf1d   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1   
                       views, sign-off
 release_4   65e8860   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1         0     12,411
                       views, release
+release_5   ff9f00a   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1         0     12,411
+                      clean signoff
 drc_1_2     25055e5   GDS, ECO 1,      -         -          -               -         0     -
                       DRC draws
 =========== ========= ================ ========= ========== =============== ========= ===== ========
@@ -98,9 +100,9 @@ west_end.rst records route_10, the west port registers held beside the save
 area, on which sign-off ran its slack, clocks and electrical checks, and
 the variants and placer seeds that decided it. release_1_2.rst records
 route_11, the base layout of release 1.2 (route_10 with the ECO stage's
-dont-use fix), and release_4, the release and recording runs of release 1.2,
-whose figures are the recording runs' and whose release run of
-``vrast_eco1`` had not ended when the record was written.
+dont-use fix), release_4, the release and recording runs of release 1.2,
+whose figures are the recording runs', and release_5, the clean ``make
+signoff`` that signed off both levels, whose figures are its sign-off runs'.
 eco1_01.rst records ECO 1 on route_11, the released layout of release 1.2,
 whose overflow is route_11's, since the ECO routes only its own nets. From
 route_11 on, area includes the spare cells.
