@@ -164,9 +164,9 @@ wire length     808,940 um   801,292 um
 What failed or was not checked
 ------------------------------
 
-- Sign-off's DRC deck ran on the default draw of each run, and six draws
-  on eco1_01 covered 274 of the 486 windows. The record "DRC windows of
-  release 1.2" lists the 212 windows left unchecked and what stands in for
+- Sign-off's DRC deck ran on the default draw of each run, and 21 draws
+  on eco1_01 covered 378 of the 486 windows. The record "DRC windows of
+  release 1.2" lists the 108 windows left unchecked and what stands in for
   them.
 - The review of release 1.2 left rows E-1, E-3, E-6, E-12 and E-13 of the
   design review open, as the README lists.

@@ -106,6 +106,6 @@ signoff`` that signed off both levels, whose figures are its sign-off runs'.
 eco1_01.rst records ECO 1 on route_11, the released layout of release 1.2,
 whose overflow is route_11's, since the ECO routes only its own nets. From
 route_11 on, area includes the spare cells.
-drc_1_2.rst records drc_1_2, six draws of sign-off's DRC deck on the layout
+drc_1_2.rst records drc_1_2, 21 draws of sign-off's DRC deck on the layout
 of ECO 1 (release 1.2), whose DRC figure is the detailed router's count after
 the ECO's route.
