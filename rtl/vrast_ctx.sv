@@ -146,14 +146,22 @@ module vrast_ctx
   // same cycle as a new request takes effect first, because a saved context holds it back.
   logic busy;
   logic capture_begin;
+  logic capturing;
+  logic restoring;
   logic restore_accept;
   logic discard_accept;
 
   assign busy = setup_busy || !store_empty || credit_grant != 7'd0 || prim_credit != 7'd0;
   assign capture_begin = phase == PHASE_IDLE && request && !saved;
-  assign restore_accept = restore_command && phase == PHASE_IDLE && saved && !busy;
-  assign discard_accept = discard_command && !restore_command && saved
-                       && phase != PHASE_RESTORE && phase != PHASE_RESTORED;
+
+  // Refuse a restore for exactly what STATUS shows
+  // A capture runs until preempt_ack falls, and its credits reach prim_credit by then. A
+  // restore runs until its credits are returned.
+  assign capturing = capture_begin || phase == PHASE_CAPTURE || phase == PHASE_ACKED
+                  || phase == PHASE_FINAL;
+  assign restoring = phase == PHASE_RESTORE || phase == PHASE_RESTORED;
+  assign restore_accept = restore_command && saved && !busy && !capturing && !restoring;
+  assign discard_accept = discard_command && !restore_command && saved && !restoring;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -497,8 +505,6 @@ module vrast_ctx
   // Phase and status
   // ---------------------------------------------------------------------
 
-  logic credits_pending;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PHASE_IDLE;
@@ -534,22 +540,12 @@ module vrast_ctx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credits_pending <= 1'b0;
-    end else begin
-      credits_pending <= step7;
-    end
-  end
-
   assign status_busy = busy;
   assign status_saved = saved;
-  assign status_capturing = capture_begin || phase == PHASE_CAPTURE || phase == PHASE_ACKED
-                         || (phase == PHASE_FINAL && credits_pending);
-  assign status_restoring = phase == PHASE_RESTORE || phase == PHASE_RESTORED;
+  assign status_capturing = capturing;
+  assign status_restoring = restoring;
   assign status_clearing = hiz_clearing;
-  assign status_preempt_pending = request && ((phase == PHASE_IDLE && saved)
-                                || phase == PHASE_RESTORE || phase == PHASE_RESTORED);
+  assign status_preempt_pending = request && ((phase == PHASE_IDLE && saved) || restoring);
 
   // Check the sequence
   always_ff @(posedge clk) begin

@@ -133,7 +133,7 @@ station regs sequencer cells {u_ctx.phase[* u_ctx.saved* u_ctx.restore_count[* u
 station regs sources cells {u_setup.valid* u_setup.record_valid* u_prim_in.port_valid* u_prim_in.closed*
   u_prim_in.accepted_last* u_prim_in.sender_credits[* u_prim_in.prim_credit[* u_prim_store.live[*
   u_prim_store.credit_grant[* u_hiz.clearing* u_hiz.tiles_rejected[* u_quad_out.quads_sent[*
-  u_quad_out.ack_out_of_range* u_ctx.phase[* u_ctx.saved* u_ctx.request* u_ctx.credits_pending*
+  u_quad_out.ack_out_of_range* u_ctx.phase[* u_ctx.saved* u_ctx.request*
   u_ctx.restore_refused*}
 station regs samples cells {u_regs.status_bits[* u_regs.live_count_q[* u_regs.saved_count_q[*
   u_regs.prim_accepted_q* u_regs.quads_sent_q[* u_regs.tiles_rejected_q[* u_regs.error_events[*}
