@@ -27,7 +27,8 @@ module vrast_prim_in
   logic         port_valid;
   logic [255:0] port_data;
   logic         closed;
-  logic [6:0]   sender_credits;
+  logic [6:0]   launch_credits;
+  logic [6:0]   credit_seen;
   logic         accepted_last;
   logic         has_credit;
   logic         accept;
@@ -50,7 +51,7 @@ module vrast_prim_in
   // Accept a beat with a credit, an open input and a free setup slot
   // A beat right after an accepted one would overwrite setup's first stage, so it is dropped
   // like a beat without credit and spends nothing.
-  assign has_credit = sender_credits != 7'd0;
+  assign has_credit = launch_credits != 7'd0;
   assign accept = port_valid & has_credit & ~closed & ~accepted_last;
 
   always_ff @(posedge clk) begin
@@ -62,9 +63,10 @@ module vrast_prim_in
   end
 
   // Track the credits the sender holds
-  // The count takes prim_credit one edge before the sender can, so it is never behind it.
-  // The sender gives up its credits when the input closes, so the count restarts from the
-  // grants made after that.
+  // A beat sampled at edge X was launched after edge X - 1, so it is judged against the credits
+  // that the sender held after X - 1. The prim_credit that the sender samples at X is kept in
+  // credit_seen and joins the count one edge later. The sender gives up its credits when the
+  // input closes, so the count restarts from the grants made after that.
   logic closed_last;
 
   always_ff @(posedge clk) begin
@@ -77,11 +79,19 @@ module vrast_prim_in
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sender_credits <= 7'd0;
-    end else if (closed && !closed_last) begin
-      sender_credits <= prim_credit;
+      credit_seen <= 7'd0;
     end else begin
-      sender_credits <= sender_credits + prim_credit - {6'd0, accept};
+      credit_seen <= prim_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      launch_credits <= 7'd0;
+    end else if (closed && !closed_last) begin
+      launch_credits <= 7'd0;
+    end else begin
+      launch_credits <= launch_credits + credit_seen - {6'd0, accept};
     end
   end
 
@@ -105,7 +115,7 @@ module vrast_prim_in
   // Check the credit count
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ({1'b0, sender_credits} + {1'b0, prim_credit} <= 8'd64)
+      assert ({1'b0, launch_credits} + {1'b0, credit_seen} + {1'b0, prim_credit} <= 8'd64)
         else $error("prim_in: sender credits over 64");
     end
   end

@@ -131,7 +131,7 @@ station regs z_banks cells {u_hiz.u_bank*.u_sram_*.u_macro u_hiz.u_bank*.forward
 station regs sequencer cells {u_ctx.phase[* u_ctx.saved* u_ctx.restore_count[* u_ctx.header_read*
   u_ctx.reload_started* u_ctx.reads_left[* u_ctx.ctx_write_slot[* u_ctx.restore_refused*}
 station regs sources cells {u_setup.valid* u_setup.record_valid* u_prim_in.port_valid* u_prim_in.closed*
-  u_prim_in.accepted_last* u_prim_in.sender_credits[* u_prim_in.prim_credit[* u_prim_store.live[*
+  u_prim_in.accepted_last* u_prim_in.launch_credits[* u_prim_in.prim_credit[* u_prim_store.live[*
   u_prim_store.credit_grant[* u_hiz.clearing* u_hiz.tiles_rejected[* u_quad_out.quads_sent[*
   u_quad_out.ack_out_of_range* u_ctx.phase[* u_ctx.saved* u_ctx.request*
   u_ctx.restore_refused*}
