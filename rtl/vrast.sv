@@ -178,6 +178,7 @@ module vrast
   vrast_prim_in u_prim_in (
     .clk           (clk),
     .reset         (reset_prim_in),
+    .test_enable   (scan_en),
     .prim_valid    (prim_valid),
     .prim_data     (prim_data),
     .prim_credit   (prim_credit),

@@ -548,8 +548,9 @@ module vrast_ctx
   assign status_preempt_pending = request && ((phase == PHASE_IDLE && saved) || restoring);
 
   // Check the sequence
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(ctx_read && setup_busy))
         else $error("vrast_ctx: store read while setup holds a beat");
       assert (!(record_ready && step7))

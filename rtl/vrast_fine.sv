@@ -466,8 +466,9 @@ module vrast_fine
   assign idle = !from_queue && !tile_valid && !pixel_valid && !block_valid;
 
   // Check the queue room
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(push && !pop && count == COUNT_W'(QUEUE_DEPTH)))
         else $error("vrast_fine: tile queue overflow");
     end

@@ -471,8 +471,9 @@ module vrast_hiz
   assign idle = !s7_valid && !s8_valid && !tiles_valid;
 
   // Check the bank schedule
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       for (int b = 0; b < 4; b++) begin
         assert (!(read_enable[b] && s7_test[b] && group_macro == s7_macro))
           else $error("vrast_hiz: read and write meet in bank %0d macro %0d", b, s7_macro);

@@ -248,8 +248,9 @@ module vrast_prim_store
   assign store_empty = live == 7'd0;
 
   // Check the interface rules
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(record_valid && (ctx_read || ctx_write)))
         else $error("prim_store: sequencer access while setup writes");
       assert (!(record_valid && live == 7'd64 && retire_count == 7'd0))

@@ -586,8 +586,9 @@ module vrast_quad_out
   end
 
   // Check the interface rules
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(checkpoint_read && (number_out || evict_read)))
         else $error("vrast_quad_out: checkpoint read while the window is written");
       assert (!(prim_enter && ring_count == 7'd64))

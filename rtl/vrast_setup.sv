@@ -305,8 +305,9 @@ module vrast_setup
 
   // Check the beat spacing
   // The operand registers hold one half a cycle, so beats must come at least two cycles apart.
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(beat_valid && valid1))
         else $error("vrast_setup: beat in the cycle after a beat");
     end

@@ -191,8 +191,9 @@ module vrast_walker
   end
 
   // Check that the walk starts on the box's north row
+  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
   always_ff @(posedge clk) begin
-    if (!reset && take && !walk_record.empty) begin
+    if (!reset && !test_enable && take && !walk_record.empty) begin
       assert (walk_record.start_y == walk_record.box_y0)
         else $error("vrast_walker: start row %0d is not the box's north row %0d",
                     walk_record.start_y, walk_record.box_y0);
