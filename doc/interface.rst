@@ -78,12 +78,18 @@ count at every edge, and each beat spends one credit. It may launch a beat
 only while it holds a credit, and never at two edges in a row, so that at most
 one beat arrives every two cycles. A beat that arrives without a credit, or in
 the cycle after an accepted beat, is dropped, spends no credit and sets
-``ERROR.beat_dropped``.
+``ERROR.beat_dropped``. The engine judges each beat against the credits that
+the sender held when it launched the beat. A credit that the sender samples at
+an edge therefore covers a beat that the engine samples at the next edge or
+later, and not one that it samples at that same edge.
 
 The sender holds no credit after reset, after it samples ``preempt_ack``
-high, and from the moment a restore is ordered. In each case the engine then
-returns the credits of its free store entries in one count: 64 after reset and
-after a capture, and 64 - N after a restore of N records.
+high, and from the moment it orders a restore that the engine accepts. In each
+case the engine then returns the credits of its free store entries in one
+count: 64 after reset and after a capture, and 64 - N after a restore of N
+records. A refused restore returns nothing and takes nothing, so the sender
+keeps its count. The Restore section tells how you know that a restore will be
+accepted.
 
 A credit returns when its primitive retires. Primitives retire in the order
 in which they were accepted. A primitive retires when every earlier primitive
@@ -176,10 +182,10 @@ for up to 6 cycles after the last acknowledge, so poll it rather than read it
 once. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
 and held back because a saved context waits for its restore, or a restore
 runs. ``STATUS.saved`` is high from the end of a capture until a restore ends,
-a discard or a reset. ``STATUS.capturing`` is high from the start of a capture
-until its credits are returned, ``STATUS.restoring`` from a restore's start
-until its credits are returned, and ``STATUS.clearing`` while the
-hierarchical Z store is being cleared.
+a discard or a reset. ``STATUS.capturing`` is high while a capture runs, from
+its start until ``preempt_ack`` falls. ``STATUS.restoring`` is high from a
+restore's start until its credits are returned, and ``STATUS.clearing`` while
+the hierarchical Z store is being cleared.
 
 ``PRIM_COUNT`` counts beats accepted at the west port and not records
 reloaded by a restore. ``QUAD_COUNT`` counts records transferred at the east
@@ -195,6 +201,13 @@ the RTL and in any netlist before stitching, ``scan_out`` is tied low and
 ``scan_in`` is not used, while ``scan_en`` already drives the test pins of the
 clock gates. Keep ``scan_en`` low in the functional mode. In scan shift you
 raise ``scan_en`` and clock ``clk`` at 10 ns.
+
+A shift loads the registers through the open clock gates and leaves them in
+any state, so reset the engine after it. The assertions of the RTL check
+nothing while ``scan_en`` is high. In a simulation of the RTL, lower ``rst_n``
+at least three cycles before you lower ``scan_en``, so that the engine is
+already in reset when the shift ends and no assertion sees the state that the
+shift left.
 
 Each scan flop passes on the complement of what it holds, so a chain of odd
 length inverts. With ``scan_en`` high, ``scan_out[i]`` gives the bit that
@@ -237,7 +250,9 @@ Handshake
 ``preempt_req`` and ``preempt_ack`` form a four-phase handshake. The
 requester raises ``preempt_req`` and holds it until it samples
 ``preempt_ack`` high, then lowers it. The engine lowers ``preempt_ack`` after
-it samples ``preempt_req`` low, and not before the capture has ended. The
+it samples ``preempt_req`` low, and no earlier than the edge at which it puts
+the credits of the capture on ``prim_credit``. A capture runs until
+``preempt_ack`` falls, however long the requester holds ``preempt_req``. The
 requester raises the next request only after it has sampled ``preempt_ack``
 low. The primitive sender and the pixel dispatcher also watch both signals.
 
@@ -288,16 +303,19 @@ Restore
 ^^^^^^^
 
 You order a restore by writing ``COMMAND.restore`` once the preempting
-context has finished. The engine must be idle and the sender must hold no
-credit. The simplest way to meet both is to wait until the sender has every
-credit back, which shows that every primitive has retired and no credit is on
-its way, then stop the sender and clear its count as you write the command.
+context has finished. Wait until the sender has every credit back, which shows
+that every primitive has retired and no credit is on its way, and stop the
+sender. Then read ``STATUS`` until ``saved`` is high and ``busy``,
+``capturing`` and ``restoring`` are low. The engine accepts a restore written
+in that state, so clear the sender's count as you write the command. In any
+other state the engine refuses the restore, and the sender keeps its count, as
+Meeting cases says.
 
 While the restore runs, ``prim_credit`` is zero and a beat that arrives is
 dropped and sets ``ERROR.beat_dropped``. The input closes a few cycles after
 the register port samples the write, so a beat sent just before or after the
 write can still be taken. Stop the sender before you write the command, as
-the rule above requires. The engine clears the hierarchical Z
+the procedure above says. The engine clears the hierarchical Z
 store, reloads the N records and returns 64 - N credits, which ends the
 restore and clears ``STATUS.saved``. The first record resumes at the
 checkpoint, and the others from their start. Replayed beats continue the
@@ -358,9 +376,11 @@ testbench must accept either result.
      - outcome
    * - A register access during a capture or a restore
      - Served as at any other time.
-   * - ``COMMAND.restore`` while ``STATUS.busy`` is high, while a capture or
-       another restore runs, or with no saved context
+   * - ``COMMAND.restore`` while ``STATUS.busy``, ``STATUS.capturing`` or
+       ``STATUS.restoring`` is high, or while ``STATUS.saved`` is low
      - Refused. ``ERROR.restore_refused`` is set and nothing else changes.
+       The engine returns no credit and closes no input, so the sender keeps
+       its count.
    * - ``COMMAND.discard`` with a saved context and no restore running
      - The saved context is dropped and ``STATUS.saved`` falls. This is
        allowed while the engine is busy.

@@ -190,14 +190,18 @@ The sender may launch one beat for each credit that it holds, and at most one
 beat every two cycles. Each beat spends one credit. ``prim_credit`` gives the
 number of credits returned in the cycle, from 0 to 64. The sender holds no
 credit after reset, after it first samples ``preempt_ack`` high, and at a
-restore.
+restore that the engine accepts. A refused restore leaves the sender's count
+as it was.
 After reset the engine clears the hierarchical Z store and then returns 64
 credits in one count.
 
 A beat that arrives without a credit, in the cycle right after an accepted
 beat, after the input has closed for a capture, or while a restore runs, is
-dropped, spends no credit and sets ``ERROR.beat_dropped``. The engine forgets
-its count of the sender's credits when the input closes for a capture.
+dropped, spends no credit and sets ``ERROR.beat_dropped``. The input judges
+each beat against the credits that the sender held when it launched the beat,
+so a credit that the sender samples at an edge covers beats sampled from the
+next edge on. The engine forgets its count of the sender's credits when the input closes
+for a capture or a restore.
 
 Setup
 ^^^^^
@@ -445,7 +449,8 @@ Let ``T`` be the edge at which the port register first samples
 
 The engine takes primitives again once step 7 has returned the credits,
 while ``preempt_ack`` is still high, and lowers ``preempt_ack`` only after
-step 7 and after it samples ``preempt_req`` low. The walker and the
+step 7 and after it samples ``preempt_req`` low. The capture runs, and
+``STATUS.capturing`` stays high, until ``preempt_ack`` falls. The walker and the
 numbering start again when ``preempt_ack`` falls, so primitives accepted
 before then wait in the store.
 
@@ -478,10 +483,14 @@ Restore
 You order a restore by writing ``COMMAND.restore`` while the engine is idle
 (``STATUS.busy`` low, which also means that no credit is on its way to
 ``prim_credit``) and the sender holds no credit. The sender drops its credits
-at the edge of the restore. A credit on its way at a restore would reach the
+at the edge of a restore that the engine accepts, which it knows from
+``STATUS``. A credit on its way at a restore would reach the
 sender after it dropped its count, and the sender would then hold more
-credits than free entries. The engine refuses a restore while it is busy
-or holds no saved context, and sets ``ERROR.restore_refused``. A restore
+credits than free entries. The engine refuses a restore while it is busy,
+while a capture or another restore runs, or while it holds no saved context.
+The refusal and ``STATUS.capturing`` and ``STATUS.restoring`` come from the
+same decode of the sequencer's phase. A refused restore sets
+``ERROR.restore_refused`` and changes nothing else. A restore
 
 1. clears the hierarchical Z store,
 2. reloads the N live records into store slots 0 to N - 1 and rebuilds the
@@ -537,6 +546,9 @@ numbers start from 0.
 Clock gates are ICG cells behind ``vrast_clock_gate``. Each gate's enable is
 forced on while the reset is asserted, because the reset is synchronous.
 Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
+``scan_en`` reaches every unit that holds an assertion as its test enable, and
+the assertions check nothing while it is high, because the shift loads the
+registers through the open clock gates. The assertions are not synthesized.
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it
 is low outside scan shift, in reset too. The AND gates are spare cells wired
 by ECO 1 on the routed layout, as the section Spare cells describes.
