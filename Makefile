@@ -296,7 +296,7 @@ finalsim-bad: finalsim-workload
 # Reports of the routed layout: buses and scan shift timing
 # ---------------------------------------------------------------------------
 
-.PHONY: bus-report shift-timing
+.PHONY: bus-report shift-timing shift-timing-bad
 
 # Report stations, segment delays and layers of every long bus
 # BUS_RESULTS picks another layout folder, and BUS_EXTRA a file of changed stations.
@@ -391,27 +391,58 @@ DRC_DIE = 539.46,89.91
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(addsuffix /drc,$(DRC_RUNS))
 
-# Time the scan shift paths at the shift period and the paths between flops at 943 ps
+# Time the scan shift paths and scan_en at the shift period, and the paths between flops at 943 ps
 # Setup is timed at the slow corner and hold at the fast one, in a session
 # each, with the SRAMs' typical view at both. SHIFT_RESULTS picks another
 # layout folder and SHIFT_PERIOD_PS the period for the paths between flops.
+# SHIFT_SDC and SHIFT_CORNERS serve the bad cases below.
 SHIFT_RESULTS ?= $(FINAL_RESULTS)
 SHIFT_PERIOD_PS ?= 943
 SHIFT_REPORT ?= $(BUILD)/shift_timing
 SHIFT_SCRIPT ?= scripts/shift_timing.tcl
+SHIFT_SDC ?= constraints/vrast_shift.sdc
+SHIFT_CORNERS ?= slow fast
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
 shift-timing:
 	mkdir -p $(SHIFT_REPORT)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(SHIFT_CORNERS); do \
 	  if [ $$corner = slow ]; then libs="$(CELL_LIBS) $(MACRO_LIBS)"; else libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  SHIFT_CORNER=$$corner SHIFT_LIBS="$$libs" SHIFT_LEFS="$(KIT_LEFS)" \
 	    SHIFT_DEF=$(SHIFT_RESULTS)/6_final.def SHIFT_SPEF=$(SHIFT_RESULTS)/6_final.spef \
-	    SHIFT_SDC=constraints/vrast_shift.sdc SHIFT_PERIOD_PS=$(SHIFT_PERIOD_PS) \
+	    SHIFT_SDC=$(SHIFT_SDC) SHIFT_PERIOD_PS=$(SHIFT_PERIOD_PS) \
 	    openroad -exit -threads 2 $(SHIFT_SCRIPT) 2>&1 | tee $(SHIFT_REPORT)/$$corner.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
 	exit $$status
+
+# Show that the scan_en timing fails on its bad constraints
+# Each case is a sed script applied to a copy of the shift constraints, which
+# it must change. It names its corners, and each corner must end in the check's
+# own FAIL lines with the findings that the case expects, so a crash does not
+# count.
+SHIFT_BAD_DIR = $(BUILD)/shift_timing_bad
+shift-timing-bad:
+	mkdir -p $(SHIFT_BAD_DIR)
+	for case in tests/cases/shift_scan_en_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  echo "shift-timing-bad: $$name"; \
+	  sed -f $$case $(SHIFT_SDC) > $(SHIFT_BAD_DIR)/$$name.sdc || exit 1; \
+	  if cmp -s $(SHIFT_SDC) $(SHIFT_BAD_DIR)/$$name.sdc; then \
+	    echo "shift-timing-bad: $$name left the constraints unchanged"; exit 1; fi; \
+	  corners=$$(sed -n 's/^# Corners: //p' $$case); \
+	  test -n "$$corners" || { echo "shift-timing-bad: $$name names no corner"; exit 1; }; \
+	  grep -q '^# Expect: ' $$case || { echo "shift-timing-bad: $$name expects no FAIL line"; exit 1; }; \
+	  if $(MAKE) --no-print-directory shift-timing SHIFT_SDC=$(SHIFT_BAD_DIR)/$$name.sdc SHIFT_CORNERS="$$corners" \
+	      SHIFT_REPORT=$(SHIFT_BAD_DIR)/$$name > $(SHIFT_BAD_DIR)/$$name.log 2>&1; then \
+	    echo "shift-timing-bad: $$name passed the shift timing, which it should not"; exit 1; fi; \
+	  sed -n 's/^# Expect: //p' $$case > $(SHIFT_BAD_DIR)/$$name.expect; \
+	  while IFS='|' read -r corner message; do \
+	    grep '^shift: FAIL ' $(SHIFT_BAD_DIR)/$$name/$$corner.txt | grep -F -- "$$message" || { \
+	      echo "shift-timing-bad: $$name gave no FAIL line '$$message' at the $$corner corner"; exit 1; }; \
+	  done < $(SHIFT_BAD_DIR)/$$name.expect; \
+	done
+	@echo "shift-timing-bad: the scan_en timing failed on every bad case"
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -51,11 +51,14 @@ fi
 
 # Own checks on the final layout and netlist
 # ECO 1 runs the reset test and the shift timing from its patched copies, and
-# shows them failing on the base layout.
+# shows them failing on the base layout. The base shows the scan_en timing
+# failing on its bad constraints. ECO 1's patch leaves that part of the shift
+# timing unchanged, so its level runs no bad case of its own.
 check scan-shift make finalsim-scan FINAL_RESULTS="$final"
 if [ "$level" = base ]; then
   check reset-x make finalsim-reset FINAL_RESULTS="$final"
   check shift-timing make shift-timing FINAL_RESULTS="$final"
+  check shift-timing-bad make shift-timing-bad FINAL_RESULTS="$final"
 else
   check reset-x make eco1-reset FINAL_RESULTS="$final"
   check scan-out make eco1-scan-out FINAL_RESULTS="$final"
