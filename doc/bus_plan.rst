@@ -478,10 +478,12 @@ one at the slow corner for setup and one at the fast corner for hold, each
 with the Liberty of its corner for the cells and the typical view for the
 SRAMs. Each reads the shift-mode constraints, times the scan paths at the
 shift period, and then times the paths between flops again with the clock
-at ``SHIFT_PERIOD_PS``, 943 ps unless you give another value. The ports keep
-their 3.0 ns shift budgets, which cannot fit 943 ps, so the ports are timed
-only at 10 ns. The two sessions take about six minutes in all, and their
-output goes to ``build/shift_timing/``.
+at ``SHIFT_PERIOD_PS``, 943 ps unless you give another value. Between the
+two it times ``scan_en`` to every scan enable at the shift period, as the
+integration notes describe (Vandalia-RAST integration notes, Scan). The
+ports keep their 3.0 ns shift budgets, which cannot fit 943 ps, so the ports
+are timed only at 10 ns. The two sessions take about six minutes in all, and
+their output goes to ``build/shift_timing/``.
 
 OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1,
 which leaves every register behind a clock gate untimed in shift mode. The

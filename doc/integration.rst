@@ -188,8 +188,23 @@ chain file lists every flop of every chain in shift order.
 
 Hold ``scan_en`` low in the functional mode. For scan shift, raise it and
 clock ``clk`` at 10 ns. ``scan_en`` reaches the flops and the clock gates
-through a buffer tree of its own, and shift has a budget of 3.0 ns at every
-port.
+through a buffer tree of its own. In shift every port, ``scan_en`` among
+them, has a budget of 3.0 ns and a minimum delay of 0 ps, counted from the
+mean clock arrival as in the functional mode (Port budgets and hold).
+
+The constraints of both modes hold ``scan_en`` constant, so neither mode
+times its changes. ``make shift-timing`` times them at the shift period, setup at SS
+and hold at FF, from ``scan_en`` to the SE pin of every scan flop and to the
+test pin of every clock gate, with no case analysis on ``scan_en`` or on those
+pins. It fails when any of these pins has no timed path from ``scan_en``, or
+when a slack is negative or not a number. The check assumes that the edge
+after a change of ``scan_en``, the capture edge after it falls or the first
+shift edge after it rises, comes a whole shift period after the edge that
+launched the change. At a clock gate, hold is the gating check against the
+rising edge at the gate. A change inside its hold time would cut short the
+clock pulse of every register behind the gate. The minimum delay of 0 ps
+covers this check as long as ``scan_en`` changes no earlier than the clock at
+the mean arrival, as for every input.
 
 Each ``scan_out[i]`` is gated by ``scan_en`` and is low whenever ``scan_en``
 is low, so a four-state reset check at the cluster top sees it known and low
