@@ -222,6 +222,9 @@ finalsim-scan-out:
 # Unit benches in the four-state simulator
 UNIT_SIM = $(POPPY) sim
 
+# The same from a random start state of the engine, SEED replaced by each seed
+UNIT_SIM_START = $(POPPY) sim --two-state=random:SEED --two-state-module vrast
+
 # Tools that the checks need
 TOOL_COMMANDS = signoff verilator openroad $(POPPY) $(GATESYN) $(LAYPNR) $(EQCHECK)
 
