@@ -69,6 +69,33 @@ module prim_in_tb;
     @(negedge clk);
   endtask
 
+  // Grant one credit for edge a + 4 and launch a beat that is sampled at a + offset
+  task automatic credit_race(input int offset);
+    logic [255:0] data;
+    logic expect_accept;
+    expect_accept = offset >= 6;
+    data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    for (int edge_index = 2; edge_index <= 6; edge_index++) begin
+      credit_grant = (edge_index == 4) ? 7'd1 : 7'd0;
+      prim_valid = edge_index == offset;
+      prim_data = (edge_index == offset) ? data : 'x;
+      @(negedge clk);
+      if (edge_index == 4 && prim_credit !== 7'd1)
+        fail($sformatf("prim_credit %0d after edge a + 4, expected 1", prim_credit));
+
+      // Check the beat between the edge that samples it and the next
+      if (edge_index == offset) begin
+        if (beat_valid !== expect_accept || beat_dropped !== !expect_accept)
+          fail($sformatf("beat sampled at edge a + %0d: beat_valid %b, beat_dropped %b, expected %s", offset,
+                         beat_valid, beat_dropped, expect_accept ? "taken" : "dropped"));
+        if (expect_accept && beat_data !== data) fail("beat_data differs from the pins");
+      end
+    end
+    credit_grant = 0;
+    prim_valid = 0;
+    prim_data = 'x;
+  endtask
+
   initial begin
     prim_valid = 0;
     prim_data = 'x;
@@ -154,8 +181,25 @@ module prim_in_tb;
     beat(0);
     @(negedge clk);
 
+    // Judge a beat against the credits that the sender held when it launched it
+    // The sender holds no credit. A credit is granted so that prim_credit is registered at
+    // edge a + 4 and sampled by the sender at a + 5. A beat sampled at a + 3, a + 4 or a + 5
+    // was launched without it and is dropped. One sampled at a + 6 is taken. A dropped beat
+    // spends nothing, so the credit then takes a later beat.
+    $display("prim_in: beat at the edge at which a credit reaches the sender");
+    for (int offset = 3; offset <= 6; offset++) begin
+      credit_race(offset);
+      @(negedge clk);
+      if (offset < 6) begin
+        beat(1);
+        @(negedge clk);
+      end
+      beat(0);
+      @(negedge clk);
+    end
+
     $display("prim_in: %0d beats accepted, %0d dropped", accepted, dropped);
-    if (accepted != 73 || dropped != 8) fail("wrong totals");
+    if (accepted != 77 || dropped != 15) fail("wrong totals");
     if (errors == 0) begin
       $display("UNIT PASS prim_in");
     end else begin
