@@ -173,7 +173,7 @@ picture-routed:
 
 # Run the unit benches in both simulators
 unit:
-	UNIT_BUILD=$(BUILD)/unit UNIT_SIM="$(UNIT_SIM)" bash tb/unit/run.sh
+	UNIT_BUILD=$(BUILD)/unit UNIT_SIM="$(UNIT_SIM)" UNIT_SIM_START="$(UNIT_SIM_START)" bash tb/unit/run.sh
 
 # Run the top-level bench through sign-off, with the lock, design and coverage checks
 bench:

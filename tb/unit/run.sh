@@ -8,6 +8,11 @@ if [ -z "${UNIT_SIM:-}" ]; then
   echo "unit: UNIT_SIM names no four-state simulator command"
   exit 1
 fi
+if [ -z "${UNIT_SIM_START:-}" ] || [ "${UNIT_SIM_START/SEED/}" = "$UNIT_SIM_START" ]; then
+  echo "unit: UNIT_SIM_START names no four-state simulator command with a random start state SEED"
+  exit 1
+fi
+start_seeds="1 2 3 4"
 mkdir -p "$build"
 passed=0
 failed=0
@@ -42,6 +47,43 @@ run_unit() {
     echo "$label: four-state FAIL (see $log.four_state.log)"
     failed=$((failed + 1))
   fi
+}
+
+# Run a bench again from random start states in both simulators
+# Whether an assertion fires in scan shift depends on the registers' start state, so the
+# unit-level top runs from several. The Verilator model is the one that run_unit built.
+run_start_states() {
+  local name=$1
+  local size=$2
+  local list=$3
+  local log=$build/$size/$name
+  local seed
+  local label
+
+  for seed in $start_seeds; do
+    label="unit $name at $size pixels, start state $seed"
+    echo "$label: verilator"
+    if [ -x "$log.verilator/${name}_tb" ] \
+      && "$log.verilator/${name}_tb" +verilator+rand+reset+2 +verilator+seed+$seed \
+        > "$log.verilator.start$seed.log" 2>&1 \
+      && grep -q "^UNIT PASS" "$log.verilator.start$seed.log"; then
+      echo "$label: verilator pass"
+      passed=$((passed + 1))
+    else
+      echo "$label: verilator FAIL (see $log.verilator.start$seed.log)"
+      failed=$((failed + 1))
+    fi
+
+    echo "$label: four-state"
+    if ${UNIT_SIM_START//SEED/$seed} -f "$list" --top "${name}_tb" > "$log.four_state.start$seed.log" 2>&1 \
+      && grep -q "^UNIT PASS" "$log.four_state.start$seed.log"; then
+      echo "$label: four-state pass"
+      passed=$((passed + 1))
+    else
+      echo "$label: four-state FAIL (see $log.four_state.start$seed.log)"
+      failed=$((failed + 1))
+    fi
+  done
 }
 
 # Count a step that could not be prepared as a failure
@@ -89,6 +131,7 @@ mkdir -p "$build/$shipped"
 for name in prim_in setup store regs attr walker hiz fine quad_out ctx top; do
   run_unit "$name" "$shipped" "tb/unit/$name.f"
 done
+run_start_states top "$shipped" tb/unit/top.f
 
 # Run the units whose width follows the package at 16 pixels a cycle
 # The walker's bench follows it through the hierarchical Z stage that it drives.
@@ -101,6 +144,7 @@ else
     for name in $sized; do
       run_unit "$name" 16 "$build/16/$name.f"
     done
+    run_start_states top 16 "$build/16/top.f"
   fi
 fi
 

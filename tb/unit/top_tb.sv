@@ -9,6 +9,8 @@ module top_tb;
   localparam logic [15:0] ADDRESS_STATUS = 16'h000C;
   localparam logic [15:0] ADDRESS_ERROR = 16'h0010;
   localparam logic [15:0] ADDRESS_PRIM_COUNT = 16'h0014;
+  localparam logic [15:0] ADDRESS_QUAD_COUNT = 16'h0018;
+  localparam logic [15:0] ADDRESS_REJECT_COUNT = 16'h001C;
   localparam logic [15:0] ADDRESS_SAVED_COUNT = 16'h0020;
   localparam logic [31:0] COMMAND_RESTORE = 32'h1;
   localparam logic [31:0] COMMAND_DISCARD = 32'h2;
@@ -90,15 +92,19 @@ module top_tb;
   bit sender_stopped = 1'b0;
   bit sender_saw_ack = 1'b0;
   bit launched_last = 1'b0;
+  bit shift_inputs_random = 1'b0;
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || scan_en !== 1'b0) begin
       credits = 0;
       sender_stopped = 0;
       sender_saw_ack = 0;
       launched_last = 0;
       sent.delete();
-      prim_valid = 0;
+      prim_valid = shift_inputs_random ? 1'($urandom()) : 1'b0;
+      if (shift_inputs_random)
+        prim_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
+                     $urandom()};
     end else begin
       // Launch one beat a credit, never at two edges in a row
       prim_valid = 0;
@@ -148,12 +154,13 @@ module top_tb;
   bit dispatcher_saw_ack = 1'b0;
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || scan_en !== 1'b0) begin
       next_sequence = 0;
       unacknowledged = 0;
       dispatcher_saw_ack = 0;
       received.delete();
-      ack_valid = 0;
+      ack_valid = shift_inputs_random ? 1'($urandom()) : 1'b0;
+      if (shift_inputs_random) ack_seq = 16'($urandom());
     end else begin
       // Drop the unacknowledged beats at preempt_ack
       if (preempt_ack === 1'b1 && !dispatcher_saw_ack) begin
@@ -447,6 +454,97 @@ module top_tb;
     if (data !== 32'd1) fail($sformatf("PRIM_COUNT %h, expected 1", data));
   endtask
 
+  // Traffic, scan shift, reset and traffic checked against the reference model
+  // The shift loads the functional registers through the open clock gates, so no
+  // assertion of the engine may fire while scan_en is high, and the engine must work
+  // again after the reset. One shift holds the functional inputs quiet, and the other
+  // drives them at random, which the shift allows. Whether a check fires also depends
+  // on the start state, so run.sh runs this bench from several start states.
+  task automatic test_scan_shift(bit random_inputs);
+    raster_model model;
+    beat_t expected[$];
+    longint quads;
+    string name;
+    name = random_inputs ? "scan shift with random inputs" : "scan shift";
+    start_test(name);
+    apply_reset();
+
+    // Run traffic for a few hundred cycles
+    queue_triangles(40);
+    wait_cycles(300);
+    note($sformatf("%0d triangles launched, %0d beats taken, shift starts", launches, beats_taken));
+
+    // Shift for 300 cycles with random scan inputs
+    // rst_n falls four cycles before scan_en, so that the units, which follow rst_n three
+    // edges later, are in reset when the shift ends, and it stays low for 8 cycles after.
+    shift_inputs_random = random_inputs;
+    scan_en = 1;
+    for (int i = 0; i < 300; i++) begin
+      scan_in = 16'($urandom());
+      if (random_inputs) begin
+        quad_ready = 1'($urandom());
+        preempt_req = 1'($urandom());
+        reg_req = 1'($urandom());
+        reg_write = 1'($urandom());
+        reg_addr = 16'($urandom_range(9) * 4);
+        reg_wdata = $urandom();
+      end
+      if (i == 296) rst_n = 0;
+      @(negedge clk);
+    end
+    scan_en = 0;
+    scan_in = '0;
+    quad_ready = 1;
+    shift_inputs_random = 0;
+    note("shift ends");
+
+    // Reset, then send triangles and check every beat
+    apply_reset();
+    queue_triangles(24);
+    wait_idle("traffic after the reset");
+    model = new(PIXELS_PER_CYCLE, 1'b0);
+    foreach (sent[i]) model.run(sent[i], i, primitive_start(), expected);
+    if (sent.size() != 24) fail($sformatf("%0d triangles sent after the reset, expected 24", sent.size()));
+    if (received.size() != expected.size())
+      fail($sformatf("%0d beats after the reset, the model gives %0d", received.size(), expected.size()));
+    quads = 0;
+    for (int i = 0; i < received.size() && i < expected.size(); i++) begin
+      logic [255:0] want;
+      want = pack_beat(expected[i].lanes, expected[i].primitive_index & 63, i);
+      if (received[i] !== want) begin
+        fail($sformatf("beat %0d after the reset differs from the model", i));
+        $display("    seen     %h", received[i]);
+        $display("    expected %h", want);
+      end
+    end
+    for (int i = 0; i < expected.size(); i++)
+      for (int lane = 0; lane < 4; lane++)
+        if (expected[i].lanes[lane][15:0] != 0) quads++;
+    expect_register(ADDRESS_PRIM_COUNT, '1, 32'd24, "PRIM_COUNT after the reset");
+    expect_register(ADDRESS_QUAD_COUNT, '1, 32'(quads), "QUAD_COUNT after the reset");
+    expect_register(ADDRESS_REJECT_COUNT, '1, 32'(model.rejected_tiles), "REJECT_COUNT after the reset");
+    expect_register(ADDRESS_STATUS, '1, 32'h0, "STATUS after the reset");
+    expect_error(32'h0, "traffic after the reset");
+    note($sformatf("%0d beats and %0d quads after the reset match the model", received.size(), quads));
+  endtask
+
+  // Shift from the start state, as a tester does after power-up, then reset
+  // The units take the reset three edges after rst_n, so for those edges the registers,
+  // the reset stages among them, hold their start state while scan_en is high.
+  task automatic test_power_up_shift();
+    start_test("shift after power-up");
+    scan_en = 1;
+    rst_n = 0;
+    for (int i = 0; i < 16; i++) begin
+      scan_in = 16'($urandom());
+      @(negedge clk);
+    end
+    scan_en = 0;
+    scan_in = '0;
+    apply_reset();
+    note($sformatf("reset done, %0d credits", credits));
+  endtask
+
   // A sender that follows the interface guide through captures, restores and discards
   // It orders a restore only when STATUS reads saved alone and it holds every credit,
   // and it keeps its count over a restore that STATUS shows will be refused.
@@ -578,7 +676,10 @@ module top_tb;
   endtask
 
   initial begin
+    test_power_up_shift();
     test_smoke();
+    test_scan_shift(0);
+    test_scan_shift(1);
     test_restore_credits();
     test_capture_until_ack_falls();
 
