@@ -203,11 +203,11 @@ clock gates. Keep ``scan_en`` low in the functional mode. In scan shift you
 raise ``scan_en`` and clock ``clk`` at 10 ns.
 
 A shift loads the registers through the open clock gates and leaves them in
-any state, so reset the engine after it. The assertions of the RTL check
-nothing while ``scan_en`` is high. In a simulation of the RTL, lower ``rst_n``
-at least three cycles before you lower ``scan_en``, so that the engine is
-already in reset when the shift ends and no assertion sees the state that the
-shift left.
+any state, so reset the engine after it. Lower ``rst_n`` no later than
+``scan_en`` and hold it low for 8 cycles. The assertions of the RTL check
+nothing while ``scan_en`` is high, nor while ``rst_n`` is low and its reset
+has not yet reached the units, so no assertion sees the state that the shift
+left.
 
 Each scan flop passes on the complement of what it holds, so a chain of odd
 length inverts. With ``scan_en`` high, ``scan_out[i]`` gives the bit that

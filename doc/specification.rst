@@ -548,7 +548,10 @@ forced on while the reset is asserted, because the reset is synchronous.
 Every flop is a scan flop in 16 chains. Scan shift is timed at 10 ns.
 ``scan_en`` reaches every unit that holds an assertion as its test enable, and
 the assertions check nothing while it is high, because the shift loads the
-registers through the open clock gates. The assertions are not synthesized.
+registers through the open clock gates. They also check nothing from the
+cycle in which ``rst_n`` is low until the reset reaches the units, so the state
+that a shift leaves is never checked when ``rst_n`` falls no later than
+``scan_en``. The assertions are not synthesized.
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it
 is low outside scan shift, in reset too. The AND gates are spare cells wired
 by ECO 1 on the routed layout, as the section Spare cells describes.

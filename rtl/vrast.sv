@@ -67,6 +67,13 @@ module vrast
     reset_regs <= reset_stage2;
   end
 
+  // Flag a reset on its way to the units
+  // It is high while rst_n is low and until the units' own reset stages follow it. Only
+  // the assertions read it.
+  logic reset_requested;
+
+  assign reset_requested = !rst_n || reset_pin || reset_stage2;
+
   // Tie the scan outputs
   // The chains are stitched into the netlist after placement.
   assign scan_out = 16'd0;
@@ -179,6 +186,7 @@ module vrast
     .clk           (clk),
     .reset         (reset_prim_in),
     .test_enable   (scan_en),
+    .reset_requested (reset_requested),
     .prim_valid    (prim_valid),
     .prim_data     (prim_data),
     .prim_credit   (prim_credit),
@@ -195,6 +203,7 @@ module vrast
     .clk          (clk),
     .reset        (reset_setup),
     .test_enable  (scan_en),
+    .reset_requested (reset_requested),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .record_valid (record_valid),
@@ -206,6 +215,7 @@ module vrast
     .clk              (clk),
     .reset            (reset_store),
     .test_enable      (scan_en),
+    .reset_requested  (reset_requested),
     .record_valid     (record_valid),
     .record           (record),
     .walk_valid       (walk_valid),
@@ -236,6 +246,7 @@ module vrast
     .clk         (clk),
     .reset       (reset_walker),
     .test_enable (scan_en),
+    .reset_requested (reset_requested),
     .walk_valid  (walk_valid),
     .walk_record (walk_record),
     .walk_slot   (walk_slot),
@@ -252,6 +263,7 @@ module vrast
     .clk            (clk),
     .reset          (reset_hiz),
     .test_enable    (scan_en),
+    .reset_requested (reset_requested),
     .group_valid    (group_valid),
     .group          (group),
     .group_stall    (group_stall),
@@ -270,6 +282,7 @@ module vrast
     .clk         (clk),
     .reset       (reset_fine),
     .test_enable (scan_en),
+    .reset_requested (reset_requested),
     .tiles_valid (tiles_valid),
     .tiles       (tiles),
     .queue_room  (queue_room),
@@ -284,6 +297,7 @@ module vrast
     .clk                 (clk),
     .reset               (reset_quad_out),
     .test_enable         (scan_en),
+    .reset_requested     (reset_requested),
     .block_valid         (block_valid),
     .block               (block),
     .block_ready         (block_ready),
@@ -316,6 +330,7 @@ module vrast
     .clk                    (clk),
     .reset                  (reset_ctx),
     .test_enable            (scan_en),
+    .reset_requested        (reset_requested),
     .preempt_req            (preempt_req),
     .preempt_ack            (preempt_ack),
     .restore_command        (restore_command),

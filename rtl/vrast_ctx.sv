@@ -5,6 +5,7 @@ module vrast_ctx
   input  logic              clk,
   input  logic              reset,
   input  logic              test_enable,
+  input  logic              reset_requested,
 
   // North port
   input  logic              preempt_req,
@@ -548,9 +549,11 @@ module vrast_ctx
   assign status_preempt_pending = request && ((phase == PHASE_IDLE && saved) || restoring);
 
   // Check the sequence
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert (!(ctx_read && setup_busy))
         else $error("vrast_ctx: store read while setup holds a beat");
       assert (!(record_ready && step7))

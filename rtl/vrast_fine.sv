@@ -5,6 +5,7 @@ module vrast_fine
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
+  input  logic        reset_requested,
 
   // From hierarchical Z
   input  logic        tiles_valid,
@@ -466,9 +467,11 @@ module vrast_fine
   assign idle = !from_queue && !tile_valid && !pixel_valid && !block_valid;
 
   // Check the queue room
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert (!(push && !pop && count == COUNT_W'(QUEUE_DEPTH)))
         else $error("vrast_fine: tile queue overflow");
     end

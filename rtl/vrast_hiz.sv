@@ -5,6 +5,7 @@ module vrast_hiz
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
+  input  logic        reset_requested,
 
   // From the walker
   input  logic        group_valid,
@@ -471,9 +472,11 @@ module vrast_hiz
   assign idle = !s7_valid && !s8_valid && !tiles_valid;
 
   // Check the bank schedule
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       for (int b = 0; b < 4; b++) begin
         assert (!(read_enable[b] && s7_test[b] && group_macro == s7_macro))
           else $error("vrast_hiz: read and write meet in bank %0d macro %0d", b, s7_macro);

@@ -5,6 +5,7 @@ module vrast_prim_in
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
+  input  logic         reset_requested,
 
   // West port
   input  logic         prim_valid,
@@ -114,9 +115,11 @@ module vrast_prim_in
   assign beat_dropped = port_valid & ~accept;
 
   // Check the credit count
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert ({1'b0, launch_credits} + {1'b0, credit_seen} + {1'b0, prim_credit} <= 8'd64)
         else $error("prim_in: sender credits over 64");
     end

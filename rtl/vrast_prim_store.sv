@@ -5,6 +5,7 @@ module vrast_prim_store
   input  logic              clk,
   input  logic              reset,
   input  logic              test_enable,
+  input  logic              reset_requested,
 
   // From setup
   input  logic              record_valid,
@@ -248,9 +249,11 @@ module vrast_prim_store
   assign store_empty = live == 7'd0;
 
   // Check the interface rules
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert (!(record_valid && (ctx_read || ctx_write)))
         else $error("prim_store: sequencer access while setup writes");
       assert (!(record_valid && live == 7'd64 && retire_count == 7'd0))

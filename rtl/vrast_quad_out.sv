@@ -5,6 +5,7 @@ module vrast_quad_out
   input  logic              clk,
   input  logic              reset,
   input  logic              test_enable,
+  input  logic              reset_requested,
 
   // From the fine rasterizer
   input  logic              block_valid,
@@ -586,9 +587,11 @@ module vrast_quad_out
   end
 
   // Check the interface rules
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert (!(checkpoint_read && (number_out || evict_read)))
         else $error("vrast_quad_out: checkpoint read while the window is written");
       assert (!(prim_enter && ring_count == 7'd64))

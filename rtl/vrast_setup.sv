@@ -5,6 +5,7 @@ module vrast_setup
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
+  input  logic         reset_requested,
 
   // From the input
   input  logic         beat_valid,
@@ -305,9 +306,11 @@ module vrast_setup
 
   // Check the beat spacing
   // The operand registers hold one half a cycle, so beats must come at least two cycles apart.
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable) begin
+    if (!reset && !reset_requested && !test_enable) begin
       assert (!(beat_valid && valid1))
         else $error("vrast_setup: beat in the cycle after a beat");
     end

@@ -5,6 +5,7 @@ module vrast_walker
   input  logic              clk,
   input  logic              reset,
   input  logic              test_enable,
+  input  logic              reset_requested,
 
   // From the store
   input  logic              walk_valid,
@@ -191,9 +192,11 @@ module vrast_walker
   end
 
   // Check that the walk starts on the box's north row
-  // Scan shift loads registers through open gates, so nothing is checked while test_enable is high.
+  // Check nothing in scan shift or before a requested reset arrives
+  // Scan shift loads registers through open gates, and the state that it leaves holds
+  // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
-    if (!reset && !test_enable && take && !walk_record.empty) begin
+    if (!reset && !reset_requested && !test_enable && take && !walk_record.empty) begin
       assert (walk_record.start_y == walk_record.box_y0)
         else $error("vrast_walker: start row %0d is not the box's north row %0d",
                     walk_record.start_y, walk_record.box_y0);

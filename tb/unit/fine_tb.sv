@@ -33,6 +33,7 @@ module fine_tb;
     .clk         (clk),
     .reset       (reset),
     .test_enable (1'b0),
+    .reset_requested (1'b0),
     .tiles_valid (tiles_valid),
     .tiles       (tiles),
     .queue_room  (queue_room),

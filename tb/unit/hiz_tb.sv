@@ -35,6 +35,7 @@ module hiz_tb;
     .clk            (clk),
     .reset          (reset),
     .test_enable    (1'b0),
+    .reset_requested (1'b0),
     .group_valid    (group_valid),
     .group          (group),
     .group_stall    (group_stall),

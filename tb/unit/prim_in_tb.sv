@@ -6,6 +6,7 @@ module prim_in_tb;
   logic         clk = 1'b0;
   logic         reset;
   logic         test_enable = 1'b0;
+  logic         reset_requested = 1'b0;
   logic         prim_valid;
   logic [255:0] prim_data;
   logic [6:0]   prim_credit;

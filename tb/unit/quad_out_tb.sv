@@ -47,6 +47,7 @@ module quad_out_tb;
     .clk              (clk),
     .reset            (reset),
     .test_enable      (1'b0),
+    .reset_requested  (1'b0),
     .block_valid      (block_valid),
     .block            (block),
     .block_ready      (block_ready),

@@ -6,6 +6,7 @@ module setup_tb;
   logic         clk = 1'b0;
   logic         reset;
   logic         test_enable;
+  logic         reset_requested = 1'b0;
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         record_valid;

@@ -30,6 +30,7 @@ module store_tb;
   logic [6:0]        live_count;
   logic              store_empty;
   logic              test_enable;
+  logic              reset_requested = 1'b0;
 
   always #5 clk = ~clk;
 

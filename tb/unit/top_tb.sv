@@ -475,8 +475,8 @@ module top_tb;
     note($sformatf("%0d triangles launched, %0d beats taken, shift starts", launches, beats_taken));
 
     // Shift for 300 cycles with random scan inputs
-    // rst_n falls four cycles before scan_en, so that the units, which follow rst_n three
-    // edges later, are in reset when the shift ends, and it stays low for 8 cycles after.
+    // rst_n falls with scan_en, the latest that the interface guide allows, and stays low
+    // for 8 cycles after.
     shift_inputs_random = random_inputs;
     scan_en = 1;
     for (int i = 0; i < 300; i++) begin
@@ -489,9 +489,9 @@ module top_tb;
         reg_addr = 16'($urandom_range(9) * 4);
         reg_wdata = $urandom();
       end
-      if (i == 296) rst_n = 0;
       @(negedge clk);
     end
+    rst_n = 0;
     scan_en = 0;
     scan_in = '0;
     quad_ready = 1;
