@@ -105,6 +105,43 @@ module vrast_hiz
     end
   end
 
+  // Find the block columns and rows of the group inside the box
+  // Columns are 4 pixels wide and rows BLOCK_ROWS pixels tall. Only a group on
+  // an edge of the box can hold blocks outside it. A block outside the box holds
+  // no covered sample. Its tile is still tested and updated.
+  localparam int BLOCK_ROWS = PIXELS_PER_CYCLE / 4;
+  localparam int TILE_BLOCK_ROWS = BLOCKS_PER_TILE / 2;
+  localparam int GROUP_BLOCK_ROWS = 2 * TILE_BLOCK_ROWS;
+  localparam int ROW_PAIRS = BLOCK_ROWS / 2;
+
+  logic                        box_west;
+  logic                        box_east;
+  logic                        box_north;
+  logic                        box_south;
+  logic [3:0]                  column_in_box;
+  logic [GROUP_BLOCK_ROWS-1:0] row_in_box;
+  logic [3:0]                  tile_in_box;
+
+  assign box_west = group.group_x == group.box_x0;
+  assign box_east = group.group_x == group.box_x1;
+  assign box_north = group.group_y == group.box_y0;
+  assign box_south = group.group_y == group.box_y1;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      column_in_box[c] = (!box_west || BOX_COLUMN_W'(c) >= group.box_column0)
+                      && (!box_east || BOX_COLUMN_W'(c) <= group.box_column1);
+    end
+    for (int r = 0; r < GROUP_BLOCK_ROWS; r++) begin
+      row_in_box[r] = (!box_north || BOX_ROW_W'(ROW_PAIRS * r + ROW_PAIRS - 1) >= group.box_row0)
+                   && (!box_south || BOX_ROW_W'(ROW_PAIRS * r) <= group.box_row1);
+    end
+    for (int t = 0; t < 4; t++) begin
+      tile_in_box[t] = |column_in_box[2 * (t % 2) +: 2]
+                    && |row_in_box[(t / 2) * TILE_BLOCK_ROWS +: TILE_BLOCK_ROWS];
+    end
+  end
+
   // Evaluate the depth plane at the tile corners
   logic [2:0][2:0][ZQ_W-1:0] corner_depth;
 
@@ -144,6 +181,7 @@ module vrast_hiz
   // Stage 7 state
   logic                       s7_valid;
   logic [3:0]                 s7_test;
+  logic [3:0]                 s7_test_in_box;
   logic [3:0]                 s7_pass;
   logic [3:0]                 s7_full;
   logic [3:0]                 s7_forward;
@@ -154,6 +192,8 @@ module vrast_hiz
   logic                       s7_upper;
   logic [3:0]                 s7_resume_tile;
   logic [BLOCK_INDEX_W-1:0]   s7_resume_block;
+  logic [3:0]                 s7_column_in_box;
+  logic [GROUP_BLOCK_ROWS-1:0] s7_row_in_box;
   tile_group_t                s7_group;
 
   // Locate the group's words
@@ -196,9 +236,11 @@ module vrast_hiz
     if (reset || stop) begin
       s7_valid <= 1'b0;
       s7_test <= 4'b0000;
+      s7_test_in_box <= 4'b0000;
     end else begin
       s7_valid <= take;
       s7_test <= {4{take}} & read_need & ~tile_outside;
+      s7_test_in_box <= {4{take}} & read_need & ~tile_outside & tile_in_box;
     end
   end
 
@@ -214,7 +256,7 @@ module vrast_hiz
   );
 
   always_ff @(posedge s7_clk) begin
-    s7_pass <= group.tile_no_test & ~tile_outside;
+    s7_pass <= group.tile_no_test & ~tile_outside & tile_in_box;
     s7_full <= tile_full;
     s7_forward <= forward;
     s7_zmin <= tile_zmin;
@@ -224,6 +266,8 @@ module vrast_hiz
     s7_upper <= group.group_x[1];
     s7_resume_tile <= group.tile_no_test;
     s7_resume_block <= group.resume_block;
+    s7_column_in_box <= column_in_box;
+    s7_row_in_box <= row_in_box;
     s7_group.slot <= group.slot;
     s7_group.tag <= group.tag;
     s7_group.last <= group.last;
@@ -343,17 +387,16 @@ module vrast_hiz
   );
 
   // Find the blocks of each tile that an edge can cover
-  // A block is skipped when some edge is negative at the block corner where it is largest.
-  // The blocks of the group form a grid of 4 columns and 16 / BLOCK_ROWS rows.
-  localparam int BLOCK_ROWS = PIXELS_PER_CYCLE / 4;
-  localparam int TILE_BLOCK_ROWS = BLOCKS_PER_TILE / 2;
-  localparam int GROUP_BLOCK_ROWS = 2 * TILE_BLOCK_ROWS;
-
+  // A block is skipped when it lies outside the box, or when some edge is negative at
+  // the block corner where it is largest. The blocks of the group form a grid of 4
+  // columns and 16 / BLOCK_ROWS rows.
   logic [3:0][BLOCKS_PER_TILE-1:0] block_mask;
 
   always_comb begin
     logic [GROUP_BLOCK_ROWS-1:0][3:0] block_inside;
-    block_inside = '1;
+    for (int r = 0; r < GROUP_BLOCK_ROWS; r++) begin
+      block_inside[r] = s7_column_in_box & {4{s7_row_in_box[r]}};
+    end
     for (int e = 0; e < 3; e++) begin
       logic [25:0]                       pixels;
       logic [26:0]                       base;
@@ -402,11 +445,12 @@ module vrast_hiz
   end
 
   // Register stage 8 with the accepted tiles
+  // A tile outside the box passes the test but is not sent to the fine rasterizer.
   logic        s8_valid;
   tile_group_t s8_group;
   logic [3:0]  accept;
 
-  assign accept = (s7_test & ~rejected) | s7_pass;
+  assign accept = (s7_test_in_box & ~rejected) | s7_pass;
 
   always_ff @(posedge clk) begin
     if (reset || stop) begin

@@ -20,6 +20,10 @@ package vrast_pkg;
   localparam int GROUP_W = 5;
   localparam int QUAD_RECORD_W = 60;
 
+  // Box edges inside their groups, in block columns of 4 pixels and in row pairs
+  localparam int BOX_COLUMN_W = 2;
+  localparam int BOX_ROW_W = 3;
+
   // Primitive record, one store entry
   typedef struct packed {
     logic [TAG_W-1:0] tag;
@@ -28,6 +32,10 @@ package vrast_pkg;
     logic [GROUP_W-1:0] box_x1;
     logic [GROUP_W-1:0] box_y0;
     logic [GROUP_W-1:0] box_y1;
+    logic [BOX_COLUMN_W-1:0] box_column0;
+    logic [BOX_COLUMN_W-1:0] box_column1;
+    logic [BOX_ROW_W-1:0] box_row0;
+    logic [BOX_ROW_W-1:0] box_row1;
     logic [GROUP_W-1:0] start_x;
     logic [GROUP_W-1:0] start_y;
     logic [2:0][STEP_W-1:0] edge_a;
@@ -50,13 +58,21 @@ package vrast_pkg;
     logic [BLOCK_INDEX_W-1:0] block;
   } resume_t;
 
-  // Walker to hierarchical Z, one 2x2 group of tiles
+  // Walker to hierarchical Z, one 2x2 group of tiles, with the triangle's box
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic [TAG_W-1:0] tag;
     logic last;
     logic [GROUP_W-1:0] group_x;
     logic [GROUP_W-1:0] group_y;
+    logic [GROUP_W-1:0] box_x0;
+    logic [GROUP_W-1:0] box_x1;
+    logic [GROUP_W-1:0] box_y0;
+    logic [GROUP_W-1:0] box_y1;
+    logic [BOX_COLUMN_W-1:0] box_column0;
+    logic [BOX_COLUMN_W-1:0] box_column1;
+    logic [BOX_ROW_W-1:0] box_row0;
+    logic [BOX_ROW_W-1:0] box_row1;
     logic [3:0] tile_skip;
     logic [3:0] tile_no_test;
     logic [BLOCK_INDEX_W-1:0] resume_block;
@@ -69,7 +85,8 @@ package vrast_pkg;
   } group_t;
 
   // Hierarchical Z to the tile queue, the accepted tiles of one group
-  // block_mask holds the blocks to rasterize in each tile, none in a tile that is not accepted.
+  // A tile is accepted when it passes the test and holds a block of the box. block_mask
+  // holds the blocks to rasterize in each tile, none in a tile that is not accepted.
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic [TAG_W-1:0] tag;

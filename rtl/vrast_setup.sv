@@ -161,6 +161,19 @@ module vrast_setup
   assign box_empty = pixel_x1 < 0 || pixel_x0 > 511 || pixel_x0 > pixel_x1
                   || pixel_y1 < 0 || pixel_y0 > 511 || pixel_y0 > pixel_y1;
 
+  // Place the box edges inside their groups
+  // Columns are 4 pixels wide and rows are pairs. Only the clip at the window's
+  // own edge applies, since a box clipped at the other one is empty.
+  logic [BOX_COLUMN_W-1:0] box_column0;
+  logic [BOX_COLUMN_W-1:0] box_column1;
+  logic [BOX_ROW_W-1:0]    box_row0;
+  logic [BOX_ROW_W-1:0]    box_row1;
+
+  assign box_column0 = pixel_x0 < 0 ? 2'd0 : pixel_x0[3:2];
+  assign box_column1 = pixel_x1 > 511 ? 2'd3 : pixel_x1[3:2];
+  assign box_row0 = pixel_y0 < 0 ? 3'd0 : pixel_y0[3:1];
+  assign box_row1 = pixel_y1 > 511 ? 3'd7 : pixel_y1[3:1];
+
   // Pick the top vertex's group
   // The top vertex has the smallest y, then the smallest x, then the lowest index.
   localparam int VERTEX_GROUP_W = COORD_W - 12;
@@ -241,6 +254,10 @@ module vrast_setup
   logic [GROUP_W-1:0] s1_box_x1;
   logic [GROUP_W-1:0] s1_box_y0;
   logic [GROUP_W-1:0] s1_box_y1;
+  logic [BOX_COLUMN_W-1:0] s1_box_column0;
+  logic [BOX_COLUMN_W-1:0] s1_box_column1;
+  logic [BOX_ROW_W-1:0] s1_box_row0;
+  logic [BOX_ROW_W-1:0] s1_box_row1;
   logic [GROUP_W-1:0] s1_start_x;
   logic [GROUP_W-1:0] s1_start_y;
   logic               s1_box_empty;
@@ -260,6 +277,10 @@ module vrast_setup
     s1_box_x1 <= box_gx1;
     s1_box_y0 <= box_gy0;
     s1_box_y1 <= box_gy1;
+    s1_box_column0 <= box_column0;
+    s1_box_column1 <= box_column1;
+    s1_box_row0 <= box_row0;
+    s1_box_row1 <= box_row1;
     s1_start_x <= start_gx;
     s1_start_y <= start_gy;
     s1_box_empty <= box_empty;
@@ -344,6 +365,10 @@ module vrast_setup
   logic [GROUP_W-1:0]                s2_box_x1;
   logic [GROUP_W-1:0]                s2_box_y0;
   logic [GROUP_W-1:0]                s2_box_y1;
+  logic [BOX_COLUMN_W-1:0]           s2_box_column0;
+  logic [BOX_COLUMN_W-1:0]           s2_box_column1;
+  logic [BOX_ROW_W-1:0]              s2_box_row0;
+  logic [BOX_ROW_W-1:0]              s2_box_row1;
   logic [GROUP_W-1:0]                s2_start_x;
   logic [GROUP_W-1:0]                s2_start_y;
   logic                              s2_box_empty;
@@ -365,6 +390,10 @@ module vrast_setup
     s2_box_x1 <= s1_box_x1;
     s2_box_y0 <= s1_box_y0;
     s2_box_y1 <= s1_box_y1;
+    s2_box_column0 <= s1_box_column0;
+    s2_box_column1 <= s1_box_column1;
+    s2_box_row0 <= s1_box_row0;
+    s2_box_row1 <= s1_box_row1;
     s2_start_x <= s1_start_x;
     s2_start_y <= s1_start_y;
     s2_box_empty <= s1_box_empty;
@@ -469,6 +498,10 @@ module vrast_setup
     record.box_x1 <= s2_box_x1;
     record.box_y0 <= s2_box_y0;
     record.box_y1 <= s2_box_y1;
+    record.box_column0 <= s2_box_column0;
+    record.box_column1 <= s2_box_column1;
+    record.box_row0 <= s2_box_row0;
+    record.box_row1 <= s2_box_row1;
     record.start_x <= s2_start_x;
     record.start_y <= s2_start_y;
     for (int i = 0; i < 3; i++) begin

@@ -204,7 +204,9 @@ module vrast_walker
   end
 
   // Cursor and group register
-  // They are clocked only when a record is taken or the cursor moves.
+  // They are clocked only when a record is taken or the cursor moves. The group
+  // register's copy of the box is apart from the cursor's, so hierarchical Z
+  // adds no load to the walk's loop.
   logic cursor_clk;
 
   vrast_clock_gate u_cursor_gate (
@@ -232,6 +234,14 @@ module vrast_walker
       group.tag <= walk_record.tag;
       group.group_x <= walk_record.start_x;
       group.group_y <= walk_record.start_y;
+      group.box_x0 <= walk_record.box_x0;
+      group.box_x1 <= walk_record.box_x1;
+      group.box_y0 <= walk_record.box_y0;
+      group.box_y1 <= walk_record.box_y1;
+      group.box_column0 <= walk_record.box_column0;
+      group.box_column1 <= walk_record.box_column1;
+      group.box_row0 <= walk_record.box_row0;
+      group.box_row1 <= walk_record.box_row1;
       group.edge_a <= walk_record.edge_a;
       group.edge_b <= walk_record.edge_b;
       group.edge_value <= walk_record.edge_start;
