@@ -77,18 +77,47 @@ module hiz_tb;
     int         y;
   } expect_t;
 
-  // Blocks of an accepted tile that an edge can cover, less those before a resume
-  // A block is skipped when, for some edge, all four of its corners are negative.
-  function automatic logic [BLOCKS_PER_TILE-1:0] model_block_mask(input group_t g, input int t);
+  // Pixels of the group inside the box, west, east, north and south
+  // Only a group on an edge of the box can hold pixels outside it.
+  function automatic void box_pixels(input group_t g, output int x0, output int x1, output int y0, output int y1);
+    x0 = g.group_x == g.box_x0 ? 4 * int'(g.box_column0) : 0;
+    x1 = g.group_x == g.box_x1 ? 4 * int'(g.box_column1) + 3 : 15;
+    y0 = g.group_y == g.box_y0 ? 2 * int'(g.box_row0) : 0;
+    y1 = g.group_y == g.box_y1 ? 2 * int'(g.box_row1) + 1 : 15;
+  endfunction
+
+  // Blocks of a tile inside the box
+  function automatic logic [BLOCKS_PER_TILE-1:0] model_box_mask(input group_t g, input int t);
     logic [BLOCKS_PER_TILE-1:0] mask;
     int rows;
+    int x0;
+    int x1;
+    int y0;
+    int y1;
     rows = PIXELS_PER_CYCLE / 4;
+    box_pixels(g, x0, x1, y0, y1);
     for (int k = 0; k < BLOCKS_PER_TILE; k++) begin
       int px;
       int py;
       px = 8 * (t % 2) + 4 * (k % 2);
       py = 8 * (t / 2) + rows * (k / 2);
-      mask[k] = 1'b1;
+      mask[k] = px + 3 >= x0 && px <= x1 && py + rows - 1 >= y0 && py <= y1;
+    end
+    return mask;
+  endfunction
+
+  // Blocks of an accepted tile that an edge can cover, less those outside the box and before a resume
+  // A block is skipped when, for some edge, all four of its corners are negative.
+  function automatic logic [BLOCKS_PER_TILE-1:0] model_block_mask(input group_t g, input int t);
+    logic [BLOCKS_PER_TILE-1:0] mask;
+    int rows;
+    rows = PIXELS_PER_CYCLE / 4;
+    mask = model_box_mask(g, t);
+    for (int k = 0; k < BLOCKS_PER_TILE; k++) begin
+      int px;
+      int py;
+      px = 8 * (t % 2) + 4 * (k % 2);
+      py = 8 * (t / 2) + rows * (k / 2);
       for (int e = 0; e < 3; e++) begin
         int negative;
         negative = 0;
@@ -110,6 +139,12 @@ module hiz_tb;
   int      expected_rejected = 0;
   int      seen_rejected = 0;
 
+  // Tiles outside the box that were tested, updated and rejected, and blocks culled by the box
+  int      box_tested = 0;
+  int      box_updated = 0;
+  int      box_rejected = 0;
+  int      box_culled = 0;
+
   // Apply the specification's tile rules to a group
   function automatic void model_group(input group_t g, input logic greater);
     expect_t result;
@@ -124,6 +159,7 @@ module hiz_tb;
       int ty;
       logic outside;
       logic full;
+      logic in_box;
       longint qmin;
       longint qmax;
       int zmin;
@@ -160,15 +196,18 @@ module hiz_tb;
       if (g.tile_skip[t] || outside) begin
         continue;
       end
+      in_box = model_box_mask(g, t) != '0;
       if (g.tile_no_test[t]) begin
-        result.accept[t] = 1'b1;
-        result.full[t] = full;
+        result.accept[t] = in_box;
+        result.full[t] = in_box && full;
         result.block_mask[t] = model_block_mask(g, t);
         continue;
       end
+      if (!in_box) box_tested++;
       if (greater) begin
         if (zmax <= model_min[index]) begin
           expected_rejected++;
+          if (!in_box) box_rejected++;
           continue;
         end
         if (zmax > model_max[index]) model_max[index] = zmax;
@@ -176,14 +215,20 @@ module hiz_tb;
       end else begin
         if (zmin >= model_max[index]) begin
           expected_rejected++;
+          if (!in_box) box_rejected++;
           continue;
         end
         if (zmin < model_min[index]) model_min[index] = zmin;
         if (full && zmax < model_max[index]) model_max[index] = zmax;
       end
+      if (!in_box) begin
+        box_updated++;
+        continue;
+      end
       result.accept[t] = 1'b1;
       result.full[t] = full;
       result.block_mask[t] = model_block_mask(g, t);
+      box_culled += $countones(~model_box_mask(g, t));
     end
     if (result.accept != 4'b0000 || result.last) begin
       expected.push_back(result);
@@ -203,6 +248,22 @@ module hiz_tb;
     if ($urandom_range(0, 9) == 0) g.tile_skip = 4'($urandom);
     if ($urandom_range(0, 19) == 0) g.tile_no_test = 4'($urandom) & ~g.tile_skip;
     g.resume_block = 3'($urandom);
+
+    // Put the group on some edges of its box, or inside it
+    g.box_x0 = $urandom_range(0, 3) == 0 ? g.group_x : g.group_x - GROUP_W'($urandom_range(1, 3));
+    g.box_x1 = $urandom_range(0, 3) == 0 ? g.group_x : g.group_x + GROUP_W'($urandom_range(1, 3));
+    g.box_y0 = $urandom_range(0, 3) == 0 ? g.group_y : g.group_y - GROUP_W'($urandom_range(1, 3));
+    g.box_y1 = $urandom_range(0, 3) == 0 ? g.group_y : g.group_y + GROUP_W'($urandom_range(1, 3));
+    g.box_column0 = BOX_COLUMN_W'($urandom);
+    g.box_column1 = BOX_COLUMN_W'($urandom);
+    g.box_row0 = BOX_ROW_W'($urandom);
+    g.box_row1 = BOX_ROW_W'($urandom);
+    if (g.box_x0 == g.box_x1 && g.box_column1 < g.box_column0) begin
+      g.box_column1 = g.box_column0;
+    end
+    if (g.box_y0 == g.box_y1 && g.box_row1 < g.box_row0) begin
+      g.box_row1 = g.box_row0;
+    end
     for (int e = 0; e < 3; e++) begin
       longint value;
       g.edge_a[e] = STEP_W'($urandom_range(0, 32767) - 16384);
@@ -253,7 +314,8 @@ module hiz_tb;
   end
 
   // Compare the groups that leave
-  int groups_seen = 0;
+  int          groups_seen = 0;
+  tile_group_t last_tiles;
   always @(posedge clk) begin
     if (!reset) begin
       seen_rejected += int'(tiles_rejected);
@@ -276,6 +338,7 @@ module hiz_tb;
           errors++;
         end
         groups_seen++;
+        last_tiles = tiles;
       end
     end
   end
@@ -348,6 +411,36 @@ module hiz_tb;
     model_clear();
   endtask
 
+  // Read a tile's bounds from the banks, maximum in the upper half
+  function automatic logic [31:0] stored_bounds(input int index);
+    int tx;
+    int ty;
+    int gx;
+    int gy;
+    int bank;
+    int macro;
+    int address;
+    logic [63:0] word;
+    tx = index % 64;
+    ty = index / 64;
+    gx = tx / 2;
+    gy = ty / 2;
+    bank = 2 * (ty % 2) + tx % 2;
+    macro = (gx + gy) % 2;
+    address = gy * 8 + gx / 4;
+    case (bank * 2 + macro)
+      0: word = dut.u_bank0.u_sram_0.u_macro.memory[address];
+      1: word = dut.u_bank0.u_sram_1.u_macro.memory[address];
+      2: word = dut.u_bank1.u_sram_0.u_macro.memory[address];
+      3: word = dut.u_bank1.u_sram_1.u_macro.memory[address];
+      4: word = dut.u_bank2.u_sram_0.u_macro.memory[address];
+      5: word = dut.u_bank2.u_sram_1.u_macro.memory[address];
+      6: word = dut.u_bank3.u_sram_0.u_macro.memory[address];
+      default: word = dut.u_bank3.u_sram_1.u_macro.memory[address];
+    endcase
+    return ((gx / 2) % 2 == 1) ? word[63:32] : word[31:0];
+  endfunction
+
   // Compare the whole store with the model
   task automatic check_store();
     int mismatches;
@@ -355,31 +448,10 @@ module hiz_tb;
     for (int index = 0; index < 4096; index++) begin
       int tx;
       int ty;
-      int gx;
-      int gy;
-      int bank;
-      int macro;
-      int address;
-      logic [63:0] word;
       logic [31:0] half;
       tx = index % 64;
       ty = index / 64;
-      gx = tx / 2;
-      gy = ty / 2;
-      bank = 2 * (ty % 2) + tx % 2;
-      macro = (gx + gy) % 2;
-      address = gy * 8 + gx / 4;
-      case (bank * 2 + macro)
-        0: word = dut.u_bank0.u_sram_0.u_macro.memory[address];
-        1: word = dut.u_bank0.u_sram_1.u_macro.memory[address];
-        2: word = dut.u_bank1.u_sram_0.u_macro.memory[address];
-        3: word = dut.u_bank1.u_sram_1.u_macro.memory[address];
-        4: word = dut.u_bank2.u_sram_0.u_macro.memory[address];
-        5: word = dut.u_bank2.u_sram_1.u_macro.memory[address];
-        6: word = dut.u_bank3.u_sram_0.u_macro.memory[address];
-        default: word = dut.u_bank3.u_sram_1.u_macro.memory[address];
-      endcase
-      half = ((gx / 2) % 2 == 1) ? word[63:32] : word[31:0];
+      half = stored_bounds(index);
       if (int'(half[15:0]) != model_min[index] || int'(half[31:16]) != model_max[index]) begin
         if (mismatches < 5) begin
           $display("hiz_tb: tile (%0d,%0d) holds %0d..%0d, model %0d..%0d",
@@ -391,6 +463,64 @@ module hiz_tb;
     errors += mismatches;
   endtask
 
+  // Send a flat, fully covered group whose box is one block of tile 0
+  // The other three tiles lie outside the box. Each is still tested, its bounds are
+  // updated and a farther group is rejected there, but only the box's block is sent.
+  task automatic run_box_case();
+    group_t                     g;
+    logic [BLOCKS_PER_TILE-1:0] block;
+    int                         rejected_before;
+    g = '0;
+    g.last = 1'b1;
+    g.group_x = 3;
+    g.group_y = 2;
+    g.box_x0 = 3;
+    g.box_x1 = 3;
+    g.box_y0 = 2;
+    g.box_y1 = 2;
+    g.box_column0 = 1;
+    g.box_column1 = 1;
+    g.box_row0 = 2;
+    g.box_row1 = 2;
+    for (int e = 0; e < 3; e++) begin
+      g.edge_value[e] = EDGE_W'(longint'(1) << 30);
+    end
+    block = '0;
+    block[PIXELS_PER_CYCLE == 16 ? 3 : 5] = 1'b1;
+
+    // Pass the near group, update all four tiles, send one block
+    g.z_value = ZQ_W'(longint'(1000) * 65536);
+    rejected_before = seen_rejected;
+    pending.push_back(g);
+    wait_drained();
+    if (last_tiles.accept !== 4'b0001 || last_tiles.block_mask[0] !== block
+        || last_tiles.block_mask[3:1] !== '0 || seen_rejected != rejected_before) begin
+      $display("hiz_tb: box case sent accept %b blocks %h with %0d rejects, expected 0001, block %h and none",
+               last_tiles.accept, last_tiles.block_mask, seen_rejected - rejected_before, block);
+      errors++;
+    end
+    for (int t = 0; t < 4; t++) begin
+      logic [31:0] half;
+      half = stored_bounds((2 * 2 + t / 2) * 64 + 2 * 3 + t % 2);
+      if (half !== {16'd1000, 16'd0}) begin
+        $display("hiz_tb: box case tile %0d holds %0d..%0d, expected 0..1000", t, half[15:0], half[31:16]);
+        errors++;
+      end
+    end
+
+    // Reject the farther group in all four tiles
+    g.z_value = ZQ_W'(longint'(2000) * 65536);
+    rejected_before = seen_rejected;
+    pending.push_back(g);
+    wait_drained();
+    if (last_tiles.accept !== 4'b0000 || last_tiles.block_mask !== '0 || seen_rejected - rejected_before != 4) begin
+      $display("hiz_tb: box case sent accept %b with %0d rejects, expected none and 4",
+               last_tiles.accept, seen_rejected - rejected_before);
+      errors++;
+    end
+    check_store();
+  endtask
+
   initial begin
     model_clear();
     repeat (4) @(posedge clk);
@@ -398,6 +528,11 @@ module hiz_tb;
     @(posedge clk);
 
     $display("hiz_tb: clear after reset");
+    run_clear();
+
+    // One block of a full group inside the box
+    $display("hiz_tb: box of one block");
+    run_box_case();
     run_clear();
 
     // Depth test less, tight spread, so words meet often
@@ -444,12 +579,19 @@ module hiz_tb;
       $display("hiz_tb: %0d expected groups never sent", expected.size());
       errors++;
     end
+    if (box_tested == 0 || box_updated == 0 || box_rejected == 0 || box_culled == 0) begin
+      $display("hiz_tb: box cases not reached (%0d tested, %0d updated, %0d rejected, %0d blocks culled)",
+               box_tested, box_updated, box_rejected, box_culled);
+      errors++;
+    end
     if (stalls == 0 || forwards == 0) begin
       $display("hiz_tb: stall and forward cases not reached (%0d, %0d)", stalls, forwards);
       errors++;
     end
     $display("hiz_tb: %0d groups taken, %0d sent, %0d tiles rejected, %0d stalls, %0d forwards",
              taken, groups_seen, seen_rejected, stalls, forwards);
+    $display("hiz_tb: outside the box %0d tiles tested, %0d updated, %0d rejected, %0d blocks culled in sent tiles",
+             box_tested, box_updated, box_rejected, box_culled);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -148,6 +148,10 @@ module setup_tb;
     expected.box_x1 = 5'(box_x1);
     expected.box_y0 = 5'(box_y0);
     expected.box_y1 = 5'(box_y1);
+    expected.box_column0 = BOX_COLUMN_W'((pixel_x0 % 16) / 4);
+    expected.box_column1 = BOX_COLUMN_W'((pixel_x1 % 16) / 4);
+    expected.box_row0 = BOX_ROW_W'((pixel_y0 % 16) / 2);
+    expected.box_row1 = BOX_ROW_W'((pixel_y1 % 16) / 2);
     expected.start_x = 5'(start_x);
     expected.start_y = 5'(start_y);
     for (int i = 0; i < 3; i++) begin
@@ -193,6 +197,9 @@ module setup_tb;
                      record.box_x0, record.box_x1, record.box_y0, record.box_y1,
                      expected.box_x0, expected.box_x1, expected.box_y0, expected.box_y1,
                      record.start_x, record.start_y, expected.start_x, expected.start_y);
+            $display("  box columns %0d..%0d / %0d..%0d, row pairs %0d..%0d / %0d..%0d",
+                     record.box_column0, record.box_column1, expected.box_column0, expected.box_column1,
+                     record.box_row0, record.box_row1, expected.box_row0, expected.box_row1);
             for (int i = 0; i < 3; i++) begin
               $display("  edge %0d a %h/%h b %h/%h start %h/%h", i, record.edge_a[i], expected.edge_a[i],
                        record.edge_b[i], expected.edge_b[i], record.edge_start[i], expected.edge_start[i]);

@@ -59,6 +59,7 @@ module walker_tb;
     logic [ZQ_W-1:0] z_value;
     logic [SLOT_W-1:0] slot;
     logic [TAG_W-1:0] tag;
+    logic [4 * GROUP_W + 2 * BOX_COLUMN_W + 2 * BOX_ROW_W - 1:0] box;
   } expect_t;
 
   expect_t expected [$];
@@ -115,6 +116,7 @@ module walker_tb;
     g.slot = slot;
     g.tag = r.tag;
     g.resume_block = rs.block;
+    g.box = {r.box_x0, r.box_x1, r.box_y0, r.box_y1, r.box_column0, r.box_column1, r.box_row0, r.box_row1};
     if (r.empty) begin
       g.x = r.start_x;
       g.y = r.start_y;
@@ -176,6 +178,10 @@ module walker_tb;
     r.box_y1 = r.box_y0 + GROUP_W'(h - 1);
     r.start_x = GROUP_W'($urandom_range(int'(r.box_x0), int'(r.box_x1)));
     r.start_y = r.box_y0;
+    r.box_column0 = BOX_COLUMN_W'($urandom);
+    r.box_column1 = BOX_COLUMN_W'($urandom);
+    r.box_row0 = BOX_ROW_W'($urandom);
+    r.box_row1 = BOX_ROW_W'($urandom);
     r.empty = $urandom_range(0, 9) == 0;
     r.tag = TAG_W'($urandom);
     for (int e = 0; e < 3; e++) begin
@@ -244,12 +250,15 @@ module walker_tb;
         if (int'(group.group_x) != g.x || int'(group.group_y) != g.y || group.last !== g.last
             || group.tile_skip !== g.skip || group.tile_no_test !== g.no_test
             || group.slot !== g.slot || group.tag !== g.tag
+            || {group.box_x0, group.box_x1, group.box_y0, group.box_y1, group.box_column0, group.box_column1,
+                group.box_row0, group.box_row1} !== g.box
             || (g.no_test != 0 && group.resume_block !== g.resume_block)
             || (g.skip != 4'b1111 && (group.edge_value !== g.edge_value || group.z_value !== g.z_value))) begin
           if (errors < 10) begin
-            $display("walker_tb: group mismatch at cycle %0d: got (%0d,%0d) last %0b skip %b no_test %b, expected (%0d,%0d) last %0b skip %b no_test %b",
+            $display("walker_tb: group mismatch at cycle %0d: got (%0d,%0d) last %0b skip %b no_test %b box %0d..%0d %0d..%0d, expected (%0d,%0d) last %0b skip %b no_test %b box %h",
                      cycle, group.group_x, group.group_y, group.last, group.tile_skip, group.tile_no_test,
-                     g.x, g.y, g.last, g.skip, g.no_test);
+                     group.box_x0, group.box_x1, group.box_y0, group.box_y1,
+                     g.x, g.y, g.last, g.skip, g.no_test, g.box);
           end
           errors++;
         end
@@ -340,7 +349,7 @@ module walker_tb;
     end
   end
 
-  // Make a flat record whose tiles are all full
+  // Make a flat record whose tiles are all full and inside the box
   function automatic record_t flat_record(input int x0, input int x1, input int start, input int y, input int depth);
     record_t r;
     r = '0;
@@ -348,6 +357,8 @@ module walker_tb;
     r.box_x1 = GROUP_W'(x1);
     r.box_y0 = GROUP_W'(y);
     r.box_y1 = GROUP_W'(y);
+    r.box_column1 = '1;
+    r.box_row1 = '1;
     r.start_x = GROUP_W'(start);
     r.start_y = GROUP_W'(y);
     for (int e = 0; e < 3; e++) begin
