@@ -86,7 +86,13 @@ if [ "$level" = eco1 ]; then
 fi
 
 # Whole sign-off run
-check signoff signoff run "$config" -j 4 --out "build/signoff/$(basename "$config" .toml)"
+# SIGNOFF_RECORD=1 renews the level's row of runs/signoff.csv, for a new layout
+# whose figures the record does not hold yet.
+record_option=""
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record_option="--record"
+fi
+check signoff signoff run "$config" -j 4 $record_option --out "build/signoff/$(basename "$config" .toml)"
 
 # Hand-off clock latency with sign-off's parasitics
 check clock-latency make clock-latency ECO_DEF="$final/6_final.def" \
