@@ -139,10 +139,23 @@ Pipeline and latency
 Latencies count clock edges from edge 0, the edge at which the port register
 samples the input, to the edge at which the other side samples the output.
 The table gives the edge at which each stage registers its result on the path
-from ``prim_valid`` to the first quad. The first beat of a triangle whose
-first walked group holds a covered sample leaves at edge 16, one under the
-specification's bound of 17. No stage can be added to this path without
-taking another out.
+from ``prim_valid`` to the first quad. No stage can be added to this path
+without taking another out.
+
+The bound of 17 holds for a triangle that lies inside one block and covers a
+sample, when the engine is idle and no tile is rejected. Its box holds only
+that block, so the walk sends one group, hierarchical Z accepts one tile, and
+the first beat leaves at edge 16, one under the bound. For any other
+triangle the first beat leaves at edge 16 only when the first block that the
+fine rasterizer takes is covered. Each group walked before that block, each
+earlier block of the box that no edge excludes, each earlier accepted tile
+whose blocks are all skipped and each stall of the walker can add a cycle, so
+such a triangle can miss the bound.
+
+The workload test of the top-level testbench sends 256 triangles, each inside
+one block at a random place with a sample strictly inside it. Its worst first
+beat left at edge 16 at both sizes, in sign-off's bench check at 8 pixels a
+cycle and in a Verilator build of the same test at 16.
 
 ===== ================= ==============================================
 edge  unit              result registered
@@ -208,8 +221,9 @@ Setup
 
 Setup takes two cycles a triangle and shares four 20 x 20 multipliers over
 both. It computes the orientation, the coefficients and bias of each edge,
-the bounding box in groups, the start group and the edge values and depth at
-the start group's top-left corner. The bounding box is the box of the three
+the bounding box in groups, the block column and row pair of each box edge
+inside its group, the start group and the edge values and depth at the start
+group's top-left corner. The bounding box is the box of the three
 vertices in whole pixels, from ``floor(min x)`` to ``ceil(max x) - 1``,
 clipped to the window. A triangle with zero area or an empty clipped box is
 empty. An empty triangle still takes a store entry and retires in order.
@@ -281,7 +295,8 @@ tiles. Bank ``b`` holds the tiles with ``b = 2 * (tile y bit 0) + (tile x bit
 ``{gy, gx[4:2]}`` and ``gx[1]`` selects the upper (1) or lower (0) 32 bits.
 A tile's half word is ``{zmax, zmin}``.
 
-A tile that is not outside is tested. With the depth test ``less``
+A tile that is not outside is tested, whether or not it holds a block of the
+bounding box. With the depth test ``less``
 (``CONTROL.depth_greater`` = 0) the tile is rejected when its ``zmin`` is at
 least the stored maximum. When it passes, the stored minimum becomes
 ``min(stored min, zmin)``, and for a full tile the stored maximum becomes
@@ -291,6 +306,10 @@ least the stored maximum. When it passes, the stored minimum becomes
 ``max(stored min, zmin)``. A cleared tile holds 0 and 65535, so before
 updates narrow it only a tile whose range lies entirely at 65535 (less) or at
 0 (greater) is rejected.
+
+A tile that passes is accepted when it holds a block of the bounding box.
+A tile outside the box is tested, counted when rejected and updated like any
+other, but it is not passed to the fine rasterizer.
 
 The test reads a word at one edge and writes the whole word back at the next.
 A read of the word that is being written takes the written value instead of
@@ -304,9 +323,11 @@ The tile queue holds accepted groups and is bypassed when empty. The fine
 rasterizer takes the accepted tiles of a group in tile order, top left, top
 right, bottom left, bottom right. Each tile is split into blocks of
 ``PIXELS_PER_CYCLE`` pixels, 4 x 4 pixels at 16 and 4 x 2 at 8, taken in
-row order. A block is skipped when, for some edge, all four of its corners are
-negative. A skipped block costs no cycle, but an accepted tile whose blocks
-are all skipped costs one. The rasterizer takes one block a cycle and tests
+row order. A block is skipped when it lies outside the triangle's bounding
+box, or when, for some edge, all four of its corners are negative. A block
+outside the box holds no covered sample, since the box holds every sample of
+the closed triangle. A skipped block costs no cycle, but an accepted tile
+whose blocks are all skipped costs one. The rasterizer takes one block a cycle and tests
 every sample of it. The block's quads are the lanes of one beat, in row
 order. A block with no covered sample sends no beat. The block that ends a
 primitive always reaches the quad output with its end mark, with empty lanes
@@ -374,9 +395,15 @@ Throughput
 ----------
 
 Setup takes a triangle every two cycles, and the walker a group a cycle. The
-interval target is stated for small triangles, each inside one block. The
-fine rasterizer takes a block a cycle and skips blocks that no edge test can
-cover, so a triangle inside one block costs it one cycle. On large triangles
+interval target is stated for small triangles, each inside one block. Such a
+triangle's box holds one block, so the walker sends one group in two cycles,
+hierarchical Z accepts at most one tile, and the fine rasterizer spends one
+cycle on it, for its block or for its end mark alone. Setup's two cycles then
+set the interval. The workload test of the top-level testbench sends 1,024
+such triangles at random places, one every two cycles while the sender holds
+credits, and took them every 2.000 cycles at both sizes, in sign-off's bench
+check at 8 pixels a cycle and in a Verilator build of the same test at 16.
+On large triangles
 nearly every block is full and the quad output sends one beat a cycle, which
 gives a quad rate close to ``QUAD_LANES``.
 
