@@ -141,12 +141,14 @@ figure = "power_mw"
 max = 92
 
 # Targets of the ECO itself
-# The ECO wires 16 spares on 48 nets and touches no cell. A router that
-# ripped up neighbouring nets, or a step that added, moved or resized a cell,
-# fails here even where the frozen items still hold.
+# On route_12 the ECO wires 16 spares on 51 nets and touches no cell: 16 chain
+# ends, 16 gate outputs, 10 nets of the scan_en tree and the tie nets of the 9
+# clusters whose spares it uses. A router that ripped up neighbouring nets, or
+# a step that added, moved or resized a cell, fails here even where the frozen
+# items still hold.
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 51
 
 [[goal]]
 figure = "cells_added"
