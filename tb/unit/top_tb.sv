@@ -145,7 +145,9 @@ module top_tb;
   end
 
   // Dispatcher state
+  // A beat seen high here is sampled at the next rising edge, whose number each beat keeps.
   logic [255:0] received[$];
+  int received_edge[$];
   int next_sequence = 0;
   int last_taken = 0;
   int unacknowledged = 0;
@@ -159,6 +161,7 @@ module top_tb;
       unacknowledged = 0;
       dispatcher_saw_ack = 0;
       received.delete();
+      received_edge.delete();
       ack_valid = shift_inputs_random ? 1'($urandom()) : 1'b0;
       if (shift_inputs_random) ack_seq = 16'($urandom());
     end else begin
@@ -184,6 +187,7 @@ module top_tb;
         if (quad_data[15:0] !== 16'(next_sequence))
           fail($sformatf("beat number %0d, expected %0d", quad_data[15:0], next_sequence & 16'hffff));
         received.push_back(quad_data);
+        received_edge.push_back(cycle + 1);
         last_taken = int'(quad_data[15:0]);
         next_sequence = int'(quad_data[15:0]) + 1;
         unacknowledged++;
@@ -675,9 +679,256 @@ module top_tb;
     expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, "STATUS after the replay");
   endtask
 
+  // ---------------------------------------------------------------------
+  // First-quad latency
+  // ---------------------------------------------------------------------
+
+  localparam int FIRST_QUAD_BOUND = 17;
+  localparam int FIRST_QUAD_CLASSES = 2;
+
+  // Name a class of the survey
+  function automatic string first_quad_class(int c);
+    return (c == 0) ? "first group covered" : "first group not covered";
+  endfunction
+
+  // Tell whether a sample of the block lies strictly inside the triangle
+  function automatic bit sample_inside(longint x[3], longint y[3], longint block_x, longint block_y,
+                                       int block_height);
+    longint point_x;
+    longint point_y;
+    longint value[3];
+    for (int py = 0; py < block_height; py++)
+      for (int px = 0; px < 4; px++)
+        for (int k = 0; k < 4; k++) begin
+          point_x = block_x + 256 * px + sample_x(k);
+          point_y = block_y + 256 * py + sample_y(k);
+          for (int e = 0; e < 3; e++)
+            value[e] = (point_x - x[e]) * (y[(e + 1) % 3] - y[e])
+                     - (point_y - y[e]) * (x[(e + 1) % 3] - x[e]);
+          if ((value[0] > 0 && value[1] > 0 && value[2] > 0)
+              || (value[0] < 0 && value[1] < 0 && value[2] < 0))
+            return 1;
+        end
+    return 0;
+  endfunction
+
+  // Draw a triangle inside one fine block at a random place, with a sample strictly inside
+  function automatic primitive_t block_triangle(int depth, int tag);
+    longint block_x;
+    longint block_y;
+    longint x[3];
+    longint y[3];
+    int block_height;
+    block_height = PIXELS_PER_CYCLE / 4;
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      block_x = longint'(4 * $urandom_range(127)) * 256;
+      block_y = longint'(block_height * $urandom_range(512 / block_height - 1)) * 256;
+      for (int k = 0; k < 3; k++) begin
+        x[k] = block_x + longint'($urandom_range(4 * 256 - 1, 1));
+        y[k] = block_y + longint'($urandom_range(block_height * 256 - 1, 1));
+      end
+      if (sample_inside(x, y, block_x, block_y, block_height))
+        break;
+    end
+    return make_primitive(x[0], y[0], x[1], y[1], x[2], y[2], longint'(depth) * 256, 0, 0, tag);
+  endfunction
+
+  // Draw a triangle with random vertices in a square of a span at a random place in the window
+  function automatic primitive_t square_triangle(int span, int depth, int tag);
+    longint origin_x;
+    longint origin_y;
+    longint x[3];
+    longint y[3];
+    origin_x = longint'($urandom_range(WINDOW_PIXELS - span)) * 256;
+    origin_y = longint'($urandom_range(WINDOW_PIXELS - span)) * 256;
+    for (int k = 0; k < 3; k++) begin
+      x[k] = origin_x + longint'($urandom_range(span * 256));
+      y[k] = origin_y + longint'($urandom_range(span * 256));
+    end
+    return make_primitive(x[0], y[0], x[1], y[1], x[2], y[2], longint'(depth) * 256, 0, 0, tag);
+  endfunction
+
+  // Send one triangle to the idle engine and measure its first-quad latency
+  // The count runs from the edge at which the input samples the primitive to the edge at which
+  // the dispatcher samples its first beat, as the top-level testbench counts it. The model,
+  // which holds every triangle since the reset, gives the triangle's beats. A triangle that
+  // covers no sample sends no beat and gives a latency of -1. The task returns once the
+  // engine is idle again.
+  task automatic measure_first_quad(raster_model model, primitive_t p, string what,
+                                    ref beat_t expected[$], output int latency,
+                                    output int first_beat);
+    int launches_before;
+    int beats_before;
+    int start;
+    latency = -1;
+    first_beat = expected.size();
+    model.run(p, sent.size(), primitive_start(), expected);
+    launches_before = launches;
+    beats_before = received.size();
+    send_queue.push_back(p);
+
+    // Wait for the launch, then for the first beat or the returned credit
+    start = cycle;
+    while (launches == launches_before && cycle - start < 100) @(negedge clk);
+    if (launches == launches_before) begin
+      fail($sformatf("%s: not launched in 100 cycles", what));
+      return;
+    end
+    start = cycle;
+    while (received.size() == beats_before && credits < 64 && cycle - start < 200) @(negedge clk);
+    if (received.size() > beats_before)
+      latency = received_edge[beats_before] - last_launch_edge;
+    wait_idle(what);
+
+    // Check the beat count against the model
+    if (received.size() - beats_before != expected.size() - first_beat)
+      fail($sformatf("%s: %0d beats, the model gives %0d", what, received.size() - beats_before,
+                     expected.size() - first_beat));
+  endtask
+
+  // Compare every beat since the reset with the model and see that no tile was rejected
+  task automatic check_first_quad_beats(raster_model model, beat_t expected[$], string what);
+    if (received.size() != expected.size())
+      fail($sformatf("%s: %0d beats, the model gives %0d", what, received.size(), expected.size()));
+    for (int i = 0; i < received.size() && i < expected.size(); i++)
+      if (received[i] !== pack_beat(expected[i].lanes, expected[i].primitive_index & 63, i)) begin
+        fail($sformatf("%s: beat %0d differs from the model", what, i));
+        break;
+      end
+    if (model.rejected_tiles != 0)
+      fail($sformatf("%s: the model rejects %0d tiles", what, model.rejected_tiles));
+    expect_register(ADDRESS_REJECT_COUNT, '1, 32'h0, $sformatf("%s: REJECT_COUNT", what));
+    expect_register(ADDRESS_PRIM_COUNT, '1, 32'(sent.size()), $sformatf("%s: PRIM_COUNT", what));
+    expect_error(32'h0, what);
+  endtask
+
+  // The first-quad bound on triangles inside one block
+  // Each of 256 triangles lies inside one block at a random place with a sample strictly
+  // inside it, as in the specification's statement of the bound. Each is nearer than every
+  // triangle before it, so no tile is rejected.
+  task automatic test_first_quad_bound();
+    raster_model model;
+    beat_t expected[$];
+    int latency;
+    int first_beat;
+    int worst;
+    int over;
+    start_test("first quad in one block");
+    apply_reset();
+    model = new(PIXELS_PER_CYCLE, 1'b0);
+
+    // Measure the triangle of the top-level testbench's first figure
+    measure_first_quad(model, make_primitive(104 * 256, 0, 0, 208 * 256, 208 * 256, 208 * 256,
+                                             60000 * 256, 0, 0, 16'h2000),
+                       "the (104,0) triangle", expected, latency, first_beat);
+    note($sformatf("the (104,0) triangle: first quad after %0d cycles", latency));
+
+    // Measure 256 triangles and fail any over the bound
+    worst = 0;
+    over = 0;
+    for (int i = 0; i < 256; i++) begin
+      primitive_t p;
+      string what;
+      p = block_triangle(59980 - 20 * i, 16'h2001 + i);
+      what = $sformatf("triangle %0d in one block", i);
+      measure_first_quad(model, p, what, expected, latency, first_beat);
+      if (latency < 0) begin
+        fail($sformatf("%s: no beat", what));
+      end else if (latency > FIRST_QUAD_BOUND) begin
+        fail($sformatf("%s: first quad after %0d cycles, over the bound of %0d (vertices %0d,%0d %0d,%0d %0d,%0d)",
+                       what, latency, FIRST_QUAD_BOUND, p.x[0], p.y[0], p.x[1], p.y[1], p.x[2], p.y[2]));
+        over++;
+      end
+      if (latency > worst) worst = latency;
+      if (i % 64 == 63)
+        note($sformatf("%0d triangles measured, worst %0d cycles, %0d over %0d", i + 1, worst, over,
+                       FIRST_QUAD_BOUND));
+    end
+    check_first_quad_beats(model, expected, "triangles in one block");
+  endtask
+
+  // Survey the first-quad latency of random triangles in squares of several spans
+  // The survey prints its figures and fails only where the engine and the model disagree.
+  // A triangle's first walked group is its start group, and the model sends its beats in walk
+  // order, so the first group holds a covered sample exactly when the model's first beat lies
+  // in the start group. This holds because no tile is rejected, which the check of the model's
+  // count and REJECT_COUNT confirms.
+  task automatic test_first_quad_survey();
+    int spans[5] = '{4, 8, 16, 32, 64};
+    raster_model model;
+    beat_t expected[$];
+    int depth;
+    start_test("first quad survey");
+    apply_reset();
+    model = new(PIXELS_PER_CYCLE, 1'b0);
+    depth = 60000;
+    foreach (spans[s]) begin
+      int count[FIRST_QUAD_CLASSES];
+      int total[FIRST_QUAD_CLASSES];
+      int lowest[FIRST_QUAD_CLASSES];
+      int highest[FIRST_QUAD_CLASSES];
+      int over[FIRST_QUAD_CLASSES];
+      int empty;
+      for (int c = 0; c < FIRST_QUAD_CLASSES; c++) begin
+        count[c] = 0;
+        total[c] = 0;
+        lowest[c] = 1 << 30;
+        highest[c] = 0;
+        over[c] = 0;
+      end
+      empty = 0;
+
+      // Measure and classify each triangle
+      for (int i = 0; i < 200; i++) begin
+        primitive_t p;
+        triangle t;
+        int latency;
+        int first_beat;
+        int c;
+        string what;
+        p = square_triangle(spans[s], depth, 16'h3000 + 200 * s + i);
+        depth -= 20;
+        what = $sformatf("span %0d triangle %0d", spans[s], i);
+        measure_first_quad(model, p, what, expected, latency, first_beat);
+        if (expected.size() == first_beat) begin
+          if (latency >= 0) fail($sformatf("%s: a beat where the model gives none", what));
+          empty++;
+          continue;
+        end
+        if (latency < 0) begin
+          fail($sformatf("%s: no beat where the model gives %0d", what, expected.size() - first_beat));
+          continue;
+        end
+        t = new(p);
+        c = (expected[first_beat].group_x == t.start_x && expected[first_beat].group_y == t.start_y)
+            ? 0 : 1;
+        count[c]++;
+        total[c] += latency;
+        if (latency < lowest[c]) lowest[c] = latency;
+        if (latency > highest[c]) highest[c] = latency;
+        if (latency > FIRST_QUAD_BOUND) over[c]++;
+      end
+
+      // Print the figures of the span
+      for (int c = 0; c < FIRST_QUAD_CLASSES; c++)
+        if (count[c] == 0)
+          note($sformatf("SURVEY %0d pixels a cycle, span %0d, %s: no triangle", PIXELS_PER_CYCLE,
+                         spans[s], first_quad_class(c)));
+        else
+          note($sformatf("SURVEY %0d pixels a cycle, span %0d, %s: %0d triangles, min %0d, mean %0.3f, max %0d, %0d over %0d",
+                         PIXELS_PER_CYCLE, spans[s], first_quad_class(c), count[c], lowest[c],
+                         real'(total[c]) / real'(count[c]), highest[c], over[c], FIRST_QUAD_BOUND));
+      note($sformatf("SURVEY %0d pixels a cycle, span %0d, no covered sample: %0d triangles, no beat",
+                     PIXELS_PER_CYCLE, spans[s], empty));
+    end
+    check_first_quad_beats(model, expected, "survey triangles");
+  endtask
+
   initial begin
     test_power_up_shift();
     test_smoke();
+    test_first_quad_bound();
+    test_first_quad_survey();
     test_scan_shift(0);
     test_scan_shift(1);
     test_restore_credits();
