@@ -77,9 +77,13 @@ so far says so.
      - high
      - The walk starts at the group holding the top vertex and covers its row
        outward with one saved return cursor. One counting rule serves every
-       latency, which puts the first quad at edge 16.
-     - ``+test=workload``, ``first_quad_cycles`` on this triangle and on a
-       small one. Thin triangles near the top vertex are not covered yet.
+       latency, which puts the first quad at edge 16. Blocks outside the
+       triangle's bounding box are culled, so a triangle inside one block
+       leaves at edge 16 wherever it lies. A larger triangle leaves later
+       when the fine rasterizer meets uncovered blocks or tiles first.
+     - ``+test=workload``, ``first_quad_cycles`` on this triangle, on a
+       small one and on 256 triangles inside one block at random places.
+       Thin triangles near the top vertex are not covered yet.
    * - DR-4
      - At 12 pixels a cycle the 16 quads of a tile do not divide into three
        lanes, so the best rate is 0.889 of the lanes, under 0.9.

@@ -155,7 +155,22 @@ such a triangle can miss the bound.
 The workload test of the top-level testbench sends 256 triangles, each inside
 one block at a random place with a sample strictly inside it. Its worst first
 beat left at edge 16 at both sizes, in sign-off's bench check at 8 pixels a
-cycle and in a Verilator build of the same test at 16.
+cycle and in a Verilator build of the same test at 16. The unit-level top's
+first-quad test holds the same triangles to the bound, and its survey sends
+200 random triangles of each span from 4 to 64 pixels, one at a time, so
+that you can see what the others take. In the Verilator run of ``make unit``
+on the RTL of release 1.3 it gave these first-quad latencies, in cycles.
+
+=========================================== ============== ==============
+triangles of the survey                     8 pixels       16 pixels
+=========================================== ============== ==============
+first walked group holds a covered sample   16 to 21,      16 to 19,
+                                            38 of 899      16 of 906
+                                            over 17        over 17
+first walked group holds no covered sample  17 to 22,      17 to 21,
+                                            44 of 68       34 of 63
+                                            over 17        over 17
+=========================================== ============== ==============
 
 ===== ================= ==============================================
 edge  unit              result registered
