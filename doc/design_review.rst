@@ -600,11 +600,17 @@ so far says so.
        whole.
      - low
      - Open. The spare-cell figures of the specification and the floorplan
-       check's reach come from the final layout, so they stand. The next
-       base layout should legalize the clusters in the spare step and hold
-       them fixed, and the specification should say where they end.
+       check's reach come from the final layout, so they stand. On
+       route_12, the base layout of release 1.3, detailed placement spread
+       ``spare_002`` over 1.1 x 5.4 um, so the floorplan check fails its
+       spare_clusters line on both levels of release 1.3. A trial that put
+       the clusters on free sites in the spare step, clear of taps and
+       station regions, and fixed them, kept every cluster whole but lost
+       one cluster to the 8 um rule and left a cell 47.2 um from a cluster,
+       so it failed the reach line and was not taken. The spare step's
+       candidates need revising before the clusters can be fixed.
      - The floorplan check on the final layout, which measures the reach
-       where the clusters stand.
+       where the clusters stand, and which fails on route_12 and eco1_02.
    * - E-13
      - The placement step's comment says that repair buffers join no
        group, but the repair steps put a new buffer into its driver's
