@@ -63,7 +63,7 @@ segment attribute stage3 stage4
 segment attribute stage4 attr_out
 
 # Tile bus, walker to the Z banks to the tile queue, edges 6 to 10
-bus tile "398 to 319" "tile bus"
+bus tile "428 to 319" "tile bus"
 station tile walker cells {u_walker.group[*}
 station tile z_read cells {u_hiz.s7_* u_hiz.u_bank*.u_sram_*.u_macro}
 station tile z_test cells {u_hiz.s8_group[* u_hiz.u_bank*.forward_word[*}
@@ -75,7 +75,7 @@ segment tile z_test tile_station
 segment tile tile_station tile_queue
 
 # Record bus, setup to the store and the walker, edges 4 to 6
-bus record 401 "record bus"
+bus record 411 "record bus"
 station record setup cells {u_setup.record[*}
 station record store cells {u_prim_store.u_sram_0.u_macro u_prim_store.u_sram_1.u_macro}
 station record offer cells {u_prim_store.walk_record[*}
@@ -156,7 +156,7 @@ segment prim prim_pins port
 segment prim port setup
 
 # Quad bus, fine rasterizer to the east pins, edges 12 to 15
-bus quad 256 "quad bus"
+bus quad 257 "quad bus"
 station quad block cells {u_fine.block[* u_fine.block_valid*}
 station quad number cells {u_quad_out.number_lanes[* u_quad_out.number_seq[* u_quad_out.number_valid*}
 station quad window cells {u_quad_out.window_beat[* u_quad_out.window_valid* u_quad_out.u_sram_lane*.u_macro}
