@@ -876,8 +876,8 @@ edge's pins, where the scan outputs and the register interface leave, so
 that test and control fixes find their spares next to the pins.
 
 The flow settings give the number of clusters (``SPARE_CLUSTERS``), and the
-step fails when it places another number. The base layout route_11 of
-release 1.2 has the clusters below, shown in the map, where the eight red
+step fails when it places another number. The base layout route_12 of
+release 1.3 has the clusters below, shown in the map, where the nine red
 clusters hold the spares that ECO 1 uses.
 
 =================================== =========================
@@ -889,22 +889,28 @@ clusters by the east port registers 3
 clusters along the north pins       6
 clusters in all                     57, 39 in the north half
 spare cells                         1,140
-spare area                          133.0 um2, 1.07% of the
-                                    12,481 um2 of standard cells
-farthest cell in open rows          33.1 um from a cluster
+spare area                          133.0 um2, 1.05% of the
+                                    12,658 um2 of standard cells
+farthest cell in open rows          34.2 um from a cluster
 farthest cell between macros        50.9 um from a cluster
 =================================== =========================
 
 Of the three clusters that the step places for the east port registers,
 ``spare_002`` stands 21 um west of the east column, so the floorplan check
 counts two there. The west column's south band has no cluster, and its
-southmost port register lies 49.8 um from a cluster, inside the 55 um that
-the check allows between macros. Distances are straight lines between cell
-origins, while an ECO's wires run along x and y.
+southmost port register lies 50.6 um from a cluster, inside the 55 um that
+the check allows between macros. Distances are straight lines between the
+centres of a cell and of a cluster, while an ECO's wires run along x and y.
 
-.. figure:: ../runs/release_1_2_spares.png
+Detailed placement still moves the spares, and on route_12 it spread
+``spare_002`` over 1.1 x 5.4 um, more than the 5 um height that the
+floorplan check allows a cluster. Its 20 cells are all there, but the
+check's count of whole clusters fails on both levels of release 1.3, as row
+E-12 of the design review records.
 
-   Spare-cell clusters of release 1.2, each marked by a dot. The red ones
+.. figure:: ../runs/release_1_3_spares.png
+
+   Spare-cell clusters of release 1.3, each marked by a dot. The red ones
    hold the AND2 cells that ECO 1 wired to ``scan_out``.
 
 No cluster stands in a macro channel or in the 2 um gap between the save
@@ -925,9 +931,9 @@ steps. On the tree, the 114 spare flops would also add sinks all
 along the strip, with their clock power and skew, to a tree whose insertion
 delay stands close to its limit, for flops that may never be used. An ECO
 that uses a spare flop moves its clock pin from the tie net onto the nearest
-leaf net of the tree that is not behind a clock gate, on metal. Of the 464
-leaf nets, 358 lie behind one of the 49 gates, and a flop on one of those
-sees edges only while that gate is open. Use a gated leaf only where the new
+leaf net of the tree that is not behind a clock gate, on metal. Of the 443
+leaf nets of route_12, 338 lie behind one of the 49 gates, and a flop on one
+of those sees edges only while that gate is open. Use a gated leaf only where the new
 flop loads under that gate's enable anyway, and name the gate in the ECO's
 record. That adds a sink to the tree, so the ECO's
 clock-tree comparison must list the flop.
@@ -944,7 +950,8 @@ and the outline to the base's final layout.
 ECO 1 is the first. For each scan output it takes the free spare AND2 nearest
 the output's port buffer, puts the gate between the chain's last flop and
 that buffer, and reads ``scan_en`` from the nearest net of its buffer tree.
-It uses 16 AND2 cells of eight clusters and routes 48 nets again.
+On route_12 it uses 16 AND2 cells of nine clusters and routes 51 nets
+again.
 
 Counting
 ^^^^^^^^
