@@ -59,8 +59,8 @@ must treat the block's clock pin as a sink with the latency below and
 balance its own tree to it.
 
 The block's clock latency is the time from the clock edge to each clock pin
-inside the block. The table gives it at the slow corner for eco1_01, the
-layout of release 1.2, from that layout's sign-off run and ``make
+inside the block. The table gives it at the slow corner for eco1_02, the
+layout of release 1.3, from that layout's sign-off run and ``make
 clock-latency`` on that run. The earliest and the latest figure bound every
 register and SRAM clock pin. The mean is the figure that sign-off reports as
 the block's clock latency, and every port budget counts from it.
@@ -68,9 +68,9 @@ the block's clock latency, and every port budget counts from it.
 ======================== ========== ===========================================
 figure                   SS         clock pin
 ======================== ========== ===========================================
-earliest, early arrival  227.9 ps   ``u_fine.pixel_value[442]$_DFFE_PP_/CLK``
-mean, midway arrival     256.6 ps   mean of all 13,064 registers
-latest, late arrival     295.3 ps   ``u_prim_store.credit_grant[1]$_DFF_P_/CLK``
+earliest, early arrival  227.3 ps   ``u_quad_out.number_lanes[8]$_DFFE_PP_/CLK``
+mean, midway arrival     258.6 ps   mean of all 13,181 registers
+latest, late arrival     310.1 ps   ``u_prim_in.port_data[57]$_DFF_P_/CLK``
 ======================== ========== ===========================================
 
 Every figure of the table is timed under these conditions.
@@ -84,35 +84,36 @@ Every figure of the table is timed under these conditions.
   mean of the two at each pin.
 - The edge is ideal at the input of a ``BUFx4_ASAP7_75t_R`` that drives
   ``clk``, as the constraints and sign-off assume. That buffer's delay into
-  the pin, about 12 ps, is part of every figure, and the pin sees its
-  transition of 31 to 33 ps.
+  the pin, about 13 ps, is part of every figure, and the pin sees its
+  transition of 33 to 35 ps.
 - The tree counts from the pin through the wire, every buffer, the 49 clock
   gates and every net to the clock pins. The clock gates are stages of the
   tree, not its sinks.
-- The sinks are the clock pins of the 13,064 registers and of the 16 SRAMs.
+- The sinks are the clock pins of the 13,181 registers and of the 16 SRAMs.
   The SRAMs lie inside the span, and the mean counts the registers only, as
   sign-off does.
 
-At TT and FF the same run gives a mean of 193.4 ps and 158.3 ps. Release
-1.1's layout had a mean of 262.3 ps at SS, and release 1.0's was about 30 ps
-earlier still, so rebalance a top that was built to an earlier release.
+At TT and FF the same run gives a mean of 194.0 ps and 158.5 ps. At SS the
+layout of release 1.2 (eco1_01) had a mean of 256.6 ps and that of release
+1.1 (route_09) 262.3 ps, and release 1.0's was about 30 ps earlier than
+release 1.1's, so rebalance a top that was built to an earlier release.
 
 Balance your tree so that the block's mean arrival meets the arrival at
 your own registers. With a ``BUFx4_ASAP7_75t_R`` as your last buffer, the
-block's registers arrive on average 256.6 ps after the edge at that buffer's
+block's registers arrive on average 258.6 ps after the edge at that buffer's
 input. A stronger buffer or a shorter wire to the pin makes them arrive a
 little earlier. The span from the earliest to the latest pin is what flat
 timing of the top sees with these derates, and it is not a target for
 balancing.
 
 The timing models and the clock report give other spans for the same tree.
-The difference lies in the conditions, which the table lists for eco1_01 at
-SS. The clock report counts registers only, so its latest pin differs.
+Each span ends at the same two registers, so the difference lies in the
+conditions alone, which the table lists for eco1_02 at SS.
 
 =================== ===================== ===================== =====================
 condition           latency above         timing model          clock report
 =================== ===================== ===================== =====================
-span                227.9 to 295.3 ps     228.8 to 278.1 ps     244.3 to 272.1 ps
+span                227.3 to 310.1 ps     222.4 to 277.4 ps     243.6 to 286.1 ps
 figure at each end  early and late        early and late        midway
 parasitics          sign-off's extraction SPEF view             flow's SPEF
 derate              0.95 and 1.05         none                  0.95 and 1.05
@@ -123,12 +124,11 @@ sinks               registers and SRAMs   registers and SRAMs   registers
 The early and the late arrival at one pin differ by more than the derate.
 The timer takes the lower end of each clock pin's capacitance range in the
 Liberty for the early arrival and the upper end for the late one. On
-route_09, even without a derate, the two lay 13.5 ps apart at the earliest
-register and 15.5 ps apart at the latest. Against the model's 20 ps
-transition, the constraints' driver made every arrival about 14 ps later,
-and sign-off's extraction timed the tree 2.4 to 3.7 ps later than the flow's
-SPEF and the SPEF views, which agree with each other. These were not
-measured again on eco1_01.
+eco1_02, even without a derate, the two lie 12.6 ps apart at the earliest
+register and 15.1 ps apart at the latest. Against the model's 20 ps
+transition, the constraints' driver makes every arrival about 15 ps later,
+and sign-off's extraction times the tree 1.6 to 6.0 ps later than the flow's
+SPEF and the SPEF views, which agree with each other.
 
 The timing models carry the tree from the clock pin as two arcs,
 ``min_clock_tree_path`` and ``max_clock_tree_path``, over the transition at
@@ -165,7 +165,7 @@ block. The timing models agree with flat timing of the routed block within
 margin does not cover the models. It covers the top's own clock tree, which
 drives the block's clock pin with another slew than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 9.2 ps (eco1_01).
+alone. The block's own hold at FF in sign-off is 6.5 ps (eco1_02).
 
 Reset
 -----
@@ -295,9 +295,9 @@ specification's section Power grid gives every layer of the grid.
 
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
-block's worst static drop at the slow corner is 1.30% on VDD and 1.65% on VSS
-(eco1_01), against a limit of 3% for the two levels together. Keep the
-cluster grid's own drop to the bumps below 1.35% of the supply. With fewer
+block's worst static drop at the slow corner is 1.37% on VDD and 1.54% on VSS
+(eco1_02), against a limit of 3% for the two levels together. Keep the
+cluster grid's own drop to the bumps below 1.46% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
 
@@ -309,20 +309,20 @@ functional mode, from the final netlist and its extracted parasitics.
 Release 1.1 gates the clocks of the SRAMs and of most register banks, as the
 specification describes in its section Clock gating.
 
-============================================ ============ ============ ============
-part (mW)                                    release 1.0  release 1.1  release 1.2
-============================================ ============ ============ ============
-macros, the specification's figures          48.0         48.0         48.0
-macros, SRAM Liberty                         47.8         14.5         14.5
-registers                                    13.3         5.9          6.0
-clock network                                5.8          2.6          2.6
-combinational                                6.4          7.1          6.6
-spare cells                                  none         none         0.003
-total                                        121.3        78.1         77.6
-============================================ ============ ============ ============
+============================================ ============ ============ ============ ============
+part (mW)                                    release 1.0  release 1.1  release 1.2  release 1.3
+============================================ ============ ============ ============ ============
+macros, the specification's figures          48.0         48.0         48.0         48.0
+macros, SRAM Liberty                         47.8         14.5         14.5         13.3
+registers                                    13.3         5.9          6.0          5.9
+clock network                                5.8          2.6          2.6          2.4
+combinational                                6.4          7.1          6.6          7.0
+spare cells                                  none         none         0.003        0.003
+total                                        121.3        78.1         77.6         76.6
+============================================ ============ ============ ============ ============
 
-Release 1.0 is route_07, release 1.1 is route_09 and release 1.2 is
-eco1_01. The spare cells draw only leakage. The SRAM Liberty of the
+Release 1.0 is route_07, release 1.1 is route_09, release 1.2 is eco1_01
+and release 1.3 is eco1_02. The spare cells draw only leakage. The SRAM Liberty of the
 kit charges clock energy on every edge of a macro's clock pin, and most of
 the saving comes from edges that the gates now stop. A compiled SRAM's own
 model may charge an idle edge less, so the SRAM part of the saving, 33.3 mW,
