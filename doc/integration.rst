@@ -283,7 +283,9 @@ models of the ECO's layout are handed off again.
 The released layout is that of ECO 1, which gates ``scan_out`` with
 ``scan_en`` through 16 spare AND2 cells of nine clusters, one for each
 chain. Its changes stand on the metal and via layers alone, and 1,124 spares
-stay free for later ECOs, 98 of them AND2 cells.
+stay free for later ECOs, 98 of them AND2 cells. The ECO routes 51 nets
+again, and the detailed router also rewires one neighbouring net, Z bank
+3's read data bit 16, so sign-off counts 52 nets whose wires changed.
 
 Supplies and IR drop
 --------------------

@@ -951,7 +951,8 @@ ECO 1 is the first. For each scan output it takes the free spare AND2 nearest
 the output's port buffer, puts the gate between the chain's last flop and
 that buffer, and reads ``scan_en`` from the nearest net of its buffer tree.
 On route_12 it uses 16 AND2 cells of nine clusters and routes 51 nets
-again.
+again. The detailed router also rewires one neighbouring net, so sign-off
+counts 52 nets whose wires changed.
 
 Counting
 ^^^^^^^^
