@@ -58,6 +58,12 @@ release_5   ff9f00a   GDS, ECO 1,      +35.5     0          +9.2 (FF)       1   
                       clean signoff
 drc_1_2     25055e5   GDS, ECO 1,      -         -          -               -         0     -
                       DRC draws
+route_12    d6de1cc   GDS, ECO,        +13.7     0          +6.0 (FF)       3         0     12,589
+                      sign-off
+eco1_02     50c379a   GDS, ECO 1,      +13.7     0          +6.5 (FF)       3         0     12,589
+                      views, sign-off
+spares_t    trial     GDS, ECO,        +4.4      -          -               56        0     -
+                      floorplan check
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -109,3 +115,10 @@ route_11 on, area includes the spare cells.
 drc_1_2.rst records drc_1_2, 21 draws of sign-off's DRC deck on the layout
 of ECO 1 (release 1.2), whose DRC figure is the detailed router's count after
 the ECO's route.
+release_1_3.rst records route_12, the base layout of release 1.3 on the RTL
+that culls blocks outside each triangle's box and mends the restore, credit
+and assertion faults, eco1_02, ECO 1 on it and the released layout, and
+spares_t, the trial that fixed the spare clusters in the spare step, whose
+WNS is the flow's estimate after its ECO stage and which failed the
+floorplan check's reach line. The overflow of route_12 and spares_t is that
+of the first global route.
