@@ -19,13 +19,15 @@ an input.
 Ports
 -----
 
-All ports are synchronous to ``clk``. Every port goes straight to or from a
-register, with only buffers between the pin and the register. The attribute
-bus has flops only. On the west edge the save area stands between the pins
-and the logic, so the west port registers and the credit register stand just
-east of it, and the budgets below include the wire across it. The south edge has no
-signal pins. Pins on the short edges alternate between M4 and M6, and pins on
-the north edge are on M5.
+All ports are synchronous to ``clk``. Every port but ``quad_ready`` and the
+scan ports goes straight to or from a register, with only buffers between the
+pin and the register. ``quad_ready`` drives the load enables of the east port
+registers through logic, and the section Scan describes the scan ports. The
+attribute bus has flops only. On the west edge the save area stands between
+the pins and the logic, so the west port registers and the credit register
+stand just east of it, and the budgets below include the wire across it. The
+south edge has no signal pins. Pins on the short edges alternate between M4
+and M6, and pins on the north edge are on M5.
 
 The budget of an input is the latest time after the clock edge at which the
 signal arrives at the pin. The budget of an output is the time that the
@@ -107,8 +109,9 @@ The engine offers a beat by raising ``quad_valid`` with the beat on
 beat). A beat is transferred at the edge that samples ``quad_valid`` and
 ``quad_ready`` both high. Once ``quad_valid`` is high, it stays high and
 ``quad_data`` stays steady until that edge. You may hold ``quad_ready`` low
-for as long as you need, except during a capture (see Preemption). Sample
-``quad_data`` only with ``quad_valid`` high.
+for as long as you need. During a capture this delays ``preempt_ack`` until
+every numbered beat is transferred. Sample ``quad_data`` only with
+``quad_valid`` high.
 
 Beats leave in the order of their sequence numbers, one number a beat, with
 no gap. Every beat holds the quads of one block of one primitive and at least
@@ -127,9 +130,10 @@ acknowledge every beat, and you may acknowledge in any cycle.
 
 The engine holds the last acknowledge that it accepted. An acknowledge is
 accepted when ``ack_seq`` lies between the held acknowledge and the last beat
-transferred, both included, counted modulo 2^16. Any other acknowledge is
-ignored. The held acknowledge stays as it was, nothing retires because of it,
-and ``ERROR.ack_range`` is set. An acknowledge equal to the held one is
+transferred, both included, counted modulo 2^16. A beat transferred at the
+edge that samples the acknowledge counts as transferred. Any other acknowledge
+is ignored. The held acknowledge stays as it was, nothing retires because of
+it, and ``ERROR.ack_range`` is set. An acknowledge equal to the held one is
 accepted and changes nothing. After reset, and after each capture, the held
 acknowledge and the last beat transferred are both the number just before the
 next beat (0xFFFF after reset), so until the next beat only that value is in
@@ -173,19 +177,24 @@ address   name          access fields
 0x0014    PRIM_COUNT    RO     primitives accepted since reset, wraps
 0x0018    QUAD_COUNT    RO     non-empty quad records sent since reset, wraps
 0x001C    REJECT_COUNT  RO     tiles rejected by the hierarchical Z test since reset, wraps
-0x0020    SAVED_COUNT   RO     live records held in the save area
+0x0020    SAVED_COUNT   RO     records saved by the last capture while ``STATUS.saved``
+                               is high, otherwise 0
 ========= ============= ====== ========================================================
 
-``STATUS.busy`` is high while setup holds a beat, any primitive is live in
-the store, or a freed credit is on its way to ``prim_credit``. It stays high
-for up to 6 cycles after the last acknowledge, so poll it rather than read it
-once. ``STATUS.preempt_pending`` is high while ``preempt_req`` is high
-and held back because a saved context waits for its restore, or a restore
-runs. ``STATUS.saved`` is high from the end of a capture until a restore ends,
-a discard or a reset. ``STATUS.capturing`` is high while a capture runs, from
-its start until ``preempt_ack`` falls. ``STATUS.restoring`` is high from a
-restore's start until its credits are returned, and ``STATUS.clearing`` while
-the hierarchical Z store is being cleared.
+Bits that the table does not list read 0 and ignore writes.
+
+``STATUS.busy`` is high while setup holds a beat, any primitive is live in the
+store, or a freed credit is on its way to ``prim_credit``. It stays high for
+up to 6 cycles after the last acknowledge, so poll it rather than read it
+once. It stays low during the start-up clear. Records that a restore reloads
+count as live from the end of the reload. ``STATUS.preempt_pending`` is high
+while ``preempt_req`` is high and held back because a saved context waits for
+its restore, or a restore runs. ``STATUS.saved`` is high from the end of a
+capture until a restore ends, a discard or a reset. ``STATUS.capturing`` is
+high while a capture runs, from its start until ``preempt_ack`` falls.
+``STATUS.restoring`` is high from a restore's start until its credits are
+returned, and ``STATUS.clearing`` while the hierarchical Z store is being
+cleared.
 
 ``PRIM_COUNT`` counts beats accepted at the west port and not records
 reloaded by a restore. ``QUAD_COUNT`` counts records transferred at the east
@@ -309,7 +318,9 @@ sender. Then read ``STATUS`` until ``saved`` is high and ``busy``,
 ``capturing`` and ``restoring`` are low. The engine accepts a restore written
 in that state, so clear the sender's count as you write the command. In any
 other state the engine refuses the restore, and the sender keeps its count, as
-Meeting cases says.
+Meeting cases says. The replay tests its tiles with ``CONTROL.depth_greater``
+as it stands, so write the preempted context's direction before
+``COMMAND.restore``.
 
 While the restore runs, ``prim_credit`` is zero and a beat that arrives is
 dropped and sets ``ERROR.beat_dropped``. The input closes a few cycles after

@@ -420,7 +420,10 @@ credits, and took them every 2.000 cycles at both sizes, in sign-off's bench
 check at 8 pixels a cycle and in a Verilator build of the same test at 16.
 On large triangles
 nearly every block is full and the quad output sends one beat a cycle, which
-gives a quad rate close to ``QUAD_LANES``.
+gives a quad rate close to ``QUAD_LANES``. The quad-rate target is stated for
+such triangles. The workload test measures it from the first beat to the last
+on two triangles that together cover the 512 by 512 window and a third that
+covers 59% of it. Triangles whose box is mostly empty fill fewer lanes.
 
 Preemption and replay
 ---------------------
