@@ -422,7 +422,7 @@ On large triangles
 nearly every block is full and the quad output sends one beat a cycle, which
 gives a quad rate close to ``QUAD_LANES``. The quad-rate target is stated for
 such triangles. The workload test measures it from the first beat to the last
-on two triangles that together cover the 512 by 512 window and a third that
+on two triangles that together cover the 512 x 512 window and a third that
 covers 59% of it. Triangles whose box is mostly empty fill fewer lanes.
 
 Preemption and replay
