@@ -114,10 +114,21 @@ foreach row $rows {
 set site_step [expr {round(0.054 * $dbu)}]
 set width_dbu [expr {int(ceil($cluster_width / 2.0 * $dbu / $site_step)) * $site_step}]
 
+# Collect the tap cells and end caps of each row
+# They are fixed before placement, and a fixed cluster must not overlap them.
+set fixed_at {}
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict lappend fixed_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
 # Find a free place for a cluster of two rows next to a point
-# A place must lie on two adjacent rows and keep 2 um clear of the ends of
-# every soft blockage, so no cluster stands in the mouth of a macro channel.
-proc free_place {x y rows rows_at blockages width_dbu row_step dbu} {
+# A place must lie on two adjacent rows, on their sites, clear of their tap
+# cells and end caps, and keep 2 um clear of the ends of every soft blockage,
+# so no cluster stands in the mouth of a macro channel. Beside the nearest
+# start, the starts just clear of each tap on either side are tried.
+proc free_place {x y rows rows_at fixed_at blockages width_dbu row_step site_step dbu} {
   set margin [expr {2 * $dbu}]
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
@@ -126,24 +137,50 @@ proc free_place {x y rows rows_at blockages width_dbu row_step dbu} {
   foreach lower $rows {
     lassign $lower lx0 ly0 lx1 ly1
     if {![dict exists $rows_at [expr {$ly0 + $row_step}]]} continue
+    set cy $ly0
+    if {abs($cy + $row_step - $py) >= $best_distance} continue
+    set taps {}
+    foreach row_y [list $ly0 [expr {$ly0 + $row_step}]] {
+      if {[dict exists $fixed_at $row_y]} {
+        lappend taps {*}[dict get $fixed_at $row_y]
+      }
+    }
     foreach upper [dict get $rows_at [expr {$ly0 + $row_step}]] {
       lassign $upper ux0 uy0 ux1 uy1
       set x0 [expr {max($lx0, $ux0)}]
       set x1 [expr {min($lx1, $ux1) - $width_dbu}]
       if {$x1 < $x0} continue
-      set cx [expr {min(max($px - $width_dbu / 2, $x0), $x1)}]
-      set cy $ly0
-      set clear 1
-      foreach blockage $blockages {
-        lassign $blockage bx0 by0 bx1 by1
-        if {$cx < $bx1 && $cx + $width_dbu > $bx0 && $cy < $by1 + $margin && $cy + 2 * $row_step > $by0 - $margin} {
-          set clear 0
-          break
-        }
+      set starts [list [expr {$px - $width_dbu / 2}]]
+      foreach tap $taps {
+        lassign $tap tx0 tx1
+        lappend starts $tx1 [expr {$tx0 - $width_dbu}]
       }
-      if {!$clear} continue
-      set distance [expr {abs($cx + $width_dbu / 2 - $px) + abs($cy + $row_step - $py)}]
-      if {$distance < $best_distance} {
+      foreach start $starts {
+        set cx [expr {min(max($start, $x0), $x1)}]
+        set cx [expr {$x0 + round(double($cx - $x0) / $site_step) * $site_step}]
+        if {$cx > $x1} {
+          set cx [expr {$cx - $site_step}]
+        }
+        if {$cx < $x0} continue
+        set distance [expr {abs($cx + $width_dbu / 2 - $px) + abs($cy + $row_step - $py)}]
+        if {$distance >= $best_distance} continue
+        set clear 1
+        foreach tap $taps {
+          lassign $tap tx0 tx1
+          if {$cx < $tx1 && $cx + $width_dbu > $tx0} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        foreach blockage $blockages {
+          lassign $blockage bx0 by0 bx1 by1
+          if {$cx < $bx1 && $cx + $width_dbu > $bx0 && $cy < $by1 + $margin && $cy + 2 * $row_step > $by0 - $margin} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
         set best_distance $distance
         set best [list $cx $cy [lindex $lower 4] [lindex $upper 4]]
       }
@@ -156,7 +193,7 @@ proc free_place {x y rows rows_at blockages width_dbu row_step dbu} {
 set places {}
 foreach candidate $candidates {
   lassign $candidate x y origin
-  set place [free_place $x $y $rows $rows_at $blockages $width_dbu $row_step $dbu]
+  set place [free_place $x $y $rows $rows_at $fixed_at $blockages $width_dbu $row_step $site_step $dbu]
   if {$place eq ""} {
     error "spares: no free place near $x $y"
   }
@@ -174,8 +211,9 @@ foreach candidate $candidates {
 }
 
 # Build each cluster
-# Every input, flop clocks included, is tied low, and every output is left
-# open. The flops stay off the clock tree, so they add no sink and no clock
+# Each cluster stands on free sites and is fixed, so that no later placement
+# step moves or spreads it. Every input, flop clocks included, is tied low,
+# and every output is left open. The flops stay off the clock tree, so they add no sink and no clock
 # power. An ECO that uses one moves its clock pin onto the nearest leaf net.
 set index 0
 set origins {}
@@ -199,20 +237,22 @@ foreach place $places {
     }
   }
 
-  # Lay the cells out on two rows, the flops first
-  set x $cx
-  set row 0
+  # Lay the cells out on two rows, widest first
+  # Each cell goes on the lower row while it fits there, so both rows stay
+  # within the cluster's width.
+  set next_x [list $cx $cx]
   foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells] {
     set width [[$inst getMaster] getWidth]
-    if {$x + $width > $cx + $width_dbu && $row == 0} {
-      set x $cx
-      set row 1
+    set row [expr {[lindex $next_x 0] + $width <= $cx + $width_dbu ? 0 : 1}]
+    set x [lindex $next_x $row]
+    if {$x + $width > $cx + $width_dbu} {
+      error "spares: $prefix overruns its place on the upper row"
     }
     $inst setOrient [expr {$row == 0 ? $lower_orient : $upper_orient}]
     $inst setLocation $x [expr {$cy + $row * $row_step}]
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
-    set x [expr {$x + $width}]
+    lset next_x $row [expr {$x + $width}]
   }
   $tie_net setDoNotTouch 1
   incr index
