@@ -144,7 +144,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend drivers [list $chain $port $input [pin_center $input]]
 }
 
-# Pair scan outputs with spares, nearest pair first
+# Pair scan outputs with spares, keeping the longest pair short
+# The longest distance is the smallest for which every scan output finds its
+# own spare. Nearest-first pairing left one output 47.1 um from its gate on
+# release 1.2's layout, where this bound was 29.5 um.
 set pairs {}
 foreach entry $drivers {
   lassign $entry chain port buffer_input place
@@ -152,14 +155,61 @@ foreach entry $drivers {
     lappend pairs [list [distance $place [pin_center [$spare findITerm Y]]] $chain $spare]
   }
 }
-set assigned [dict create]
-set used [dict create]
-foreach pair [lsort -real -index 0 $pairs] {
-  lassign $pair length chain spare
-  if {[dict exists $assigned $chain] || [dict exists $used [$spare getName]]} continue
-  dict set assigned $chain [list $spare $length]
-  dict set used [$spare getName] $chain
+set pairs [lsort -real -index 0 $pairs]
+
+# Match every output within a bound, trying each output's nearest spares first
+proc augment {chain bound visited_name owner_name partner_name} {
+  upvar 1 $visited_name visited $owner_name owner $partner_name partner
+  foreach option [dict get $::pair_options $chain] {
+    lassign $option length spare
+    if {$length > $bound} break
+    if {[dict exists $visited $spare]} continue
+    dict set visited $spare 1
+    if {![dict exists $owner $spare]
+        || [augment [dict get $owner $spare] $bound visited owner partner]} {
+      dict set owner $spare $chain
+      dict set partner $chain [list $spare $length]
+      return 1
+    }
+  }
+  return 0
 }
+proc match_within {bound chains} {
+  set owner [dict create]
+  set partner [dict create]
+  foreach chain $chains {
+    set visited [dict create]
+    if {![augment $chain $bound visited owner partner]} {
+      return {}
+    }
+  }
+  return $partner
+}
+
+set ::pair_options [dict create]
+foreach pair $pairs {
+  lassign $pair length chain spare
+  dict lappend ::pair_options $chain [list $length $spare]
+}
+set chains [lmap entry $drivers { lindex $entry 0 }]
+set bounds [lsort -real -unique [lmap pair $pairs { lindex $pair 0 }]]
+set low 0
+set high [expr {[llength $bounds] - 1}]
+set assigned [match_within [lindex $bounds $high] $chains]
+if {[dict size $assigned] != [llength $chains]} {
+  error "eco1: no spare for every scan output"
+}
+while {$low < $high} {
+  set middle [expr {($low + $high) / 2}]
+  set trial [match_within [lindex $bounds $middle] $chains]
+  if {[dict size $trial] == [llength $chains]} {
+    set high $middle
+    set assigned $trial
+  } else {
+    set low [expr {$middle + 1}]
+  }
+}
+puts [format "eco1: every scan output paired within %.1f um of its gate" [lindex $bounds $high]]
 
 # Collect the nets of the scan_en tree
 # The walk follows buffers only, so every net found carries scan_en at its
