@@ -202,9 +202,126 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# Find the register clock pins below a clock net
+# Walks down through buffers, inverters and clock gates.
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+        continue
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $pins
+}
+
+# Give the center of an instance in database units
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Take padding out of late branches
+# The tree builder pads a branch that it finds early with buffers of fanout
+# one beside each other. After routing, the west port registers, so padded,
+# came out 30 to 36 ps after the registers' mean and were the latest of the
+# block, once at 301.3 ps against the 300 ps insertion limit. Each round
+# removes the padding buffer whose registers are latest on average, while
+# they are more than the allowance after the mean of all registers. A padding
+# buffer stands within 10 um of its driver and of its one load, so no buffer
+# of a long wire is taken out.
+set padding_allowance 15.0
+set padding_reach [expr {10 * $micron}]
+set all_clock_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[string match spare_* $name]} continue
+  if {![string match SDFH* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} continue
+  lappend all_clock_pins $pin
+}
+for {set round 1} {$round <= 8} {incr round} {
+  set mean [mean_arrival $all_clock_pins]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} continue
+    set loads [lmap iterm [$output_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} continue
+    set load_inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|ICG)} [[$load_inst getMaster] getName]]} continue
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [inst_center $inst] x y
+    lassign [inst_center $driver] driver_x driver_y
+    lassign [inst_center $load_inst] load_x load_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $padding_reach
+        || abs($x - $load_x) + abs($y - $load_y) > $padding_reach} continue
+    set pins [registers_below $output_net]
+    if {[llength $pins] == 0} continue
+    set excess [expr {[mean_arrival $pins] - $mean}]
+    if {$excess > $padding_allowance && ($best eq "" || $excess > [lindex $best 1])} {
+      set best [list $inst $excess [llength $pins]]
+    }
+  }
+  if {$best eq ""} break
+  lassign $best inst excess count
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set load [lindex [lmap iterm [$output_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+  puts [format "clock repair: round %d, %s removed, its %d registers at %+.1f ps from the mean %.1f ps" \
+    $round [$inst getName] $count $excess $mean]
+  $load disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  $load connect $input_net
+  estimate_parasitics -placement
+}
+
 # Report the tree before repair
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Hold every port's own net as it stands
+# Each port meets a buffer, which placement's repair left there. The repair
+# below otherwise moved a gate of the east port's load enables onto the net of
+# quad_ready, past its buffer, and sign-off fails a port that meets logic. The
+# nets stay held through the later repair steps.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      error "clock repair: port [$bterm getName] meets [[$iterm getInst] getName] with no buffer"
+    }
+  }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "clock repair: $held_ports port nets held"
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
