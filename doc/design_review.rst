@@ -29,7 +29,9 @@ reviewed by the same method from the scripts, the documents and the outputs
 of route_11 and eco1_01, without running a flow, and rows E-1 to E-11 give
 what that review found. It found no fault in ECO 1's function. Rows E-12
 and E-13 come from comparing route_11's placed and final DEFs while the
-floorplan check was brought to row E-10's fix.
+floorplan check was brought to row E-10's fix. Rows E-14 and E-15 come from
+the own checks and a sign-off run of the first layout with fixed spare
+clusters, which release 1.4 replaced.
 
 The last column names what covers each row. A ``+test=`` name is a run of
 the top-level testbench. The message model and the retire and capture model
@@ -545,9 +547,10 @@ so far says so.
        which leaves ``scan_out[10]`` 47.1 um from its gate. An assignment
        that minimizes the longest distance keeps all 16 within 29.5 um.
      - low
-     - Open. The longest wire has 134.7 ps of slew at SS, inside the limit,
-       and a change of the assignment would be a new ECO layout.
-     - The ECO stage's report of each gate's distance and the shift timing.
+     - ECO 1 now takes the smallest bound within which every scan output
+       finds a spare of its own. On route_13 the longest pair is 27.7 um.
+     - The ECO stage's report of each gate's distance and the shift timing
+       of eco1_03.
    * - E-7
      - The interface guide gave no chain length and did not say which chains
        invert, so the expected scan stream could not be written from it.
@@ -599,18 +602,12 @@ so far says so.
        and ``spare_003`` and ``spare_004`` by 12 to 15 um, each moving as a
        whole.
      - low
-     - Open. The spare-cell figures of the specification and the floorplan
-       check's reach come from the final layout, so they stand. On
-       route_12, the base layout of release 1.3, detailed placement spread
-       ``spare_002`` over 1.1 x 5.4 um, so the floorplan check fails its
-       spare_clusters line on both levels of release 1.3. A trial that put
-       the clusters on free sites in the spare step, clear of taps and
-       station regions, and fixed them, kept every cluster whole but lost
-       one cluster to the 8 um rule and left a cell 47.2 um from a cluster,
-       so it failed the reach line and was not taken. The spare step's
-       candidates need revising before the clusters can be fixed.
-     - The floorplan check on the final layout, which measures the reach
-       where the clusters stand, and which fails on route_12 and eco1_02.
+     - The spare step now puts each cluster on the sites of its two rows,
+       clear of their tap cells, fills both rows within the cluster's width
+       and fixes the cells, so no later step moves them. The candidates and
+       the 8 um rule are unchanged and the same 57 clusters come out. On
+       route_13 and eco1_03 the floorplan check passes both spare lines.
+     - The floorplan check on the final layouts of release 1.4.
    * - E-13
      - The placement step's comment says that repair buffers join no
        group, but the repair steps put a new buffer into its driver's
@@ -623,3 +620,25 @@ so far says so.
        them out of the groups after each repair or say in the comment and
        the specification that they stay.
      - Nothing so far.
+   * - E-14
+     - The repair after the clock tree moved a gate of the east port's
+       load enables onto the net of ``quad_ready``, past the port's
+       buffer. Sign-off's electrical check failed the port, which met
+       logic with no buffer.
+     - medium
+     - Every port net is held before that repair, and the step stops if a
+       port already meets logic. Release 1.3's layout had kept the buffer
+       by chance.
+     - Sign-off's electrical check of route_13 and eco1_03.
+   * - E-15
+     - The tree builder pads an early branch with buffers of fanout one,
+       and after routing the padded west port registers came 30 to 36 ps
+       after the registers' mean, the latest of the block. With the spare
+       clusters fixed they reached 301.3 ps, over the 300 ps insertion
+       limit, so the clock report failed.
+     - medium
+     - After the tree, the layout removes padding buffers above a branch
+       more than 15 ps after the mean. On route_13 one buffer went, the
+       insertion delay is 288.2 ps and every port register lies within
+       17.9 ps of the mean.
+     - The clock report of route_13 and eco1_03.

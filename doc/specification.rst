@@ -671,6 +671,16 @@ allowance is 20 ps rather than half a level because a gate that moves up
 loads a net higher in the tree, which delays the other gates on it. The gates
 are ICGx3 cells of the LVT library, like the rest of the tree.
 
+The tree builder pads a branch that it finds early with buffers of fanout one
+placed side by side, and after routing the west port registers, so padded,
+came 30 to 36 ps after the registers' mean and set the insertion delay. Once
+the SRAM gates are balanced, the layout therefore removes a padding buffer,
+one that stands within 10 um of its driver and of its load, above the branch
+whose registers are latest on average, and repeats this while a branch lies
+more than 15 ps after the mean of all registers. On route_13 it removed one
+buffer above 370 west port registers, 29.9 ps late by the placement's
+estimate.
+
 Floorplan
 ---------
 
@@ -859,8 +869,8 @@ A cluster is 4.32 um wide on two rows and takes 2.33 um2. Its cells are
 named ``spare_CLUSTER_KIND_INDEX`` and its tie cell ``spare_CLUSTER_tie``,
 which drives the net ``spare_CLUSTER_low``. Every input of the cluster,
 the flops' clock pins included, is on that net, and every output is open.
-The spares and their tie nets are ``dont_touch``, so no repair step resizes,
-moves or removes them. An ECO finds its spares by query, by cell, by the
+The spares and their tie nets are ``dont_touch`` and the spares are fixed,
+so no repair or placement step resizes, moves or removes them. An ECO finds its spares by query, by cell, by the
 ``spare_`` prefix and by inputs that are still tied.
 
 Placement
@@ -872,15 +882,18 @@ step puts a grid point every 25 um along three bands at 17%, 50% and 83% of
 the core's height, which leaves no point of the core more than 20 um from a
 grid point. A grid point over a macro moves to the nearest two free rows
 that keep 2 um clear of the ends of every channel blockage, and a point
-within 8 um of a cluster already placed is dropped. Before the grid, the
+within 8 um of a cluster already placed is dropped. A cluster stands on the
+sites of its two rows, clear of their tap cells, and where a tap is in the
+way it moves along the rows to the nearest start beside the tap. Both rows
+are filled within the cluster's width, widest cells first. Before the grid, the
 step puts clusters beside each end's port registers, on the three bands of
 the west and east station columns, and one every 12 um along the north
 edge's pins, where the scan outputs and the register interface leave, so
 that test and control fixes find their spares next to the pins.
 
 The flow settings give the number of clusters (``SPARE_CLUSTERS``), and the
-step fails when it places another number. The base layout route_12 of
-release 1.3 has the clusters below, shown in the map, where the nine red
+step fails when it places another number. The base layout route_13 of
+release 1.4 has the clusters below, shown in the map, where the nine red
 clusters hold the spares that ECO 1 uses.
 
 =================================== =========================
@@ -890,30 +903,25 @@ clusters at the grid                46
 clusters by the west port registers 2
 clusters by the east port registers 3
 clusters along the north pins       6
-clusters in all                     57, 39 in the north half
+clusters in all                     57, 37 in the north half
 spare cells                         1,140
 spare area                          133.0 um2, 1.05% of the
-                                    12,658 um2 of standard cells
-farthest cell in open rows          34.2 um from a cluster
-farthest cell between macros        50.9 um from a cluster
+                                    12,640 um2 of standard cells
+farthest cell in open rows          20.4 um from a cluster
+farthest cell between macros        49.1 um from a cluster
 =================================== =========================
 
-Of the three clusters that the step places for the east port registers,
-``spare_002`` stands 21 um west of the east column, so the floorplan check
-counts two there. The west column's south band has no cluster, and its
-southmost port register lies 50.6 um from a cluster, inside the 55 um that
-the check allows between macros. Distances are straight lines between the
-centres of a cell and of a cluster, while an ECO's wires run along x and y.
+The three clusters of the east port registers stand in the east column.
+The west column's south band lies between the save area and the store, so
+its candidate moves north to the same place as the middle band's, and the
+column has two clusters. Its southmost port register lies 49.0 um from a
+cluster, inside the 55 um that the check allows between macros. Distances
+are straight lines between the centres of a cell and of a cluster, while an
+ECO's wires run along x and y.
 
-Detailed placement still moves the spares, and on route_12 it spread
-``spare_002`` over 1.1 x 5.4 um, more than the 5 um height that the
-floorplan check allows a cluster. Its 20 cells are all there, but the
-check's count of whole clusters fails on both levels of release 1.3, as row
-E-12 of the design review records.
+.. figure:: ../runs/release_1_4_spares.png
 
-.. figure:: ../runs/release_1_3_spares.png
-
-   Spare-cell clusters of release 1.3, each marked by a dot. The red ones
+   Spare-cell clusters of release 1.4, each marked by a dot. The red ones
    hold the AND2 cells that ECO 1 wired to ``scan_out``.
 
 No cluster stands in a macro channel or in the 2 um gap between the save
@@ -934,8 +942,8 @@ steps. On the tree, the 114 spare flops would also add sinks all
 along the strip, with their clock power and skew, to a tree whose insertion
 delay stands close to its limit, for flops that may never be used. An ECO
 that uses a spare flop moves its clock pin from the tie net onto the nearest
-leaf net of the tree that is not behind a clock gate, on metal. Of the 443
-leaf nets of route_12, 338 lie behind one of the 49 gates, and a flop on one
+leaf net of the tree that is not behind a clock gate, on metal. Of the 444
+leaf nets of route_13, 338 lie behind one of the 49 gates, and a flop on one
 of those sees edges only while that gate is open. Use a gated leaf only where the new
 flop loads under that gate's enable anyway, and name the gate in the ECO's
 record. That adds a sink to the tree, so the ECO's
