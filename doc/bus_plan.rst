@@ -11,11 +11,14 @@ width, its stations, the layers of its routed wires, and the delay of every
 routed segment between two stations, taken from extracted parasitics and
 compared with the 943 ps period.
 
-The figures in this plan come from eco1_02, the released layout of release
-1.3. It is ECO 1 on the base layout route_12, and ECO 1 changes only metal
+The figures in this plan come from eco1_03, the released layout of release
+1.4. It is ECO 1 on the base layout route_13, and ECO 1 changes only metal
 and vias. The base layout keeps the outline, the pins and their order, the
-macros with their orientations and the station columns of release 1.2, and
-it carries the RTL of release 1.3. ``make bus-report`` regenerates the bus
+macros with their orientations, the station columns and the RTL of release
+1.3. Its spare clusters stand fixed on free sites, its clock tree loses
+padding buffers above late branches once it is built, and its port nets are
+held before the repair that follows the tree, so its placement and routing
+differ from release 1.3's. ``make bus-report`` regenerates the bus
 figures from the final layout of ECO 1 with its extracted parasitics, and
 the shift figures come from ECO 1's shift timing of the same layout.
 
@@ -32,23 +35,23 @@ the bus at the slow corner.
 ============================= ================= ========= ========== ============
 bus                           width (bits)      stations  span (um)  worst slack
 ============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +180.3 ps
-tile bus                      428, then 319     5         146.2      +17.6 ps
-record bus                    411               4         80.6       +177.9 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +93.7 ps
-save-area bus                 256               6         398.4      +89.2 ps
-register distribution         3 out, 30 back    7 + pins  86.9       +152.4 ps
-primitive input               257               2 + pins  102.4      +32.8 ps
-quad bus                      257               4 + pins  82.0       +189.0 ps
+attribute pipe                128               4 + pins  539.4      +164.6 ps
+tile bus                      428, then 319     5         146.2      +20.6 ps
+record bus                    411               4         80.6       +150.0 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +87.8 ps
+save-area bus                 256               6         398.4      +58.8 ps
+register distribution         3 out, 30 back    7 + pins  86.9       +137.2 ps
+primitive input               257               2 + pins  102.3      +36.7 ps
+quad bus                      257               4 + pins  82.0       +196.9 ps
 ============================= ================= ========= ========== ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
 members reach further, as the sections below show. The worst setup slack of
-the whole layout in the same session is +6.5 ps. That is less than the slack
-of any bus segment, so the worst path of the layout lies outside the buses
-of this plan. The least slack of a bus segment is +17.6 ps, on the tile bus
-from the Z read to the Z test.
+the whole layout in the same session is +12.6 ps. That is less than the
+slack of any bus segment, so the worst path of the layout lies outside the
+buses of this plan. The least slack of a bus segment is +20.6 ps, on the
+tile bus from the walker to the Z read.
 
 Station columns
 ^^^^^^^^^^^^^^^
@@ -59,7 +62,7 @@ A column keeps its registers inside it but does not keep other cells out,
 and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
-below are those that the flow printed when it placed route_12.
+below are those that the flow printed when it placed route_13.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
@@ -119,21 +122,21 @@ repeaters, mostly on M4 and M6, and takes at most about half the period.
 station        edge  registers                  members x (um)
 ============== ===== ========================== ======= ==========================
 west pins            ``attr_in``                128     0.0
-stage 1        0     ``u_attr_pipe.stage1``     128     57.6 (53.9 to 60.4)
+stage 1        0     ``u_attr_pipe.stage1``     128     57.7 (53.9 to 60.4)
 stage 2        1     ``u_attr_pipe.stage2``     128     180.6 (176.9 to 183.5)
-stage 3        2     ``u_attr_pipe.stage3``     128     361.2 (358.3 to 362.6)
-stage 4        3     ``u_attr_pipe.stage4``     128     525.4 (523.2 to 527.4)
+stage 3        2     ``u_attr_pipe.stage3``     128     361.2 (357.8 to 362.6)
+stage 4        3     ``u_attr_pipe.stage4``     128     525.3 (523.2 to 527.4)
 east pins      4     ``attr_out``               128     539.4
 ============== ===== ========================== ======= ==========================
 
 =================== ========== ====== ========== =============== ======================================
 segment             delay (ps) share  slack (ps) wire, repeaters layers
 =================== ========== ====== ========== =============== ======================================
-west pins, stage 1  283.8      30%    +180.3     14.2, 269.6     M6 32%, M4 26%, M2 15%, M5 15%
-stage 1, stage 2    323.4      34%    +524.9     19.5, 184.0     M6 47%, M4 45%
-stage 2, stage 3    416.2      44%    +409.6     36.7, 281.3     M4 65%, M6 18%, M2 14%
-stage 3, stage 4    346.0      37%    +505.8     19.2, 228.6     M4 69%, M2 16%, M6 12%
-stage 4, east pins  153.9      16%    +346.1     3.3, 75.5       M4 62%, M6 17%, M3 10%
+west pins, stage 1  280.4      30%    +164.6     25.4, 255.0     M6 32%, M4 26%, M5 15%, M2 14%
+stage 1, stage 2    339.9      36%    +510.4     18.4, 211.2     M4 45%, M6 44%
+stage 2, stage 3    411.3      44%    +421.7     32.6, 274.0     M4 66%, M6 18%, M2 13%
+stage 3, stage 4    366.8      39%    +497.7     23.2, 241.8     M4 68%, M2 15%, M6 15%
+stage 4, east pins  153.0      16%    +346.4     3.9, 72.2       M4 56%, M6 22%, M2 10%, M3 10%
 =================== ========== ====== ========== =============== ======================================
 
 The slack of the first segment is measured against the 420 ps input budget
@@ -153,26 +156,26 @@ station.
 ============== ===== ============================================== ======= ==========================
 station        edge  registers                                      members x (um)
 ============== ===== ============================================== ======= ==========================
-walker         6     ``u_walker.group``                             413     178.1 (140.9 to 275.0)
-Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        450     208.9 (152.5 to 322.0)
-Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     261.7 (169.5 to 336.0)
+walker         6     ``u_walker.group``                             413     178.1 (141.6 to 274.8)
+Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        450     209.0 (152.8 to 322.9)
+Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     261.7 (169.5 to 345.5)
                      forward_word``
-tile station   9     ``u_hiz.tiles``                                300     282.4 (211.1 to 333.3)
-tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   324.3 (251.0 to 412.7)
+tile station   9     ``u_hiz.tiles``                                300     282.4 (210.9 to 333.2)
+tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   324.3 (251.0 to 412.5)
 ============== ===== ============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-walker, Z read (estimate)      850.8      90%    +20.0      8.5, 46.6       M4 47%, M3 16%, M6 16%, M2 13%
-Z read, Z test (estimate)      863.5      92%    +17.6      7.9, 86.0       M4 37%, M6 24%, M3 16%, M2 13%
-Z test, tile station           347.0      37%    +517.3     5.5, 208.0      M4 47%, M2 26%, M3 21%
-tile station, tile queue       790.6      84%    +73.1      26.5, 112.6     M4 31%, M3 25%, M6 21%, M2 14%
+walker, Z read (estimate)      853.3      90%    +20.6      7.2, 99.3       M4 47%, M6 18%, M3 16%, M2 12%
+Z read, Z test (estimate)      852.3      90%    +23.1      7.3, 61.1       M4 35%, M6 25%, M3 16%, M2 13%
+Z test, tile station           348.1      37%    +511.6     6.2, 206.7      M4 50%, M2 24%, M3 19%
+tile station, tile queue       795.0      84%    +72.8      26.2, 129.0     M4 33%, M3 25%, M6 19%, M2 14%
 ============================== ========== ====== ========== =============== ======================================
 
 The first segment holds the tile classification and the box's block masks,
 and the second the Z test. They are mostly logic and keep the least slack of
-every bus, the second the least and the first the second least. The worst
+every bus, the first the least and the second the second least. The worst
 path of the first runs from ``u_walker.group`` to ``u_hiz.s7_zmax``, and that
 of the second from ``u_hiz.s7_group`` to ``u_hiz.s8_group``.
 
@@ -188,20 +191,20 @@ macros face each other across a channel, so their pins lie at 90.3 and
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
-setup          4     ``u_setup.record``                              411     114.9 (69.9 to 157.0)
+setup          4     ``u_setup.record``                              411     114.9 (69.7 to 157.0)
 store          5     ``u_prim_store.u_sram_0``, ``u_sram_1``         2       96.0 (90.3 to 101.8)
-offer          5     ``u_prim_store.walk_record``                    396     156.7 (99.3 to 206.2)
-walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     589     176.6 (140.4 to 275.0)
+offer          5     ``u_prim_store.walk_record``                    396     156.8 (99.2 to 206.2)
+walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     589     176.6 (140.4 to 274.8)
                      ``start_*``
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-setup, store (estimate)        465.3      49%    +386.3     23.4, 230.6     M5 31%, M4 20%, M6 18%, M3 14%, M7 11%
-setup, offer                   401.7      43%    +448.4     19.8, 204.5     M4 39%, M6 23%, M5 15%, M3 10%
-store, offer (estimate)        442.7      47%    +395.7     32.5, 75.8      M4 26%, M5 22%, M6 20%, M3 15%, M2 10%
-offer, walker                  691.7      73%    +177.9     10.2, 51.1      M4 52%, M3 17%, M2 16%
+setup, store (estimate)        434.1      46%    +407.6     22.7, 201.7     M5 31%, M4 21%, M6 18%, M3 15%, M7 10%
+setup, offer                   427.3      45%    +411.4     18.3, 201.7     M4 37%, M6 25%, M5 15%, M3 10%
+store, offer (estimate)        447.6      47%    +375.0     45.7, 72.8      M4 25%, M5 22%, M6 22%, M3 14%
+offer, walker                  711.5      75%    +150.0     13.0, 50.4      M4 51%, M2 17%, M3 17%, M6 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Acknowledge-to-credit return
@@ -217,7 +220,7 @@ The acknowledge port registers stand in the east column. The credit register
 stands in the west column with the first attribute stage, as the
 specification places it. The middle station lies east of the strip's middle
 and the free count west of it. The longest hop, about 185 um, runs from the
-free count to the credit register and takes 37% of the period. The compare,
+free count to the credit register and takes 40% of the period. The compare,
 which is mostly logic, keeps the least slack of the return.
 
 ============== ===== ================================================= ======= ==========================
@@ -225,22 +228,22 @@ station        edge  registers                                         members x
 ============== ===== ================================================= ======= ==========================
 east pins            ``ack_valid``, ``ack_seq``                        17      539.4
 ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      527.9 (523.3 to 531.7)
-compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      436.2 (415.1 to 459.1)
-middle         2     ``u_quad_out.retire_count``                       7       341.4 (272.7 to 354.2)
-free count     3     ``u_prim_store.credit_grant``                     7       245.3 (244.4 to 246.6)
-credit port    4     ``u_prim_in.prim_credit``                         7       60.3 (60.1 to 60.4)
+compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      436.3 (414.8 to 458.8)
+middle         2     ``u_quad_out.retire_count``                       7       341.4 (273.4 to 354.3)
+free count     3     ``u_prim_store.credit_grant``                     7       245.3 (244.5 to 246.6)
+credit port    4     ``u_prim_in.prim_credit``                         7       60.2 (60.0 to 60.4)
 west pins            ``prim_credit``                                   7       0.0
 ============== ===== ================================================= ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-east pins, ack port            234.0      25%    +168.8     18.1, 215.9     M6 71%, M4 15%
-ack port, compare              762.3      81%    +93.7      13.0, 169.3     M3 40%, M4 24%, M2 23%
-compare, middle                699.1      74%    +180.8     8.7, 114.9      M4 40%, M6 33%, M3 16%, M2 10%
-middle, free count             335.6      36%    +549.4     25.5, 137.5     M4 67%, M6 16%
-free count, credit port        350.4      37%    +504.3     44.2, 150.8     M4 51%, M6 34%, M2 10%
-credit port, west pins         349.4      37%    +165.3     35.2, 216.0     M6 31%, M5 22%, M3 18%, M4 16%, M7 10%
+east pins, ack port            191.1      20%    +203.4     17.7, 173.4     M6 68%, M4 18%
+ack port, compare              768.0      81%    +87.8      13.1, 117.5     M3 31%, M2 19%, M4 19%, M6 17%
+compare, middle                664.6      70%    +197.1     8.1, 103.8      M6 51%, M4 20%, M3 19%
+middle, free count             327.5      35%    +557.6     11.9, 157.5     M4 66%, M6 11%, M2 10%, M3 10%
+free count, credit port        374.0      40%    +475.1     44.0, 165.0     M4 44%, M6 41%, M2 11%
+credit port, west pins         358.0      38%    +162.5     29.6, 228.3     M6 26%, M5 24%, M4 21%, M7 15%, M3 10%
 ============================== ========== ====== ========== =============== ======================================
 
 Save-area bus
@@ -264,26 +267,26 @@ the macros. Each of these crosses to the save area in one cycle.
 station        edge  registers                                                   members x (um)
 ============== ===== =========================================================== ======= ==========================
 store                ``u_prim_store.u_sram_0``, ``u_sram_1``                     2       96.0 (90.3 to 101.8)
-copy                 ``u_ctx.copy_record``                                       411     94.2 (2.5 to 149.1)
-sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      228.3 (199.3 to 278.6)
+copy                 ``u_ctx.copy_record``                                       411     94.3 (1.9 to 149.2)
+sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      228.3 (199.2 to 278.8)
                      slots
-checkpoint           the replay window macros and the retire table registers     2,194   428.5 (153.2 to 503.8)
+checkpoint           the replay window macros and the retire table registers     2,194   428.5 (153.1 to 503.8)
                      of ``u_quad_out``, with the sequence numbers in
                      ``u_quad_out.g_slot_group[g]``
 save area            ``u_ctx.u_sram_0``, ``u_sram_1``                            2       30.1 (25.8 to 34.4)
-reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     411     73.9 (1.9 to 143.1)
+reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     411     73.9 (1.9 to 143.3)
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
 segment                            delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             314.5      33%    +550.8     74.7, 0.0       M5 30%, M3 20%, M4 15%, M6 14%, M2 10%, M7 10%
-copy, save area (estimate)         546.9      58%    +312.0     30.3, 320.6     M6 38%, M4 23%, M5 16%
-sequencer, save area (estimate)    697.6      74%    +144.8     76.7, 401.5     M6 42%, M4 18%, M5 18%
-sequencer, store (estimate)        667.2      71%    +169.8     46.7, 151.9     M6 61%, M4 21%
-checkpoint, save area (estimate)   770.6      82%    +89.2      57.4, 228.2     M6 65%, M7 19%
-save area, reload (estimate)       508.8      54%    +358.4     43.8, 150.0     M6 45%, M5 27%, M4 13%
-reload, store (estimate)           601.0      64%    +253.8     29.6, 289.3     M6 36%, M5 24%, M4 14%, M3 11%
+store, copy (estimate)             310.8      33%    +533.7     71.0, 0.0       M5 30%, M3 19%, M4 15%, M6 15%, M7 11%, M2 10%
+copy, save area (estimate)         593.1      63%    +271.6     22.7, 361.5     M6 39%, M4 20%, M5 13%, M7 10%
+sequencer, save area (estimate)    737.8      78%    +110.1     68.1, 411.3     M6 46%, M4 14%, M5 14%, M7 13%
+sequencer, store (estimate)        646.3      69%    +201.9     41.1, 146.5     M6 69%, M4 17%
+checkpoint, save area (estimate)   802.6      85%    +58.8      54.2, 245.6     M6 61%, M7 23%
+save area, reload (estimate)       498.6      53%    +373.4     61.4, 126.5     M6 44%, M5 28%, M4 14%
+reload, store (estimate)           551.1      58%    +303.9     29.3, 255.1     M6 35%, M5 25%, M4 15%, M3 12%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
@@ -291,7 +294,7 @@ one cycle from ``u_quad_out.head`` in the quad output to the write data of
 ``u_ctx.u_sram_0`` at the west end.
 
 The bus has no station beside the macros, and none is planned. The header
-segment keeps 89.2 ps, 9.5% of the period. On route_10, the trial that held
+segment keeps 58.8 ps, 6.2% of the period. On route_10, the trial that held
 the west port registers, it kept +24.6 to +60.4 ps at global routing over
 five placer seeds (run record "West end of the strip"). A station would cost
 a cycle for each copy word and reload read and a change of the RTL. Row RC-7
@@ -317,32 +320,33 @@ the event sources, which are spread over most of the strip.
 station        edge  registers                                                    members x (um)
 ============== ===== ============================================================ ======= ==========================
 north pins           ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``      50      273.2 (261.1 to 285.1)
-request        0     ``u_regs.request*``                                          21      271.2 (265.0 to 284.9)
-control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       284.9 (284.5 to 285.3)
-Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     261.5 (169.5 to 336.0)
+request        0     ``u_regs.request*``                                          21      271.1 (265.0 to 285.2)
+control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       284.7 (284.1 to 285.3)
+Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     261.5 (169.5 to 345.5)
                      ``u_hiz.tiles_rejected``
-sequencer            ``u_ctx`` phase, saved state and restore registers           35      246.7 (202.7 to 290.4)
-sources              status and event registers of setup, input, store, Z,        57      207.2 (59.4 to 456.4)
+sequencer            ``u_ctx`` phase, saved state and restore registers           35      246.5 (202.3 to 290.1)
+sources              status and event registers of setup, input, store, Z,        57      207.1 (59.5 to 456.4)
                      quad output and sequencer
-samples              ``u_regs`` status, count and event samples                   30      290.4 (283.4 to 299.7)
-read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      294.1 (286.4 to 301.2)
+samples              ``u_regs`` status, count and event samples                   30      290.5 (284.1 to 299.9)
+read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      294.1 (286.7 to 301.2)
 north pins           ``reg_ack``, ``reg_rdata``                                   33      293.2 (285.6 to 300.9)
 ============== ===== ============================================================ ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
 segment                            delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-north pins, request                202.8      22%    +152.4     5.6, 197.1      M3 34%, M4 33%, M2 27%
-request, control                   440.0      47%    +430.0     5.9, 0.0        M3 48%, M4 28%, M5 14%, M2 10%
-control, Z banks (estimate)        688.7      73%    +153.3     24.2, 361.7     M5 33%, M4 22%, M6 18%, M3 14%
-control, sequencer                 456.5      48%    +401.0     19.3, 111.0     M4 33%, M6 27%, M2 19%, M3 16%
-sources, samples                   536.6      57%    +308.1     43.2, 191.5     M4 41%, M6 27%, M3 12%, M5 11%
-samples, read-out                  258.9      27%    +625.1     1.9, 15.4       M3 70%, M5 21%
-read-out, north pins               135.5      14%    +261.6     0.8, 62.6       M3 73%, M2 22%
+north pins, request                215.5      23%    +137.2     1.8, 213.7      M3 34%, M4 32%, M2 28%
+request, control                   445.7      47%    +428.8     5.2, 0.0        M3 49%, M4 29%, M2 12%, M5 10%
+control, Z banks (estimate)        645.7      68%    +191.4     30.7, 288.9     M5 30%, M6 21%, M4 20%, M3 13%, M7 12%
+control, sequencer                 468.5      50%    +404.4     16.7, 47.4      M4 38%, M3 20%, M2 19%, M6 18%
+sources, samples                   574.2      61%    +291.9     44.5, 405.7     M4 39%, M6 28%, M3 15%
+samples, read-out                  256.5      27%    +638.8     1.5, 15.5       M3 71%, M5 19%
+read-out, north pins               137.7      15%    +262.0     0.9, 63.5       M3 74%, M2 22%
 ================================== ========== ====== ========== =============== ======================================
 
-The worst path from the sources starts at ``u_prim_in.launch_credits``, the
-input's credit count, and ends at ``u_regs.error_events``.
+The worst path from the sources starts at ``u_hiz.clearing``, which
+hierarchical Z holds high while it clears its store, and ends at the
+clearing bit of ``u_regs.status_bits``.
 
 Primitive input and quad bus
 ----------------------------
@@ -357,33 +361,33 @@ station        edge  registers                                       members x (
 ============== ===== =============================================== ======= ==========================
 west pins            ``prim_valid``, ``prim_data``                   257     0.0
 input port     0     ``u_prim_in.port_valid``, ``port_data``         257     56.1 (53.9 to 60.4)
-setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            354     102.4 (61.8 to 143.6)
+setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            354     102.4 (61.8 to 143.1)
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          273.9      29%    +221.1     41.6, 232.4     M6 36%, M5 24%, M7 16%
-input port, setup              824.9      87%    +32.8      17.3, 95.7      M4 30%, M6 24%, M3 19%, M2 13%
+west pins, input port          275.3      29%    +212.0     21.4, 253.8     M6 35%, M5 25%, M7 16%, M4 10%
+input port, setup              831.7      88%    +36.7      24.2, 93.0      M4 28%, M6 25%, M3 21%, M2 13%
 ============================== ========== ====== ========== =============== ======================================
 
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
-block          12    ``u_fine.block``, ``block_valid``               128     457.4 (393.8 to 503.7)
-number         13    ``u_quad_out.number_*``                         137     477.9 (408.6 to 505.3)
-window         14    ``u_quad_out.window_*``, replay window macros   261     503.8 (408.5 to 518.6)
-quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     523.8 (523.2 to 526.1)
+block          12    ``u_fine.block``, ``block_valid``               128     457.4 (393.5 to 504.0)
+number         13    ``u_quad_out.number_*``                         137     477.9 (408.5 to 504.8)
+window         14    ``u_quad_out.window_*``, replay window macros   261     503.8 (408.6 to 518.5)
+quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     523.8 (523.2 to 526.5)
 east pins            ``quad_valid``, ``quad_data``                   257     539.4
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-block, number                  554.1      59%    +313.1     17.6, 279.9     M3 38%, M4 33%, M2 21%
-number, window (estimate)      563.2      60%    +293.7     81.1, 241.4     M5 30%, M6 24%, M4 20%, M3 10%, M7 10%
-window, quad port (estimate)   536.7      57%    +340.3     35.7, 178.9     M4 33%, M6 22%, M2 20%, M3 16%
-quad port, east pins           334.6      35%    +189.0     21.6, 169.8     M5 31%, M4 23%, M6 20%, M7 11%
+block, number                  548.0      58%    +344.8     17.2, 279.1     M3 34%, M4 31%, M2 19%
+number, window (estimate)      593.5      63%    +251.4     58.7, 306.8     M5 29%, M6 25%, M4 17%, M7 11%, M3 10%
+window, quad port (estimate)   543.4      58%    +332.6     40.7, 195.9     M4 31%, M6 23%, M2 22%, M3 15%
+quad port, east pins           334.9      36%    +196.9     19.0, 172.5     M5 33%, M4 22%, M6 22%, M7 10%
 ============================== ========== ====== ========== =============== ======================================
 
 The segment from the input port to setup keeps the least slack of the two
@@ -466,16 +470,18 @@ was timed.
 corner    check  scan_in to    flop to      last flop to  ``scan_en``   whole mode flop to flop
                  first flop    flop (10 ns) scan_out      to scan_out              at 943 ps
 ========= ====== ============= ============ ============= ============= ========== ================
-SS        setup  +6,711.1      +9,438.5     +6,596.2      +3,529.7      +3,529.7   +381.5
-FF        hold   +4.3          +8.9         +92.4         +106.4        +4.3       +8.9
+SS        setup  +6,702.3      +9,467.4     +6,601.4      +3,547.5      +3,547.5   +410.4
+FF        hold   +19.3         +8.9         +90.1         +118.1        +8.9       +8.9
 ========= ====== ============= ============ ============= ============= ========== ================
 
 The worst setup path between flops at 943 ps ends at
-``u_ctx.low_word[227]``, and the worst hold path at
-``u_quad_out.skid_beat[55]``. The least hold slack of the mode lies on the
-path from a scan input to ``u_fine.pixel_value[360]``. The ``scan_en``
-timing reached all 13,181 scan flop SE pins and all 49 clock-gate test pins
-and met setup and hold at both corners.
+``u_ctx.low_word[227]``. The worst hold path between flops ends at
+``u_quad_out.window_beat[11]`` and keeps the least hold slack of the mode.
+The ``scan_en`` timing reached all 13,181 scan flop SE pins and all 49
+clock-gate test pins and met setup and hold at both corners. On route_13
+without the ECO, ``make shift-timing`` gave the same figures between flops
+at both periods and corners, so ECO 1 changes only the figures at the ends
+of the chains.
 
 To check that the report fails, ``tests/cases/shift_short_period.mk`` sets
 ``SHIFT_PERIOD_PS`` to 150 ps, and you run it with
@@ -531,13 +537,13 @@ register, against sign-off's limit of 320 ps. No HB1xp67 cell is left in the
 released layout.
 
 Six segments keep less than 100 ps of setup slack. Five of them are the tile
-bus from the walker to the Z read (+20.0 ps) and from there to the Z test
-(+17.6 ps), the primitive input from its port registers to setup (+32.8 ps),
-the tile bus into the tile queue (+73.1 ps) and the acknowledge compare
-(+93.7 ps). Each of these five is mostly logic rather than wire. A station on
+bus from the walker to the Z read (+20.6 ps) and from there to the Z test
+(+23.1 ps), the primitive input from its port registers to setup (+36.7 ps),
+the tile bus into the tile queue (+72.8 ps) and the acknowledge compare
+(+87.8 ps). Each of these five is mostly logic rather than wire. A station on
 any of them costs a cycle of the first-quad or the acknowledge path, and each
 of these has one cycle in hand. The sixth is the checkpoint header into the
-save area (+89.2 ps), which keeps no station for the reason given under
+save area (+58.8 ps), which keeps no station for the reason given under
 Save-area bus. Any change of placement or RTL must be measured again against
 these segments.
 
