@@ -548,6 +548,12 @@ Save-area bus. Any change of placement or RTL must be measured again against
 these segments.
 
 Sign-off gives no figure for each segment, so the segment figures in this
-plan rest on the flow's extraction alone, and hold on the bus segments rests
-on the whole sign-off run. This plan gives no sign-off figure of the released
-layout.
+plan rest on the flow's extraction alone. Sign-off's own timing check of
+eco1_03 passed in both modes at the slow, typical and fast corners. In
+function mode its worst setup slack is +19.2 ps at the slow corner, on a
+path inside edge setup from ``u_setup.operand_a`` to
+``u_setup.s2_product_x0``, where the bus report's session gives +12.6 ps for
+the whole layout. Its least hold slack is +8.9 ps at the fast corner, into
+the scan data input of ``u_quad_out.window_beat[11]``. That check times
+every path, so hold on the bus segments is met at every corner, although
+sign-off gives no figure for them.
