@@ -6,20 +6,20 @@ vrast,bench_quad_lanes,2
 vrast,bench_quad_rate,1.985
 vrast,bench_restore_first_beat_cycles,1072
 vrast,bench_triangle_interval_cycles,2
-vrast,cell_area_um2,12588.8
+vrast,cell_area_um2,12571.2
 vrast,core_area_um2,47148.1
 vrast,die_area_um2,48502.8
 vrast,die_aspect,6
 vrast,excepted_endpoints,0
 vrast,exceptions,2
-vrast,hold_slack_ns,0.005977
+vrast,hold_slack_ns,0.008941
 vrast,period_ns,0.943
-vrast,power_mw,76.6161
+vrast,power_mw,76.6567
 vrast,quad_lane_efficiency,0.9925
-vrast,setup_slack_ns,0.013744
+vrast,setup_slack_ns,0.016801
 vrast,synth_cells,72840
 vrast,timed_endpoints,56598
-vrast,wire_length_um,809474
+vrast,wire_length_um,807878
 vrast_eco1,bench_ack_credit_cycles,5
 vrast_eco1,bench_attr_cycles,4
 vrast_eco1,bench_first_quad_cycles,16
@@ -27,17 +27,17 @@ vrast_eco1,bench_quad_lanes,2
 vrast_eco1,bench_quad_rate,1.985
 vrast_eco1,bench_restore_first_beat_cycles,1072
 vrast_eco1,bench_triangle_interval_cycles,2
-vrast_eco1,cell_area_um2,12588.8
+vrast_eco1,cell_area_um2,12571.2
 vrast_eco1,core_area_um2,47148.1
 vrast_eco1,die_area_um2,48502.8
 vrast_eco1,die_aspect,6
 vrast_eco1,excepted_endpoints,0
 vrast_eco1,exceptions,2
-vrast_eco1,hold_slack_ns,0.006531
+vrast_eco1,hold_slack_ns,0.008941
 vrast_eco1,period_ns,0.943
-vrast_eco1,power_mw,76.6149
+vrast_eco1,power_mw,76.6555
 vrast_eco1,quad_lane_efficiency,0.9925
-vrast_eco1,setup_slack_ns,0.013744
+vrast_eco1,setup_slack_ns,0.019162
 vrast_eco1,synth_cells,72840
 vrast_eco1,timed_endpoints,56582
-vrast_eco1,wire_length_um,809780
+vrast_eco1,wire_length_um,808082
