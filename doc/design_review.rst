@@ -539,8 +539,8 @@ so far says so.
        about 0.1 ns, and the shift timing reads 483 ps at SS.
      - low
      - The integration notes (Timing models) say to time the path with the
-       case removed and give about 0.5 ns. The script's comment still gives
-       0.1 ns, and the shift timing is the figure to use.
+       case removed and give about 0.5 ns, as the script's comment now
+       does. The shift timing is the figure to use.
      - The project's shift timing of eco1_01, 16 paths, +3,489.0 ps.
    * - E-6
      - The ECO pairs scan outputs with spares greedily, nearest pair first,
@@ -615,11 +615,11 @@ so far says so.
        and 133 repair buffers beside its 392 registers, all kept inside the
        8 um column, and ``east_ports`` holds 89.
      - low
-     - Open. Timing and routing of route_11 are signed off with these
-       buffers where they stand. The next base layout should either take
-       them out of the groups after each repair or say in the comment and
-       the specification that they stay.
-     - Nothing so far.
+     - The buffers stay in the groups. The placement step's comment and the
+       specification's section West end now say so, and give route_13's
+       count of 1,144 hold buffers and 155 repair buffers in
+       ``west_ports``. Its timing and routing are signed off with them.
+     - Sign-off of route_13 and eco1_03.
    * - E-14
      - The repair after the clock tree moved a gate of the east port's
        load enables onto the net of ``quad_ready``, past the port's

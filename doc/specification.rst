@@ -734,7 +734,9 @@ and the first attribute stage, so each register stands 53 to 61 um from its
 pin. Only the pins' own nets cross the save area, and the port budgets of the
 interface guide include that wire. The flow holds these registers in the
 placement region ``west_ports``, and the floorplan check takes the column
-from that region. The check fails when the region is missing or does not
+from that region. The region is inclusive, and a buffer that a repair step
+puts on a port register's net joins the register's group, so on route_13 the
+column also holds 1,144 hold buffers and 155 repair buffers. The check fails when the region is missing or does not
 cover exactly this column over the core's height, or when any part of a west
 port register's cell box lies outside the region by more than 5 nm, the
 rounding of global placement. The column west of the save area, 6 um of
@@ -958,12 +960,13 @@ it adds, removes, moves and resizes no cell. Its own sign-off configuration
 holds the base layers, the placement, the clock tree, the pins, their order
 and the outline to the base's final layout.
 
-ECO 1 is the first. For each scan output it takes the free spare AND2 nearest
-the output's port buffer, puts the gate between the chain's last flop and
-that buffer, and reads ``scan_en`` from the nearest net of its buffer tree.
-On route_12 it uses 16 AND2 cells of nine clusters and routes 51 nets
-again. The detailed router also rewires one neighbouring net, so sign-off
-counts 52 nets whose wires changed.
+ECO 1 is the first. It pairs each scan output with a free spare AND2 of its
+own so that the longest distance from an output's port buffer to its gate is
+the smallest possible, puts the gate between the chain's last flop and that
+buffer, and reads ``scan_en`` from the nearest net of its buffer tree. On
+route_13 it uses 16 AND2 cells of nine clusters, the farthest 27.7 um from
+its port buffer, and routes 50 nets again. The detailed router also rewires
+one short neighbouring net, so sign-off counts 51 nets whose wires changed.
 
 Counting
 ^^^^^^^^

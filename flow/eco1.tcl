@@ -238,7 +238,7 @@ puts "eco1: scan_en tree of [llength $enable_nets] nets"
 # Any net of the tree serves timing. The functional mode holds scan_en low, so
 # the gate's output is constant there, and in scan shift the path from the
 # port to scan_out has 4 ns of the 10 ns period after both port budgets,
-# against about 0.1 ns of buffers. The nearest net adds the least wire and
+# against about 0.5 ns through the tree and the gate at SS. The nearest net adds the least wire and
 # load, and the shift timing report gives the slack and the gates' slew.
 proc nearest_enable_net {place} {
   set best {}

@@ -10,8 +10,9 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 # Keep a set of registers inside a column of the core
-# The region is inclusive, so other cells may share it. Repair and clock
-# buffers join no group and are placed freely.
+# The region is inclusive, so other cells may share it. A buffer that a repair
+# step puts on a grouped register's net joins that register's group, so the
+# hold and repair buffers of the port registers stay in the column too.
 proc station {name x0 x1 patterns} {
   global block dbu core_y0 core_y1
   set region [odb::dbRegion_create $block $name]

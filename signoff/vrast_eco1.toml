@@ -141,12 +141,13 @@ figure = "power_mw"
 max = 92
 
 # Targets of the ECO itself
-# On route_12 the ECO wires 16 spares on 51 nets and touches no cell: 16 chain
-# ends, 16 gate outputs, 10 nets of the scan_en tree and the tie nets of the 9
-# clusters whose spares it uses. The detailed router also rewires one
-# neighbouring net, _014414_ (Z bank 3's read data), so sign-off counts 52. A
-# router that ripped up more nets, or a step that added, moved or resized a
-# cell, fails here even where the frozen items still hold.
+# On route_13 the ECO wires 16 spares on 50 nets and touches no cell: 16 chain
+# ends, 16 gate outputs, 9 nets of the scan_en tree and the tie nets of the 9
+# clusters whose spares it uses. The detailed router also rewires one short
+# neighbouring net, net20384 (a hold buffer's output), so sign-off counts 51.
+# The bound is the 52 nets of release 1.3's layout. A router that ripped up
+# more nets, or a step that added, moved or resized a cell, fails here even
+# where the frozen items still hold.
 [[goal]]
 figure = "nets_rerouted"
 max = 52
