@@ -207,23 +207,23 @@ covers this check as long as ``scan_en`` changes no earlier than the clock at
 the mean arrival, as for every input.
 
 The table gives the worst slacks that ``make shift-timing`` reports for
-eco1_02, the released layout, at the shift period of 10 ns, with the budgets
+eco1_03, the released layout, at the shift period of 10 ns, with the budgets
 above. Every slack is positive.
 
 ====================================== =========== ============ ===========
 path                                   endpoints   setup, SS    hold, FF
 ====================================== =========== ============ ===========
-``scan_in`` to the first flop          16          6,711.1 ps   4.3 ps
-flop to flop through the scan input    13,165      9,438.5 ps   8.9 ps
-last flop to ``scan_out``              16          6,596.2 ps   92.4 ps
-``scan_en`` to ``scan_out``            16          3,529.7 ps   106.4 ps
-``scan_en`` to the SE pin of a flop    13,181      6,317.7 ps   45.6 ps
-``scan_en`` to the test pin of a gate  49          6,245.0 ps   105.0 ps
+``scan_in`` to the first flop          16          6,702.3 ps   19.3 ps
+flop to flop through the scan input    13,165      9,467.4 ps   8.9 ps
+last flop to ``scan_out``              16          6,601.4 ps   90.1 ps
+``scan_en`` to ``scan_out``            16          3,547.5 ps   118.1 ps
+``scan_en`` to the SE pin of a flop    13,181      6,332.8 ps   36.5 ps
+``scan_en`` to the test pin of a gate  49          6,258.8 ps   105.8 ps
 ====================================== =========== ============ ===========
 
 The same report times the paths from flop to flop through the scan input at
 the functional period of 943 ps as well, with a worst setup slack of
-381.5 ps at SS and a worst hold slack of 8.9 ps at FF.
+410.4 ps at SS and a worst hold slack of 8.9 ps at FF.
 
 Each ``scan_out[i]`` is gated by ``scan_en`` and is low whenever ``scan_en``
 is low, so a four-state reset check at the cluster top sees it known and low
@@ -263,16 +263,10 @@ dff    DFFHQNx1, LVT          2
 tie    TIELOx1                1
 ====== ====================== =========================
 
-.. figure:: ../runs/release_1_3_spares.png
+.. figure:: ../runs/release_1_4_spares.png
 
-   Spare-cell clusters of eco1_02, the released layout of release 1.3, each
+   Spare-cell clusters of eco1_03, the released layout of release 1.4, each
    marked by a dot. The nine red clusters hold the spares that ECO 1 uses.
-
-Detailed placement spread one cluster, ``spare_002``, which is placed for
-the east port registers, over 1.1 x 5.4 um of route_12, the base layout of
-release 1.3. Its 20 cells are all there, but the floorplan check allows a
-cluster 5 um of height, so its count of whole clusters fails on both levels
-of the release. Row E-12 of the design review records this miss.
 
 Every input of a spare, the flops' clocks included, is tied low, and every
 output is open, so the spares draw only leakage. A metal-only ECO keeps the
@@ -410,11 +404,11 @@ Constraints
 The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
-``u_fine.g_entry[5].entry[52]$_DFFE_PP_/CLK``, which the views' SDC writer
+``u_quad_out.number_lanes[5]$_DFFE_PP_/CLK``, which the views' SDC writer
 picks as the register nearest the mean arrival of all registers at every
 corner. With the SPEF views and the constraints' driver on ``clk`` it
-arrives at 255.9 ps at SS, 191.3 ps at TT and 156.0 ps at FF, within 0.1 ps
-of the registers' mean at each corner (eco1_02). Sign-off's extraction puts
+arrives at 264.7 ps at SS, 197.7 ps at TT and 161.1 ps at FF, within 0.2 ps
+of the registers' mean at each corner (eco1_03). Sign-off's extraction puts
 the mean a little later, as the section Clock gives. The shift mode counts
 from another register of the same kind, named in its file.
 
@@ -437,10 +431,10 @@ the netlist, the SPEF views and the shift SDC view. That view holds
 ``scan_en`` high by case analysis, so it times the chains' ends but not the
 path from ``scan_en`` through the gates to ``scan_out``. Time that path with
 the case on ``scan_en`` removed, as the project's shift timing does. It takes
-about 0.44 ns inside the block at SS (eco1_02).
+about 0.42 ns inside the block at SS (eco1_03).
 
 The models hold timing only. They carry no power data, and their area
-attribute is the sum of the areas of the block's instances, 25,255 um2, not
+attribute is the sum of the areas of the block's instances, 25,238 um2, not
 the die's. Take the block's power from sign-off, as the section Power gives,
 and its size from the LEF abstract.
 
@@ -448,7 +442,7 @@ The models' delay arcs carry no global derate. Apply the top's own derates of
 5%, early and late, to the block as to any other cell, as the sign-off
 corners do. The models' clock tree arcs carry none either, and the top's
 derates do not reach them (Clock). The models give a minimum period for
-``clk`` of 936.6 ps at SS, 733.8 ps at TT and 643.6 ps at FF (eco1_02).
+``clk`` of 930.4 ps at SS, 750.4 ps at TT and 657.7 ps at FF (eco1_03).
 
 The Liberty check compares each model with flat timing of the routed
 netlist and its SPEF view at the same corner, both with the SDC view's clock,
@@ -464,8 +458,8 @@ Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold
 uncertainty of 8 ps. Capacitances may differ by at most 0.05 fF. The models
 interpolate their tables between the points at which they were written, and
-on eco1_02 the worst difference is 0.89 ps, on the early output of
-``quad_valid`` at SS.
+on eco1_03 the worst difference is 0.75 ps, on the early output of
+``quad_data[0]`` at SS.
 
 The place-and-route tool times the inputs of a gate that carry one signal as
 switching together, and sign-off's timer times each input on its own. The
