@@ -59,19 +59,19 @@ must treat the block's clock pin as a sink with the latency below and
 balance its own tree to it.
 
 The block's clock latency is the time from the clock edge to each clock pin
-inside the block. The table gives it at the slow corner for eco1_02, the
-layout of release 1.3, from that layout's sign-off run and ``make
+inside the block. The table gives it at the slow corner for eco1_03, the
+layout of release 1.4, from that layout's sign-off run and ``make
 clock-latency`` on that run. The earliest and the latest figure bound every
 register and SRAM clock pin. The mean is the figure that sign-off reports as
 the block's clock latency, and every port budget counts from it.
 
-======================== ========== ===========================================
+======================== ========== ==============================================
 figure                   SS         clock pin
-======================== ========== ===========================================
-earliest, early arrival  227.3 ps   ``u_quad_out.number_lanes[8]$_DFFE_PP_/CLK``
-mean, midway arrival     258.6 ps   mean of all 13,181 registers
-latest, late arrival     310.1 ps   ``u_prim_in.port_data[57]$_DFF_P_/CLK``
-======================== ========== ===========================================
+======================== ========== ==============================================
+earliest, early arrival  232.9 ps   ``u_hiz.u_bank3.forward_word[56]$_DFF_P_/CLK``
+mean, midway arrival     267.0 ps   mean of all 13,181 registers
+latest, late arrival     313.0 ps   ``u_prim_store.u_sram_1.u_macro/clk``
+======================== ========== ==============================================
 
 Every figure of the table is timed under these conditions.
 
@@ -83,37 +83,40 @@ Every figure of the table is timed under these conditions.
   the late one, as the functional constraints set. The midway arrival is the
   mean of the two at each pin.
 - The edge is ideal at the input of a ``BUFx4_ASAP7_75t_R`` that drives
-  ``clk``, as the constraints and sign-off assume. That buffer's delay into
-  the pin, about 13 ps, is part of every figure, and the pin sees its
-  transition of 33 to 35 ps.
+  ``clk``, as the constraints and sign-off assume. That buffer and the
+  transition that it gives the pin make every figure 23 to 24 ps later than
+  an ideal edge at the pin would.
 - The tree counts from the pin through the wire, every buffer, the 49 clock
   gates and every net to the clock pins. The clock gates are stages of the
   tree, not its sinks.
 - The sinks are the clock pins of the 13,181 registers and of the 16 SRAMs.
-  The SRAMs lie inside the span, and the mean counts the registers only, as
+  The latest pin is an SRAM's, and the mean counts the registers only, as
   sign-off does.
 
-At TT and FF the same run gives a mean of 194.0 ps and 158.5 ps. At SS the
-layout of release 1.2 (eco1_01) had a mean of 256.6 ps and that of release
-1.1 (route_09) 262.3 ps, and release 1.0's was about 30 ps earlier than
-release 1.1's, so rebalance a top that was built to an earlier release.
+At TT and FF the same run gives a mean of 200.2 ps and 163.6 ps. At SS the
+layout of release 1.3 (eco1_02) had a mean of 258.6 ps, that of release 1.2
+(eco1_01) 256.6 ps and that of release 1.1 (route_09) 262.3 ps, and release
+1.0's was about 30 ps earlier than release 1.1's, so rebalance a top that
+was built to an earlier release.
 
 Balance your tree so that the block's mean arrival meets the arrival at
 your own registers. With a ``BUFx4_ASAP7_75t_R`` as your last buffer, the
-block's registers arrive on average 258.6 ps after the edge at that buffer's
+block's registers arrive on average 267.0 ps after the edge at that buffer's
 input. A stronger buffer or a shorter wire to the pin makes them arrive a
 little earlier. The span from the earliest to the latest pin is what flat
 timing of the top sees with these derates, and it is not a target for
 balancing.
 
-The timing models and the clock report give other spans for the same tree.
-Each span ends at the same two registers, so the difference lies in the
-conditions alone, which the table lists for eco1_02 at SS.
+The timing models and the clock report give other spans for the same tree,
+under the conditions that the table lists for eco1_03 at SS. The span above
+and the model's end at the same two clock pins, so they differ in their
+conditions alone. The clock report's span holds the midway arrivals of the
+registers only, so it ends at registers.
 
 =================== ===================== ===================== =====================
 condition           latency above         timing model          clock report
 =================== ===================== ===================== =====================
-span                227.3 to 310.1 ps     222.4 to 277.4 ps     243.6 to 286.1 ps
+span                232.9 to 313.0 ps     226.6 to 274.0 ps     251.7 to 284.9 ps
 figure at each end  early and late        early and late        midway
 parasitics          sign-off's extraction SPEF view             flow's SPEF
 derate              0.95 and 1.05         none                  0.95 and 1.05
@@ -124,11 +127,12 @@ sinks               registers and SRAMs   registers and SRAMs   registers
 The early and the late arrival at one pin differ by more than the derate.
 The timer takes the lower end of each clock pin's capacitance range in the
 Liberty for the early arrival and the upper end for the late one. On
-eco1_02, even without a derate, the two lie 12.6 ps apart at the earliest
-register and 15.1 ps apart at the latest. Against the model's 20 ps
-transition, the constraints' driver makes every arrival about 15 ps later,
-and sign-off's extraction times the tree 1.6 to 6.0 ps later than the flow's
-SPEF and the SPEF views, which agree with each other.
+eco1_03, even without a derate, the two lie about 10 ps apart at the latest
+pin. Against the model's 20 ps transition, the constraints' driver makes
+every arrival about 18 ps later. Sign-off's extraction times the tree later
+than the flow's SPEF and the SPEF views, which agree with each other, by
+2.1 ps at the registers' mean and by 0.6 ps and 5.3 ps at the two ends of
+the span.
 
 The timing models carry the tree from the clock pin as two arcs,
 ``min_clock_tree_path`` and ``max_clock_tree_path``, over the transition at
@@ -161,11 +165,11 @@ least 0 ps after the clock, with the specification's hold uncertainty of 8 ps.
 
 Keep a further hold margin of 6 ps at the top on paths into and out of the
 block. The timing models agree with flat timing of the routed block within
-0.9 ps on every figure that the Liberty check compares (see Views), so the
+0.8 ps on every figure that the Liberty check compares (see Views), so the
 margin does not cover the models. It covers the top's own clock tree, which
 drives the block's clock pin with another slew than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 6.5 ps (eco1_02).
+alone. The block's own hold at FF in sign-off is 8.9 ps (eco1_03).
 
 Reset
 -----
@@ -277,9 +281,10 @@ models of the ECO's layout are handed off again.
 The released layout is that of ECO 1, which gates ``scan_out`` with
 ``scan_en`` through 16 spare AND2 cells of nine clusters, one for each
 chain. Its changes stand on the metal and via layers alone, and 1,124 spares
-stay free for later ECOs, 98 of them AND2 cells. The ECO routes 51 nets
-again, and the detailed router also rewires one neighbouring net, Z bank
-3's read data bit 16, so sign-off counts 52 nets whose wires changed.
+stay free for later ECOs, 98 of them AND2 cells. The ECO routes 50 nets
+again, and the detailed router also rewires one neighbouring net, a short
+net between two hold buffers near the north edge, so sign-off counts 51
+nets whose wires changed.
 
 Supplies and IR drop
 --------------------
@@ -291,8 +296,8 @@ specification's section Power grid gives every layer of the grid.
 
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
-block's worst static drop at the slow corner is 1.37% on VDD and 1.54% on VSS
-(eco1_02), against a limit of 3% for the two levels together. Keep the
+block's worst static drop at the slow corner is 1.33% on VDD and 1.54% on VSS
+(eco1_03), against a limit of 3% for the two levels together. Keep the
 cluster grid's own drop to the bumps below 1.46% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
@@ -305,25 +310,25 @@ functional mode, from the final netlist and its extracted parasitics.
 Release 1.1 gates the clocks of the SRAMs and of most register banks, as the
 specification describes in its section Clock gating.
 
-============================================ ============ ============ ============ ============
-part (mW)                                    release 1.0  release 1.1  release 1.2  release 1.3
-============================================ ============ ============ ============ ============
-macros, the specification's figures          48.0         48.0         48.0         48.0
-macros, SRAM Liberty                         47.8         14.5         14.5         13.3
-registers                                    13.3         5.9          6.0          5.9
-clock network                                5.8          2.6          2.6          2.4
-combinational                                6.4          7.1          6.6          7.0
-spare cells                                  none         none         0.003        0.003
-total                                        121.3        78.1         77.6         76.6
-============================================ ============ ============ ============ ============
+============================================ ============ ============ ============ ============ ============
+part (mW)                                    release 1.0  release 1.1  release 1.2  release 1.3  release 1.4
+============================================ ============ ============ ============ ============ ============
+macros, the specification's figures          48.0         48.0         48.0         48.0         48.0
+macros, SRAM Liberty                         47.8         14.5         14.5         13.3         13.3
+registers                                    13.3         5.9          6.0          5.9          5.9
+clock network                                5.8          2.6          2.6          2.4          2.4
+combinational                                6.4          7.1          6.6          7.0          7.0
+spare cells                                  none         none         0.003        0.003        0.003
+total                                        121.3        78.1         77.6         76.6         76.7
+============================================ ============ ============ ============ ============ ============
 
-Release 1.0 is route_07, release 1.1 is route_09, release 1.2 is eco1_01
-and release 1.3 is eco1_02. The spare cells draw only leakage. The SRAM Liberty of the
-kit charges clock energy on every edge of a macro's clock pin, and most of
-the saving comes from edges that the gates now stop. A compiled SRAM's own
-model may charge an idle edge less, so the SRAM part of the saving, 33.3 mW,
-is an estimate. The specification's per-macro figures are added to every
-macro whether it is used or not.
+Release 1.0 is route_07, release 1.1 is route_09, release 1.2 is eco1_01,
+release 1.3 is eco1_02 and release 1.4 is eco1_03. The spare cells draw only
+leakage. The SRAM Liberty of the kit charges clock energy on every edge of a
+macro's clock pin, and most of the saving comes from edges that the gates
+now stop. A compiled SRAM's own model may charge an idle edge less, so the
+SRAM part of the saving, 33.3 mW, is an estimate. The specification's
+per-macro figures are added to every macro whether it is used or not.
 
 Keep-outs
 ---------
