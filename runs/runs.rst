@@ -64,6 +64,12 @@ eco1_02     50c379a   GDS, ECO 1,      +13.7     0          +6.5 (FF)       3   
                       views, sign-off
 spares_t    trial     GDS, ECO,        +4.4      -          -               56        0     -
                       floorplan check
+spares_t2   44f0515   GDS, ECO 1,      +13.6     -          -               36        0     -
+                      own checks
+route_13    d4e2181   GDS, ECO,        +16.8     0          +8.9 (FF)       45        0     12,571
+                      sign-off
+eco1_03     ecac273   GDS, ECO 1,      +19.2     0          +8.9 (FF)       45        0     12,571
+                      views, sign-off
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -122,3 +128,10 @@ spares_t, the trial that fixed the spare clusters in the spare step, whose
 WNS is the flow's estimate after its ECO stage and which failed the
 floorplan check's reach line. The overflow of route_12 and spares_t is that
 of the first global route.
+release_1_4.rst records route_13, the base layout of release 1.4 with the
+spare clusters fixed in the spare step, the clock padding trimmed and the
+port nets held, eco1_03, ECO 1 on it with the new pairing and the released
+layout, and spares_t2, the first layout with fixed clusters, whose clock
+report and sign-off electrical check failed and whose WNS is the flow's
+estimate after its ECO stage. The overflow of spares_t2, route_13 and
+eco1_03 is the total of the first global route.
