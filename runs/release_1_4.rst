@@ -68,8 +68,8 @@ Layouts
 -------
 
 route_13 is the flow's layout of commit d4e2181, and eco1_03 is ECO 1 on it.
-A second run of the flow from the clock tree at that commit wrote a final
-DEF identical to the first. Outline, pins and pin order, macro positions and
+The flow ran from the clock tree once more after only a comment of the
+clock step had changed, and wrote a final DEF identical to the first. Outline, pins and pin order, macro positions and
 orientations and station columns are release 1.3's, and the floorplan check
 passes all 19 lines on both final layouts::
 
@@ -79,7 +79,8 @@ passes all 19 lines on both final layouts::
 The three east clusters now stand in the east column, where route_12's
 ``spare_002`` had been moved 21 um west of it. The first global route left
 an overflow of 45 gcell edges, none short of tracks, against 22 on route_12,
-mostly in the north-west corner by the west pins, and the detailed router
+all of it within 10 um of the west edge in the north-west corner, by the
+west pins, and the detailed router
 finished with no violation.
 
 ECO 1 paired the 16 scan outputs with spares of nine clusters, the farthest
@@ -155,10 +156,13 @@ The base's recording run passed as well::
     SIGNOFF PASS vrast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its worst setup path runs from Z bank 3's first macro into its second, at
-+16.8 ps, and ECO 1's new wires leave that path +19.2 ps or more on eco1_03.
++16.8 ps. On eco1_03 that path keeps at least +19.2 ps, the slack of a path
+in setup's multiplier. The 2.4 ps between the levels, which share every
+cell and every wire but ECO 1's 51 nets, was not traced.
 
 All 18 of the ECO level's own checks passed, the views and their LEF and
-Liberty checks and bad cases among them, and all nine of the base's.
+Liberty checks and bad cases and ``make clock-latency`` among them, and all
+ten of the base's.
 
 DRC windows
 -----------
