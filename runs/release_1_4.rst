@@ -167,7 +167,27 @@ ten of the base's.
 DRC windows
 -----------
 
-DRC_WINDOWS
+``make drc-windows`` over the default draw of ``vrast_eco1`` and 12 seeded
+draws on eco1_03, taken in release 1.3's order, reads::
+
+    drc windows: build/signoff/drc_seed_8/drc: 98 windows, 98 new, 98 covered in all
+    drc windows: build/signoff/drc_seed_12/drc: 98 windows, 66 new, 164 covered in all
+    drc windows: build/signoff/drc_seed_35/drc: 98 windows, 41 new, 205 covered in all
+    drc windows: build/signoff/drc_seed_25/drc: 98 windows, 33 new, 238 covered in all
+    drc windows: build/signoff/vrast_eco1/drc: 98 windows, 21 new, 259 covered in all
+    drc windows: build/signoff/drc_seed_33/drc: 98 windows, 16 new, 275 covered in all
+    drc windows: build/signoff/drc_seed_34/drc: 98 windows, 18 new, 293 covered in all
+    drc windows: build/signoff/drc_seed_10/drc: 98 windows, 12 new, 305 covered in all
+    drc windows: build/signoff/drc_seed_43/drc: 98 windows, 8 new, 313 covered in all
+    drc windows: build/signoff/drc_seed_30/drc: 98 windows, 9 new, 322 covered in all
+    drc windows: build/signoff/drc_seed_64/drc: 98 windows, 7 new, 329 covered in all
+    drc windows: build/signoff/drc_seed_27/drc: 98 windows, 7 new, 336 covered in all
+    drc windows: build/signoff/drc_seed_39/drc: 98 windows, 7 new, 343 covered in all
+    drc windows: 343 of 486 covered, 143 left
+
+Every draw passed with no judged marker. Each seeded draw took 19 to 26
+minutes at three or four cores, up to four at a time. The base's default
+draw covered the same 98 windows as ECO 1's.
 
 What failed or was not checked
 ------------------------------
@@ -175,7 +195,10 @@ What failed or was not checked
 - spares_t2 failed its own clock report and sign-off's electrical check, as
   the section Causes and fixes gives, and was not taken. Its sign-off runs
   were stopped before their verdicts once route_13 replaced it.
-- DRC_UNCHECKED
+- Sign-off's DRC deck covered 343 of the 486 windows of eco1_03 in 13
+  draws, so 143 are not checked by the deck, and the detailed router's own
+  check, which found no violation, stands in for them. The windows of ECO
+  1's nets were not counted apart.
 - The own checks and the sign-off run of the ECO level were started by hand
   in the order that ``scripts/signoff_checks.sh`` runs them, not by the
   script, so that they could run beside the base's. No ``make signoff`` ran
