@@ -160,6 +160,13 @@ Its worst setup path runs from Z bank 3's first macro into its second, at
 in setup's multiplier. The 2.4 ps between the levels, which share every
 cell and every wire but ECO 1's 51 nets, was not traced.
 
+On the same build, ``signoff run signoff/vrast_eco1.toml --release -j 8``
+then ran from 20:01 and compared its figures with the recorded rows::
+
+    PASS  mutants      2 of 2 items passed, 1922 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vrast_eco1: 31 passed; not applicable: antenna, levels, faults
+
 All 18 of the ECO level's own checks passed, the views and their LEF and
 Liberty checks and bad cases and ``make clock-latency`` among them, and all
 ten of the base's.
@@ -202,8 +209,8 @@ What failed or was not checked
 - The own checks and the sign-off run of the ECO level were started by hand
   in the order that ``scripts/signoff_checks.sh`` runs them, not by the
   script, so that they could run beside the base's. No ``make signoff`` ran
-  on a fresh checkout, and no ``--release`` run was made of either level.
-  The runs above read one development build.
+  on a fresh checkout, and the base level had no ``--release`` run. The
+  runs above read one development build.
 - The rows E-1 and E-3 of the design review stay open. The spare flops are
   not scan flops, and the north clusters hold 12 AND2 cells for 16 scan
   outputs. ECO 1 took spares of five north clusters and four clusters of
