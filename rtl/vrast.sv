@@ -195,6 +195,8 @@ module vrast
     .credit_grant  (credit_grant),
     .input_closed  (input_closed),
     .credit_hold   (credit_hold),
+    .restore_ordered (restore_command),
+    .restore_refused (restore_refused),
     .beat_dropped  (beat_dropped),
     .prim_accepted (prim_accepted)
   );

@@ -22,6 +22,8 @@ module vrast_prim_in
   // Capture and restore control
   input  logic         input_closed,
   input  logic         credit_hold,
+  input  logic         restore_ordered,
+  input  logic         restore_refused,
   output logic         beat_dropped,
   output logic         prim_accepted
 );
@@ -31,6 +33,7 @@ module vrast_prim_in
   logic         closed;
   logic [6:0]   launch_credits;
   logic [6:0]   credit_seen;
+  logic [6:0]   dropped_credits;
   logic         accepted_last;
   logic         has_credit;
   logic         accept;
@@ -69,6 +72,9 @@ module vrast_prim_in
   // that the sender held after X - 1. The prim_credit that the sender samples at X is kept in
   // credit_seen and joins the count one edge later. The sender gives up its credits when the
   // input closes, so the count restarts from the grants made after that.
+  // The sender also gives up its credits at the edge at which the register port samples a
+  // COMMAND.restore write. The order arrives here two edges later, when the count holds exactly
+  // those credits, so they move to dropped_credits and the count restarts from credit_seen.
   logic closed_last;
 
   always_ff @(posedge clk) begin
@@ -92,17 +98,33 @@ module vrast_prim_in
       launch_credits <= 7'd0;
     end else if (closed && !closed_last) begin
       launch_credits <= 7'd0;
+    end else if (restore_ordered) begin
+      launch_credits <= credit_seen;
     end else begin
       launch_credits <= launch_credits + credit_seen - {6'd0, accept};
     end
   end
 
+  // Keep the credits dropped at a restore order
+  // A beat sampled with the order was launched after the sender dropped its credits, so it
+  // spends one of them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_credits <= 7'd0;
+    end else if (restore_ordered) begin
+      dropped_credits <= launch_credits - {6'd0, accept};
+    end
+  end
+
   // Register the credit return, edge 4 of the acknowledge path
   // The hold drops the credits of a capture from the cycle after preempt_req is sampled, which
-  // the store's own hold reaches only two edges later.
+  // the store's own hold reaches only two edges later. A refused restore returns the dropped
+  // credits with the grant, unless a capture holds the credits, since the capture returns 64.
   always_ff @(posedge clk) begin
     if (reset || credit_hold) begin
       prim_credit <= 7'd0;
+    end else if (restore_refused) begin
+      prim_credit <= credit_grant + dropped_credits;
     end else begin
       prim_credit <= credit_grant;
     end
@@ -120,7 +142,8 @@ module vrast_prim_in
   // until the reset that follows has reached the unit.
   always_ff @(posedge clk) begin
     if (!reset && !reset_requested && !test_enable) begin
-      assert ({1'b0, launch_credits} + {1'b0, credit_seen} + {1'b0, prim_credit} <= 8'd64)
+      assert ({1'b0, launch_credits} + {1'b0, credit_seen} + {1'b0, prim_credit}
+              + (restore_refused ? {1'b0, dropped_credits} : 8'd0) <= 8'd64)
         else $error("prim_in: sender credits over 64");
     end
   end

@@ -15,6 +15,8 @@ module prim_in_tb;
   logic [6:0]   credit_grant;
   logic         input_closed;
   logic         credit_hold;
+  logic         restore_ordered;
+  logic         restore_refused;
   logic         beat_dropped;
   logic         prim_accepted;
 
@@ -103,6 +105,8 @@ module prim_in_tb;
     credit_grant = 0;
     input_closed = 0;
     credit_hold = 0;
+    restore_ordered = 0;
+    restore_refused = 0;
     reset = 1;
 
     // Hold reset with a grant pending
