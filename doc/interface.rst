@@ -86,12 +86,14 @@ an edge therefore covers a beat that the engine samples at the next edge or
 later, and not one that it samples at that same edge.
 
 The sender holds no credit after reset, after it samples ``preempt_ack``
-high, and from the moment it orders a restore that the engine accepts. In each
-case the engine then returns the credits of its free store entries in one
-count: 64 after reset and after a capture, and 64 - N after a restore of N
-records. A refused restore returns nothing and takes nothing, so the sender
-keeps its count. The Restore section tells how you know that a restore will be
-accepted.
+high, and from the edge at which the register port samples a
+``COMMAND.restore`` write. In each case the engine then returns credits in one
+count. It returns 64 after reset and after a capture, and 64 - N after a
+restore of N records. A refused restore returns the credits that the sender
+held at that edge, a credit that the sender sampled at that edge included.
+Credits freed after that edge return as usual. If a capture starts before a
+refused restore's count has returned, the capture's own 64 credits take its
+place.
 
 A credit returns when its primitive retires. Primitives retire in the order
 in which they were accepted. A primitive retires when every earlier primitive
@@ -315,12 +317,12 @@ You order a restore by writing ``COMMAND.restore`` once the preempting
 context has finished. Wait until the sender has every credit back, which shows
 that every primitive has retired and no credit is on its way, and stop the
 sender. Then read ``STATUS`` until ``saved`` is high and ``busy``,
-``capturing`` and ``restoring`` are low. The engine accepts a restore written
-in that state, so clear the sender's count as you write the command. In any
-other state the engine refuses the restore, and the sender keeps its count, as
-Meeting cases says. The replay tests its tiles with ``CONTROL.depth_greater``
-as it stands, so write the preempted context's direction before
-``COMMAND.restore``.
+``capturing`` and ``restoring`` are low, and write the command. The sender's
+count drops to zero at the edge at which the register port samples the write.
+The engine accepts a restore written in that state. In any other state it
+refuses the restore and returns the sender's count, as Meeting cases says.
+The replay tests its tiles with ``CONTROL.depth_greater`` as it stands, so
+write the preempted context's direction before ``COMMAND.restore``.
 
 While the restore runs, ``prim_credit`` is zero and a beat that arrives is
 dropped and sets ``ERROR.beat_dropped``. The input closes a few cycles after
@@ -389,9 +391,10 @@ testbench must accept either result.
      - Served as at any other time.
    * - ``COMMAND.restore`` while ``STATUS.busy``, ``STATUS.capturing`` or
        ``STATUS.restoring`` is high, or while ``STATUS.saved`` is low
-     - Refused. ``ERROR.restore_refused`` is set and nothing else changes.
-       The engine returns no credit and closes no input, so the sender keeps
-       its count.
+     - Refused. ``ERROR.restore_refused`` is set, and the engine returns in
+       one count the credits that the sender held at the edge at which the
+       register port sampled the write. It closes no input, and nothing else
+       changes.
    * - ``COMMAND.discard`` with a saved context and no restore running
      - The saved context is dropped and ``STATUS.saved`` falls. This is
        allowed while the engine is busy.

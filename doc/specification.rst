@@ -217,9 +217,9 @@ Input and credits
 The sender may launch one beat for each credit that it holds, and at most one
 beat every two cycles. Each beat spends one credit. ``prim_credit`` gives the
 number of credits returned in the cycle, from 0 to 64. The sender holds no
-credit after reset, after it first samples ``preempt_ack`` high, and at a
-restore that the engine accepts. A refused restore leaves the sender's count
-as it was.
+credit after reset, after it first samples ``preempt_ack`` high, and from the
+edge at which the register port samples a ``COMMAND.restore`` write. A
+refused restore returns the credits that the sender held at that edge.
 After reset the engine clears the hierarchical Z store and then returns 64
 credits in one count.
 
@@ -527,15 +527,19 @@ Restore
 
 You order a restore by writing ``COMMAND.restore`` while the engine is idle
 (``STATUS.busy`` low, which also means that no credit is on its way to
-``prim_credit``) and the sender holds no credit. The sender drops its credits
-at the edge of a restore that the engine accepts, which it knows from
-``STATUS``. A credit on its way at a restore would reach the
-sender after it dropped its count, and the sender would then hold more
-credits than free entries. The engine refuses a restore while it is busy,
-while a capture or another restore runs, or while it holds no saved context.
-The refusal and ``STATUS.capturing`` and ``STATUS.restoring`` come from the
-same decode of the sequencer's phase. A refused restore sets
-``ERROR.restore_refused`` and changes nothing else. A restore
+``prim_credit``) and the sender holds every credit. The sender drops its
+credits at the edge at which the register port samples the write. A credit on
+its way at a restore would reach the sender after it dropped its count, and
+the sender would then hold more credits than free entries. The engine refuses
+a restore while it is busy, while a capture or another restore runs, or while
+it holds no saved context. The refusal and ``STATUS.capturing`` and
+``STATUS.restoring`` come from the same decode of the sequencer's phase. A
+refused restore sets ``ERROR.restore_refused`` and returns the dropped
+credits. The input unit keeps the count of the sender's credits with which it
+judges each beat, so when the order reaches it, two edges after the write is
+sampled, that count is exactly the sender's dropped count. It returns the
+count with the next grant, one edge after the refusal, unless a capture holds
+the credits, since a capture returns 64. A restore
 
 1. clears the hierarchical Z store,
 2. reloads the N live records into store slots 0 to N - 1 and rebuilds the
