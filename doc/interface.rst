@@ -191,8 +191,8 @@ up to 6 cycles after the last acknowledge, so poll it rather than read it
 once. It stays low during the start-up clear. Records that a restore reloads
 count as live from the end of the reload. ``STATUS.preempt_pending`` is high
 while ``preempt_req`` is high and held back because a saved context waits for
-its restore, or a restore runs. ``STATUS.saved`` is high from the end of a
-capture until a restore ends, a discard or a reset. ``STATUS.capturing`` is
+its restore, or a restore runs. ``STATUS.saved`` is high from the return of
+a capture's credits until a restore ends, a discard or a reset. ``STATUS.capturing`` is
 high while a capture runs, from its start until ``preempt_ack`` falls.
 ``STATUS.restoring`` is high from a restore's start until its credits are
 returned, and ``STATUS.clearing`` while the hierarchical Z store is being
