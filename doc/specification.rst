@@ -152,10 +152,15 @@ earlier block of the box that no edge excludes, each earlier accepted tile
 whose blocks are all skipped and each stall of the walker can add a cycle, so
 such a triangle can miss the bound.
 
-The workload test of the top-level testbench sends 256 triangles, each inside
-one block at a random place with a sample strictly inside it. Its worst first
-beat left at edge 16 at both sizes, in sign-off's bench check at 8 pixels a
-cycle and in a Verilator build of the same test at 16. The unit-level top's
+The requirement's bound is therefore missed on small triangles that span more
+than one block. The workload test of the top-level testbench sends 256 small
+triangles of 3 to 20 pixels at random places, each with a sample strictly
+inside its first walked group. Their worst first beat leaves at edge 19 at
+both sizes, two over the bound, in sign-off's bench check at 8 pixels a cycle
+and in a Verilator build of the same test at 16. The miss stays on sign-off's
+pending list. The same test also sends 256 triangles, each inside one block
+at a random place with a sample strictly inside it, and their worst first
+beat leaves at edge 16 at both sizes. The unit-level top's
 first-quad test holds the same triangles to the bound, and its survey sends
 200 random triangles of each span from 4 to 64 pixels, one at a time, so
 that you can see what the others take. In the Verilator run of ``make unit``
