@@ -81,6 +81,11 @@ module ctx_tb;
   endfunction
 
   // Sample credits and handshake, launch at most every other cycle
+  // The sender drops its count at the edge at which the register port samples a COMMAND.restore
+  // write, accepted or refused, after it has taken the credit sampled at that edge. A refused
+  // restore gives the count back.
+  logic         sender_reg_req_seen = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (prim_credit != 7'd0) begin
@@ -90,9 +95,13 @@ module ctx_tb;
       if (preempt_ack && !sender_ack_seen) begin
         credits = 0;
       end
+      if (reg_req && !sender_reg_req_seen && reg_write && reg_addr == COMMAND && reg_wdata[0]) begin
+        credits = 0;
+      end
       sender_req_seen <= preempt_req;
       sender_ack_seen <= preempt_ack;
     end
+    sender_reg_req_seen = reg_req;
   end
 
   always @(negedge clk) begin
@@ -464,7 +473,6 @@ module ctx_tb;
 
     // Restore, then the pending request captures the restored context at once
     $display("ctx_tb: restore under a pending request");
-    credits = 0;
     taken_count = 0;
     write_register(COMMAND, 32'h3);
     finish_handshake();
@@ -485,7 +493,6 @@ module ctx_tb;
     beats.delete();
     acked = 0;
     wait_idle(2000);
-    credits = 0;
     replay_start = next_expected_seq;
     first = credit_counts.size();
     taken_count = 0;
@@ -534,7 +541,6 @@ module ctx_tb;
     acked = 0;
     auto_ack = 1;
     wait_idle(2000);
-    credits = 0;
     write_register(COMMAND, 32'h1);
     wait_idle(20000);
     if (beats.size() != reference_big.size()) begin

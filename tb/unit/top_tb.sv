@@ -78,7 +78,8 @@ module top_tb;
 
   // Both act at the falling edge on what the next rising edge samples.
   // A beat or an acknowledge driven there is launched before that edge, so it
-  // is decided first, from what was sampled up to the edge before.
+  // is decided first, from what was sampled up to the edge before. The sender's
+  // edge is the rising edge that follows, whose number it keeps in sender_edge.
 
   // Sender state
   primitive_t send_queue[$];
@@ -93,8 +94,22 @@ module top_tb;
   bit sender_saw_ack = 1'b0;
   bit launched_last = 1'b0;
   bit shift_inputs_random = 1'b0;
+  int sender_edge = 0;
+  int launch_edges[$];
+  int credit_edges[$];
+  int credit_counts[$];
+  int ack_sample_edge = -1;
+  int capture_credit_edge = -1;
+
+  // Restore writes sampled at the register port
+  bit reg_req_sampled = 1'b0;
+  int restore_writes = 0;
+  int restore_write_edge = -1;
+  int restore_dropped = 0;
+  bit restore_in_capture = 1'b0;
 
   always @(negedge clk) begin
+    sender_edge = cycle + 1;
     if (rst_n !== 1'b1 || scan_en !== 1'b0) begin
       credits = 0;
       sender_stopped = 0;
@@ -117,6 +132,7 @@ module top_tb;
         credits--;
         launches++;
         last_launch_edge = cycle + 1;
+        launch_edges.push_back(cycle + 1);
         launched_last = 1;
       end else begin
         launched_last = 0;
@@ -127,6 +143,7 @@ module top_tb;
         sender_saw_ack = 1;
         sender_stopped = 0;
         credits = 0;
+        ack_sample_edge = sender_edge;
       end else if (preempt_req === 1'b1 && !sender_saw_ack) begin
         sender_stopped = 1;
       end
@@ -139,9 +156,30 @@ module top_tb;
         credits += int'(prim_credit);
         credit_events++;
         last_credit_count = int'(prim_credit);
+        credit_edges.push_back(sender_edge);
+        credit_counts.push_back(int'(prim_credit));
+        if (sender_saw_ack && capture_credit_edge < ack_sample_edge) capture_credit_edge = sender_edge;
         if (credits > 64) fail($sformatf("sender holds %0d credits", credits));
       end
     end
+  end
+
+  // Drop every credit at the edge at which the register port samples a COMMAND.restore write
+  // The register port samples reg_req at the rising edge after the bench raises it, and the
+  // sender has already taken the credit sampled at that edge, so the count dropped includes it.
+  // The sender does so at every restore write, whether the engine accepts it or not. A capture
+  // holds the credits from the sender's sample of preempt_req until its own count arrives. A
+  // request held pending is not taken up, so no refusal in this bench meets one.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0 && reg_req === 1'b1 && !reg_req_sampled
+        && reg_write === 1'b1 && reg_addr === ADDRESS_COMMAND && reg_wdata[0] === 1'b1) begin
+      restore_writes++;
+      restore_write_edge = sender_edge;
+      restore_dropped = credits;
+      restore_in_capture = sender_stopped || (sender_saw_ack && capture_credit_edge < ack_sample_edge);
+      credits = 0;
+    end
+    reg_req_sampled = (reg_req === 1'b1);
   end
 
   // Dispatcher state
@@ -202,6 +240,11 @@ module top_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // Wait until the sender has taken what it samples at an edge
+  task automatic wait_edge(int edge_number);
+    while (cycle <= edge_number) @(negedge clk);
   endtask
 
   // Start a test and report it
@@ -349,40 +392,122 @@ module top_tb;
     if (preempt_ack !== 1'b0) fail($sformatf("%s: preempt_ack stays high", what));
   endtask
 
-  // Write COMMAND.restore as a refused restore, keeping the sender's count
-  // The sender sees from STATUS that the restore will be refused, so it keeps its credits.
-  // No credit may come back for it, and the count must later reach 64 exactly.
-  task automatic refused_restore(logic [31:0] status_mask, logic [31:0] status_value, string what);
+  // Gather the counts that the sender took after one edge and up to another
+  function automatic void counts_between(int after_edge, int last_edge, ref int counts[$], ref int edges[$]);
+    int first;
+    counts.delete();
+    edges.delete();
+    first = credit_edges.size();
+    while (first > 0 && credit_edges[first - 1] > after_edge) first--;
+    for (int i = first; i < credit_edges.size() && credit_edges[i] <= last_edge; i++) begin
+      counts.push_back(credit_counts[i]);
+      edges.push_back(credit_edges[i]);
+    end
+  endfunction
+
+  // Name the counts of a list with their edges relative to one edge
+  function automatic string list_counts(int counts[$], int edges[$], int base);
+    string text;
+    text = "";
+    foreach (counts[i])
+      text = {text, $sformatf(" %0d at %s%0d", counts[i], (edges[i] < base) ? "-" : "+",
+                              (edges[i] < base) ? base - edges[i] : edges[i] - base)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Write COMMAND.restore as a restore that the engine refuses, and see the dropped credits back
+  // The sender drops its count at the edge at which the register port samples the write. When a
+  // capture holds the credits at that edge, no credit may come until the capture's own count,
+  // which is exactly 64. Otherwise the dropped credits come back in one count within 40 cycles.
+  // With other_credits low no other credit is on its way, so that count is the only one and holds
+  // exactly the dropped credits. With it high other credits may come too, and the refund may share
+  // a count with them. A status_mask of 0 skips the STATUS reads, so the write starts at once.
+  int refusal_edge = -1;
+
+  task automatic refused_restore(logic [31:0] status_mask, logic [31:0] status_value, string what,
+                                 bit other_credits = 1'b0, logic [31:0] command = COMMAND_RESTORE);
     logic [31:0] status;
-    int held;
-    int events;
-    register_read(ADDRESS_STATUS, status);
-    if ((status & status_mask) !== status_value)
-      fail($sformatf("%s: STATUS reads %h before the refused restore, expected %h under mask %h", what,
-                     status, status_value, status_mask));
-    held = credits;
-    events = credit_events;
-    register_write(ADDRESS_COMMAND, COMMAND_RESTORE);
-    wait_cycles(40);
-    if (credit_events != events)
-      fail($sformatf("%s: prim_credit returned %0d after the refused restore", what, last_credit_count));
-    if (credits != held)
-      fail($sformatf("%s: sender holds %0d credits after the refused restore, %0d before", what,
-                     credits, held));
+    int writes;
+    int write_edge;
+    int dropped;
+    bit in_capture;
+    int counts[$];
+    int edges[$];
+    int start;
+    bit found;
+    if (status_mask != 0) begin
+      register_read(ADDRESS_STATUS, status);
+      if ((status & status_mask) !== status_value)
+        fail($sformatf("%s: STATUS reads %h before the refused restore, expected %h under mask %h", what,
+                       status, status_value, status_mask));
+    end
+
+    // Write the command and take the sender's state at its edge
+    writes = restore_writes;
+    register_write(ADDRESS_COMMAND, command);
+    if (restore_writes != writes + 1) begin
+      fail($sformatf("%s: %0d restore writes seen at the register port, expected 1", what,
+                     restore_writes - writes));
+      return;
+    end
+    write_edge = restore_write_edge;
+    dropped = restore_dropped;
+    in_capture = restore_in_capture;
+    refusal_edge = write_edge;
+
+    if (in_capture) begin
+      // See the capture's count replace the dropped credits
+      start = cycle;
+      while (capture_credit_edge <= write_edge && cycle - start < 3000) @(negedge clk);
+      if (capture_credit_edge <= write_edge) begin
+        fail($sformatf("%s: no capture credits in %0d cycles after the refused restore", what, cycle - start));
+        return;
+      end
+      wait_edge(capture_credit_edge + 40);
+      counts_between(write_edge, capture_credit_edge - 1, counts, edges);
+      if (counts.size() != 0)
+        fail($sformatf("%s: credits after the refused restore and before the capture's:%s", what,
+                       list_counts(counts, edges, write_edge)));
+      counts_between(capture_credit_edge - 1, capture_credit_edge + 40, counts, edges);
+      if (counts.size() != 1 || counts[0] != 64)
+        fail($sformatf("%s: counts from the capture's on:%s, expected 64 alone", what,
+                       list_counts(counts, edges, capture_credit_edge)));
+      note($sformatf("%s: restore refused at edge %0d with the capture holding the credits, sender dropped %0d, capture returned %0d at +%0d",
+                     what, write_edge, dropped, last_credit_count, capture_credit_edge - write_edge));
+    end else begin
+      // See the dropped credits come back in one count
+      wait_edge(write_edge + 40);
+      counts_between(write_edge, write_edge + 40, counts, edges);
+      found = 0;
+      foreach (counts[i])
+        if ((other_credits && counts[i] >= dropped) || (!other_credits && counts[i] == dropped)) found = 1;
+      if (dropped == 0 && !other_credits && counts.size() != 0)
+        fail($sformatf("%s: sender dropped no credit, but counts came back:%s", what,
+                       list_counts(counts, edges, write_edge)));
+      else if (dropped > 0 && !found)
+        fail($sformatf("%s: sender dropped %0d credits, counts in 40 cycles:%s", what, dropped,
+                       list_counts(counts, edges, write_edge)));
+      else if (dropped > 0 && !other_credits && counts.size() != 1)
+        fail($sformatf("%s: sender dropped %0d credits, expected one count, got:%s", what, dropped,
+                       list_counts(counts, edges, write_edge)));
+      note($sformatf("%s: restore refused at edge %0d, sender dropped %0d credits, counts after it:%s", what,
+                     write_edge, dropped, list_counts(counts, edges, write_edge)));
+    end
+
+    // Check the error and the state left
     expect_error(ERROR_RESTORE_REFUSED, $sformatf("%s: refused restore", what));
-    expect_register(ADDRESS_STATUS, status_mask & ~STATUS_BUSY, status_value & ~STATUS_BUSY,
-                    $sformatf("%s: STATUS after the refused restore", what));
-    note($sformatf("%s: restore refused, sender keeps %0d credits", what, credits));
+    if (status_mask != 0 && !in_capture)
+      expect_register(ADDRESS_STATUS, status_mask & ~STATUS_BUSY, status_value & ~STATUS_BUSY,
+                      $sformatf("%s: STATUS after the refused restore", what));
   endtask
 
-  // Order a restore as the interface guide says, and see the credits come back
+  // Make ready for a restore as the interface guide says
   // The sender stops, waits for every credit and for STATUS saved with busy, capturing and
-  // restoring low, then clears its count at the write. done stays low if the input hangs.
-  task automatic order_restore(string what, output bit done);
+  // restoring low. ready stays low if STATUS never shows that state.
+  task automatic ready_restore(string what, output bit ready, output logic [31:0] saved);
     logic [31:0] status;
-    logic [31:0] saved;
     int start;
-    done = 0;
+    ready = 0;
     sender_run = 0;
     wait_credits(64, 3000, $sformatf("%s: before the restore", what));
     start = cycle;
@@ -396,11 +521,28 @@ module top_tb;
     register_read(ADDRESS_SAVED_COUNT, saved);
     note($sformatf("%s: STATUS %h with preempt_req %b and preempt_ack %b, restore of %0d records ordered",
                    what, status, preempt_req, preempt_ack, saved));
+    ready = 1;
+  endtask
 
-    // Clear the count and write the command
+  // Order a restore and see the credits of the free entries come back
+  task automatic order_restore(string what, output bit done);
+    logic [31:0] status;
+    logic [31:0] saved;
+    int start;
+    int writes;
+    bit ready;
+    done = 0;
+    ready_restore(what, ready, saved);
+    if (!ready) return;
+
+    // Write the command, at whose edge the sender drops every credit
+    // done stays low if the input hangs after it.
     if (prim_credit !== 7'd0) fail($sformatf("%s: prim_credit %0d at the restore write", what, prim_credit));
-    credits = 0;
+    writes = restore_writes;
     register_write(ADDRESS_COMMAND, COMMAND_RESTORE);
+    if (restore_writes != writes + 1 || restore_dropped != 64)
+      fail($sformatf("%s: %0d restore writes seen, the sender dropped %0d credits, expected 1 and 64", what,
+                     restore_writes - writes, restore_dropped));
     start = cycle;
     while (credits == 0 && cycle - start < 2000) @(negedge clk);
     if (credits == 0) begin
@@ -550,8 +692,8 @@ module top_tb;
   endtask
 
   // A sender that follows the interface guide through captures, restores and discards
-  // It orders a restore only when STATUS reads saved alone and it holds every credit,
-  // and it keeps its count over a restore that STATUS shows will be refused.
+  // It orders a restore only when STATUS reads saved alone and it holds every credit. It
+  // drops its count at every restore write, and a refused one gives the count back.
   task automatic test_restore_credits();
     logic [31:0] status;
     bit done;
@@ -677,6 +819,434 @@ module top_tb;
     if (!done) return;
     wait_idle("replay after the restore");
     expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, "STATUS after the replay");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Refused restores
+  // ---------------------------------------------------------------------
+
+  // Send one triangle after a refusal and see it accepted and retired
+  task automatic beat_after_refusal(string what);
+    int beats_before;
+    beats_before = beats_taken;
+    send_and_retire(1, $sformatf("%s: beat after the refusal", what));
+    if (beats_taken == beats_before) fail($sformatf("%s: no beat from the triangle after the refusal", what));
+  endtask
+
+  // Reset the engine after a failed trial, so that the next one starts with every credit
+  task automatic end_trial(string what, int errors_before);
+    if (errors != errors_before) begin
+      note($sformatf("%s: FAILED, the engine is reset", what));
+      apply_reset();
+    end
+  endtask
+
+  // Capture a few live triangles unless a context is saved
+  task automatic keep_context_saved(string what);
+    logic [31:0] status;
+    register_read(ADDRESS_STATUS, status);
+    if ((status & STATUS_SAVED) != 0) return;
+    ack_hold = 1;
+    queue_triangles(2);
+    wait_sent(200, what);
+    wait_beats(beats_taken + 2, 400, what);
+    raise_request(what);
+    lower_request(what);
+    ack_hold = 0;
+    wait_credits(64, 600, $sformatf("%s: capture credits", what));
+  endtask
+
+  // Refuse a restore while triangles are live and a count of credits is on its way
+  // Four triangles wait for their acknowledge, and two more are queued as it is released, so
+  // the engine is busy at the write. The write starts delay cycles after the release, which
+  // moves its edge across the count that the acknowledge frees. near_write counts the trials
+  // with a count sampled one edge before, at and one edge after the write, and launch_at_write
+  // those with a beat sampled at the write edge. command may set the discard bit as well.
+  int near_write[3];
+  int launch_at_write;
+
+  task automatic busy_refusal(int delay, string what, logic [31:0] command = COMMAND_RESTORE);
+    int release_edge;
+    int errors_before;
+    int counts[$];
+    int edges[$];
+    errors_before = errors;
+    ack_hold = 1;
+    queue_triangles(4);
+    wait_sent(200, what);
+    wait_beats(beats_taken + 4, 400, what);
+    wait_cycles(30);
+    queue_triangles(2);
+    ack_hold = 0;
+    release_edge = cycle + 1;
+    wait_cycles(delay);
+    refused_restore(0, 0, what, 1'b1, command);
+
+    // Count the credits and beats sampled next to the write edge
+    counts_between(refusal_edge - 2, refusal_edge + 1, counts, edges);
+    foreach (edges[i]) near_write[edges[i] - refusal_edge + 1]++;
+    foreach (launch_edges[i])
+      if (launch_edges[i] == refusal_edge) begin
+        launch_at_write++;
+        note($sformatf("%s: a beat sampled at the write edge", what));
+      end
+    counts_between(release_edge - 1, refusal_edge + 40, counts, edges);
+    note($sformatf("%s: write %0d edges after the release, counts around it:%s", what,
+                   refusal_edge - release_edge, list_counts(counts, edges, refusal_edge)));
+    wait_idle(what);
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Refuse a restore at an edge near the capture's credits
+  // The engine is idle and the sender holds 64 credits when preempt_req rises, and the write
+  // starts delay cycles later. capture_offset gives the edge of the capture's count relative to
+  // the write edge. With send_high set, a triangle is launched with the refund while preempt_ack
+  // is still high. The saved context of zero records is discarded after the handshake.
+  task automatic capture_refusal(int delay, string what, bit send_high, output int capture_offset);
+    int request_edge;
+    int errors_before;
+    int beats_before;
+    errors_before = errors;
+    preempt_req = 1;
+    request_edge = cycle + 1;
+    wait_cycles(delay);
+    refused_restore(0, 0, what);
+    capture_offset = capture_credit_edge - refusal_edge;
+    note($sformatf("%s: write at edge %0d after the request, capture credits at %s%0d from it", what,
+                   refusal_edge - request_edge, (capture_offset < 0) ? "-" : "+",
+                   (capture_offset < 0) ? -capture_offset : capture_offset));
+    raise_request(what);
+
+    // Launch a triangle with the refund while preempt_ack is high
+    // The capture runs until preempt_ack falls, and the engine numbers no beat until then, so
+    // the triangle's beat and its credit come after the request is lowered.
+    beats_before = beats_taken;
+    if (send_high) begin
+      queue_triangles(1);
+      wait_sent(100, $sformatf("%s: triangle with preempt_ack high", what));
+      wait_cycles(20);
+      if (preempt_ack !== 1'b1) fail($sformatf("%s: preempt_ack fell with preempt_req high", what));
+      note($sformatf("%s: triangle launched with preempt_ack high, sender holds %0d credits", what, credits));
+    end
+    lower_request(what);
+    if (send_high) begin
+      wait_idle($sformatf("%s: triangle launched with preempt_ack high", what));
+      if (beats_taken == beats_before)
+        fail($sformatf("%s: no beat from the triangle launched with preempt_ack high", what));
+    end
+    wait_credits(64, 100, what);
+    register_write(ADDRESS_COMMAND, COMMAND_DISCARD);
+    expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, $sformatf("%s: STATUS after the discard", what));
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Raise preempt_req at an edge near a refused restore
+  // The engine is idle with nothing saved, and the sender holds 64 credits. The engine samples
+  // the request at request_offset edges from the write edge, edge T. If it takes the request up
+  // before the dropped credits come back, the capture's count of 64 replaces them. Otherwise they
+  // come back in one count, which the sender samples at T + 1 at the latest, since prim_credit is
+  // held at zero from T + 1. Either way the capture's count is 64, and no credit follows it. The
+  // saved context of zero records is discarded after the handshake.
+  task automatic request_near_refusal(int request_offset, string what, output bit replaced);
+    int request_edge;
+    int write_edge;
+    int dropped;
+    int errors_before;
+    int writes;
+    int start;
+    int counts[$];
+    int edges[$];
+    string outcome;
+    errors_before = errors;
+    replaced = 0;
+    writes = restore_writes;
+
+    // Start the write and the request so that their edges lie request_offset apart
+    fork
+      begin
+        if (request_offset < 0) wait_cycles(-request_offset);
+        register_write(ADDRESS_COMMAND, COMMAND_RESTORE);
+      end
+      begin
+        if (request_offset > 0) wait_cycles(request_offset);
+        preempt_req = 1;
+        request_edge = cycle + 1;
+      end
+    join
+    if (restore_writes != writes + 1) begin
+      fail($sformatf("%s: %0d restore writes seen at the register port, expected 1", what,
+                     restore_writes - writes));
+      return;
+    end
+    write_edge = restore_write_edge;
+    dropped = restore_dropped;
+    if (request_edge - write_edge != request_offset)
+      fail($sformatf("%s: request sampled %0d edges from the write, expected %0d", what,
+                     request_edge - write_edge, request_offset));
+
+    // Wait for the capture's count
+    start = cycle;
+    while (capture_credit_edge <= write_edge && cycle - start < 3000) @(negedge clk);
+    if (capture_credit_edge <= write_edge) begin
+      fail($sformatf("%s: no capture credits in %0d cycles after the write", what, cycle - start));
+      return;
+    end
+    wait_edge(capture_credit_edge + 40);
+
+    // Check the counts from the write on
+    counts_between(write_edge, capture_credit_edge - 1, counts, edges);
+    replaced = (counts.size() == 0);
+    if (counts.size() > 1 || (counts.size() == 1 && (counts[0] != dropped || edges[0] > request_edge + 1)))
+      fail($sformatf("%s: sender dropped %0d credits, counts before the capture's:%s, request sampled at %s%0d",
+                     what, dropped, list_counts(counts, edges, write_edge),
+                     (request_edge < write_edge) ? "-" : "+",
+                     (request_edge < write_edge) ? write_edge - request_edge : request_edge - write_edge));
+    counts_between(capture_credit_edge - 1, capture_credit_edge + 40, counts, edges);
+    if (counts.size() != 1 || counts[0] != 64)
+      fail($sformatf("%s: counts from the capture's on:%s, expected 64 alone", what,
+                     list_counts(counts, edges, capture_credit_edge)));
+    counts_between(write_edge, capture_credit_edge + 40, counts, edges);
+    outcome = "they came back before the capture's count";
+    if (replaced) outcome = "the capture's count replaces them";
+    note($sformatf("%s: sender dropped %0d credits, %s, counts after the write:%s", what, dropped, outcome,
+                   list_counts(counts, edges, write_edge)));
+    expect_error(ERROR_RESTORE_REFUSED, $sformatf("%s: refused restore", what));
+
+    // Finish the handshake and drop the saved context
+    raise_request(what);
+    lower_request(what);
+    wait_credits(64, 100, what);
+    register_write(ADDRESS_COMMAND, COMMAND_DISCARD);
+    expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, $sformatf("%s: STATUS after the discard", what));
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Start a register write so that the register port samples it at an edge
+  task automatic wait_write_edge(int edge_number);
+    while (cycle + 1 < edge_number) @(negedge clk);
+    if (cycle + 1 != edge_number) fail($sformatf("write edge %0d already passed at %0d", edge_number, cycle + 1));
+  endtask
+
+  // Refuse a restore written during the start-up clear, near the start-up credits
+  // The sender holds no credit until the start-up count, so it drops either nothing or that
+  // count. startup_time is the edge of the start-up count from the edge that samples rst_n high,
+  // and the write is sampled offset edges from it. A negative startup_time measures it instead.
+  task automatic startup_refusal(int offset, inout int startup_time, input string what);
+    int rise_edge;
+    int errors_before;
+    int counts[$];
+    int edges[$];
+    errors_before = errors;
+    rst_n = 0;
+    preempt_req = 0;
+    reg_req = 0;
+    ack_hold = 0;
+    sender_run = 1;
+    send_queue.delete();
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+    rise_edge = cycle + 1;
+    if (startup_time < 0) begin
+      wait_credits(64, 400, what);
+      counts_between(rise_edge, cycle + 1, counts, edges);
+      if (counts.size() != 1) fail($sformatf("%s: start-up counts:%s", what, list_counts(counts, edges, rise_edge)));
+      else startup_time = edges[0] - rise_edge;
+      note($sformatf("%s: start-up credits %0d edges after rst_n is sampled high", what, startup_time));
+      return;
+    end
+    wait_write_edge(rise_edge + startup_time + offset);
+    refused_restore(0, 0, what, 1'b1);
+    counts_between(rise_edge, refusal_edge + 40, counts, edges);
+    if (counts.size() == 0 || edges[0] != rise_edge + startup_time)
+      fail($sformatf("%s: the start-up count moved from edge %0d after rst_n", what, startup_time));
+    note($sformatf("%s: counts from the reset on:%s", what, list_counts(counts, edges, refusal_edge)));
+    wait_idle(what);
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Refuse a restore written while an accepted restore runs, near the restore's credits
+  // restore_time is the edge of the restore's count from the accepted write, and the refused
+  // write is sampled offset edges from it. A negative restore_time measures it instead, with the
+  // refused write sampled 40 edges after the accepted one.
+  task automatic restore_refusal(int offset, inout int restore_time, input string what);
+    logic [31:0] saved;
+    bit ready;
+    int accepted_edge;
+    int errors_before;
+    int counts[$];
+    int edges[$];
+    errors_before = errors;
+    keep_context_saved($sformatf("%s: capture", what));
+    ready_restore(what, ready, saved);
+    if (!ready) begin
+      end_trial(what, errors_before);
+      return;
+    end
+    register_write(ADDRESS_COMMAND, COMMAND_RESTORE);
+    accepted_edge = restore_write_edge;
+    if (restore_dropped != 64) fail($sformatf("%s: sender dropped %0d credits at the accepted restore", what,
+                                              restore_dropped));
+    wait_write_edge(accepted_edge + ((restore_time < 0) ? 40 : restore_time + offset));
+    refused_restore(0, 0, what, 1'b1);
+    counts_between(accepted_edge, refusal_edge + 40, counts, edges);
+    if (restore_time < 0) begin
+      if (counts.size() == 0 || counts[0] != 64 - int'(saved))
+        fail($sformatf("%s: restore of %0d records, counts:%s", what, saved,
+                       list_counts(counts, edges, accepted_edge)));
+      else restore_time = edges[0] - accepted_edge;
+      note($sformatf("%s: restore credits %0d edges after the accepted write", what, restore_time));
+    end
+    else if (counts.size() == 0 || edges[0] != accepted_edge + restore_time)
+      fail($sformatf("%s: the restore's count moved from edge %0d after the write", what, restore_time));
+    note($sformatf("%s: counts from the accepted write on:%s", what, list_counts(counts, edges, refusal_edge)));
+    sender_run = 1;
+    wait_idle(what);
+    expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, $sformatf("%s: STATUS after the replay", what));
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Refuse restores written one after another, each near the refund of the one before
+  // The engine is idle with nothing saved. The writes follow as fast as the register port
+  // allows, with gap more cycles between them, so a refund can be sampled at the next write edge.
+  task automatic repeated_refusals(int gap, string what);
+    int errors_before;
+    int first_edge;
+    int counts[$];
+    int edges[$];
+    string text;
+    errors_before = errors;
+    text = "";
+    for (int i = 0; i < 4; i++) begin
+      register_write(ADDRESS_COMMAND, COMMAND_RESTORE);
+      if (i == 0) first_edge = restore_write_edge;
+      text = {text, $sformatf(" %0d at +%0d", restore_dropped, restore_write_edge - first_edge)};
+      wait_cycles(gap);
+    end
+    wait_edge(restore_write_edge + 40);
+    counts_between(first_edge, restore_write_edge + 40, counts, edges);
+    note($sformatf("%s: dropped%s, counts:%s", what, text, list_counts(counts, edges, first_edge)));
+    expect_error(ERROR_RESTORE_REFUSED, what);
+    wait_idle(what);
+    beat_after_refusal(what);
+    end_trial(what, errors_before);
+  endtask
+
+  // Refused restores in every state that refuses one, with the sender dropping its count
+  // Each refusal must give the sender's count back, or leave it to a capture's count of 64,
+  // so that a triangle sent after it is accepted and retires, and the sender ends with 64.
+  task automatic test_refused_restore_credits();
+    int capture_time;
+    int capture_offset;
+    int offsets_seen[int];
+    int replaced_seen[2];
+    int startup_time;
+    int restore_time;
+    bit replaced;
+    bit done;
+    start_test("refused restore returns credits");
+
+    // Refuse with nothing saved
+    apply_reset();
+    refused_restore(STATUS_STATE, 32'h0, "nothing saved");
+    beat_after_refusal("nothing saved");
+    refused_restore(STATUS_STATE, 32'h0, "restore and discard, nothing saved", 1'b0,
+                    COMMAND_RESTORE | COMMAND_DISCARD);
+    beat_after_refusal("restore and discard, nothing saved");
+    for (int gap = 0; gap < 4; gap++)
+      repeated_refusals(gap, $sformatf("four refusals %0d cycles apart", gap));
+
+    // Refuse while busy with nothing saved, at edges across a count of credits
+    apply_reset();
+    near_write = '{0, 0, 0};
+    launch_at_write = 0;
+    for (int delay = 0; delay < 12; delay++)
+      busy_refusal(delay, $sformatf("busy, nothing saved, delay %0d", delay));
+
+    // Refuse while busy with a context saved
+    for (int delay = 2; delay < 10; delay++) begin
+      keep_context_saved("capture before a busy refusal");
+      busy_refusal(delay, $sformatf("busy, context saved, delay %0d", delay));
+    end
+
+    // Refuse a write of restore and discard together, which leaves the context saved
+    busy_refusal(6, "busy, context saved, restore and discard", COMMAND_RESTORE | COMMAND_DISCARD);
+    expect_register(ADDRESS_STATUS, STATUS_SAVED, STATUS_SAVED, "STATUS.saved after restore and discard refused");
+    note($sformatf("busy refusals with a count sampled one edge before the write: %0d, at it: %0d, one edge after: %0d",
+                   near_write[0], near_write[1], near_write[2]));
+    note($sformatf("busy refusals with a beat sampled at the write edge: %0d", launch_at_write));
+    for (int i = 0; i < 3; i++)
+      if (near_write[i] == 0)
+        fail($sformatf("no busy refusal with a count sampled at write edge %0d", i - 1));
+    if (launch_at_write == 0) fail("no busy refusal with a beat sampled at the write edge");
+    keep_context_saved("capture before the restore");
+    order_restore("after the busy refusals", done);
+    if (done) wait_idle("saved context replayed");
+    expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, "STATUS after the busy refusals");
+
+    // Refuse during a capture of three live triangles
+    apply_reset();
+    ack_hold = 1;
+    queue_triangles(3);
+    wait_sent(200, "captured context");
+    wait_beats(beats_taken + 3, 400, "captured context");
+    preempt_req = 1;
+    wait_cycles(10);
+    refused_restore(STATUS_CAPTURING | STATUS_SAVED, STATUS_CAPTURING, "capture running");
+    ack_hold = 0;
+    raise_request("capture running");
+    lower_request("capture running");
+    wait_credits(64, 100, "capture credits");
+    beat_after_refusal("capture running");
+    order_restore("after the refusal during the capture", done);
+    if (done) wait_idle("captured context replayed");
+    expect_register(ADDRESS_STATUS, STATUS_STATE, 32'h0, "STATUS after the capture's replay");
+
+    // Refuse with preempt_ack high after the capture's credits, and send with the refund
+    apply_reset();
+    capture_refusal(400, "preempt_ack high", 1'b1, capture_offset);
+    capture_time = 400 + capture_offset;
+    note($sformatf("capture credits %0d edges after the request", capture_time));
+
+    // Refuse at edges across the capture's count
+    for (int offset = -7; offset <= 2; offset++) begin
+      capture_refusal(capture_time + offset, $sformatf("capture, write %0d edges from its credits", offset),
+                      1'b0, capture_offset);
+      offsets_seen[-capture_offset] = 1;
+    end
+    for (int offset = -1; offset <= 1; offset++)
+      if (!offsets_seen.exists(offset))
+        fail($sformatf("no refusal with the write %0d edges from the capture's count", offset));
+
+    // Refuse during the start-up clear at edges across the start-up credits
+    startup_time = -1;
+    startup_refusal(0, startup_time, "start-up clear, measured");
+    for (int offset = -2; offset <= 2; offset++)
+      startup_refusal(offset, startup_time, $sformatf("start-up clear, write %0d edges from its credits", offset));
+
+    // Refuse while a restore runs, at edges across the restore's credits
+    apply_reset();
+    restore_time = -1;
+    restore_refusal(0, restore_time, "restore running, measured");
+    for (int offset = -3; offset <= 2; offset++)
+      restore_refusal(offset, restore_time, $sformatf("restore running, write %0d edges from its credits", offset));
+
+    // Raise a request at edges across the refund of a refused restore
+    replaced_seen = '{0, 0};
+    for (int offset = -2; offset <= 6; offset++) begin
+      request_near_refusal(offset, $sformatf("request %0d edges from the refused write", offset), replaced);
+      replaced_seen[replaced]++;
+    end
+    note($sformatf("requests near a refused write: %0d with the refund before the capture's count, %0d with it replaced",
+                   replaced_seen[0], replaced_seen[1]));
+    if (replaced_seen[0] == 0 || replaced_seen[1] == 0)
+      fail("the requests near a refused write did not fall on both sides of the refund");
+    expect_register(ADDRESS_PRIM_COUNT, '1, 32'(sent.size()), "PRIM_COUNT at the end");
+    expect_error(32'h0, "end");
   endtask
 
   // ---------------------------------------------------------------------
@@ -933,6 +1503,7 @@ module top_tb;
     test_scan_shift(1);
     test_restore_credits();
     test_capture_until_ack_falls();
+    test_refused_restore_credits();
 
     if (errors == 0) begin
       $display("UNIT PASS top");
