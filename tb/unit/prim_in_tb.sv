@@ -99,6 +99,63 @@ module prim_in_tb;
     prim_data = 'x;
   endtask
 
+  // Refuse a restore with the sender holding five credits
+  // The sender drops its count at edge w, at which the register port samples the write. The
+  // order is sampled here at w + 2 and the refusal at w + 3, so the refund is registered at
+  // w + 3 and the sender samples it at w + 4. A grant sampled here at w - 1 reaches the sender
+  // at w and is dropped with its count. One sampled at w reaches it at w + 1 and is kept. A beat
+  // sampled at w spends a credit before the drop. With hold set, credit_hold is high as the
+  // refusal is sampled and swallows the refund, as a capture does. The sender must then be able
+  // to spend exactly the credits it holds. grant_offset gives the edge of a grant of two
+  // credits relative to w, and any value but -1 and 0 grants none.
+  task automatic refusal(input int grant_offset, input bit beat_at_write, input bit hold);
+    int given_up;
+    int refund;
+    int kept;
+    string grant_text;
+    grant(5);
+    given_up = 5 - int'(beat_at_write) + ((grant_offset == -1) ? 2 : 0);
+    refund = hold ? 0 : given_up;
+    kept = refund + ((grant_offset == 0) ? 2 : 0);
+    grant_text = "no grant";
+    if (grant_offset == -1) grant_text = "a grant at w - 1";
+    if (grant_offset == 0) grant_text = "a grant at w";
+    $display("prim_in: refusal with %s, beat at w %0b, hold %0b: %0d dropped, %0d returned", grant_text,
+             beat_at_write, hold, given_up, refund);
+
+    // Drive the edges from w - 2 to w + 4
+    for (int e = -2; e <= 4; e++) begin
+      credit_grant = (e == grant_offset) ? 7'd2 : 7'd0;
+      prim_valid = beat_at_write && e == 0;
+      prim_data = {8{$urandom()}};
+      restore_ordered = e == 2;
+      restore_refused = e == 3;
+      credit_hold = hold && e == 3;
+      @(negedge clk);
+      if (e == 0 && beat_at_write && beat_valid !== 1'b1) fail("beat at the write edge not taken");
+      if (e == grant_offset && prim_credit !== 7'd2)
+        fail($sformatf("prim_credit %0d after the grant at w %0d, expected 2", prim_credit, grant_offset));
+      if (e == 3 && prim_credit !== 7'(refund))
+        fail($sformatf("prim_credit %0d after the refusal, expected %0d", prim_credit, refund));
+      if (e != 3 && e != grant_offset && prim_credit !== 7'd0)
+        fail($sformatf("prim_credit %0d after edge w %0d, expected 0", prim_credit, e));
+    end
+    credit_grant = 0;
+    prim_valid = 0;
+    prim_data = 'x;
+    restore_ordered = 0;
+    restore_refused = 0;
+    credit_hold = 0;
+
+    // Spend what the sender holds, and no more
+    for (int i = 0; i < kept; i++) begin
+      beat(1);
+      @(negedge clk);
+    end
+    beat(0);
+    @(negedge clk);
+  endtask
+
   initial begin
     prim_valid = 0;
     prim_data = 'x;
@@ -205,6 +262,18 @@ module prim_in_tb;
 
     $display("prim_in: %0d beats accepted, %0d dropped", accepted, dropped);
     if (accepted != 77 || dropped != 15) fail("wrong totals");
+
+    // Return the credits that the sender dropped at a refused restore
+    $display("prim_in: refused restores");
+    // Each case takes its refund and kept grant and its beat at w, and drops one beat.
+    refusal(1000, 0, 0);
+    refusal(-1, 0, 0);
+    refusal(0, 0, 0);
+    refusal(1000, 1, 0);
+    refusal(-1, 1, 0);
+    refusal(1000, 0, 1);
+    $display("prim_in: %0d beats accepted, %0d dropped", accepted, dropped);
+    if (accepted != 77 + 5 + 7 + 7 + 5 + 7 + 0 || dropped != 15 + 6) fail("wrong totals after the refusals");
     if (errors == 0) begin
       $display("UNIT PASS prim_in");
     end else begin
