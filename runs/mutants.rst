@@ -66,3 +66,27 @@ passes, which shows that the hash sees what the bench does not.
 
 The proofs, monitors and hash runs were made in a scratch folder and are not
 kept in the repository.
+
+Survivor 9 of release 1.5
+-------------------------
+
+On route_14 sign-off's mutant check caught 29 of 30 mutants in the main
+draw and 18 of 20 in the control draw. The control draw's two survivors are
+survivors 90 and 96 above, now numbered 90 and 95. The main draw drew a new
+one in the refund of a refused restore::
+
+    survivor 9 (all): rtl/vrast_prim_in.sv:127: bit 0 of 'credit_grant + dropped_credits' stuck at 0, in the logic of u_prim_in.prim_credit (Yosys's $add, pin Y, bit 0 of 7)
+
+The mutant changes ``prim_credit`` only when a refused restore returns an
+odd sum of dropped and freed credits. The top-level bench, which is the only
+bench that sign-off's check runs, refuses restores that return 64, 56 and
+64 credits, so no run fails. The unit-level top's tests "restore credits"
+and "refused restore returns credits" refuse restores with odd counts.
+Applied by hand to a copy of the RTL, the mutant failed the unit-level top
+in Verilator with 9 errors, the first of them::
+
+    top: [66930] restore credits: ERROR busy: sender dropped 61 credits, counts in 40 cycles: 60 at +4
+    UNIT FAIL top: 9 errors
+
+The unit-level top is the better test for this mutant. Sign-off's check
+still counts it as a survivor, since it runs the top-level bench alone.
