@@ -70,6 +70,10 @@ route_13    d4e2181   GDS, ECO,        +16.8     0          +8.9 (FF)       45  
                       sign-off
 eco1_03     ecac273   GDS, ECO 1,      +19.2     0          +8.9 (FF)       45        0     12,571
                       views, sign-off
+route_14    b5007e9   GDS, ECO,        +34.5     0          +8.6 (FF)       5         0     12,536
+                      sign-off
+eco1_04     b5007e9   GDS, ECO 1,      +34.5     0          +8.6 (FF)       5         0     12,536
+                      views, sign-off
 =========== ========= ================ ========= ========== =============== ========= ===== ========
 
 frozen is commit c6f607e, the first with the outline as fixed settings, and
@@ -135,3 +139,8 @@ layout, and spares_t2, the first layout with fixed clusters, whose clock
 report and sign-off electrical check failed and whose WNS is the flow's
 estimate after its ECO stage. The overflow of spares_t2, route_13 and
 eco1_03 is the total of the first global route.
+release_1_5.rst records route_14, the base layout of release 1.5 on the RTL
+that returns the credits of a refused restore, and eco1_04, ECO 1 on it and
+the released layout. Both ended their sign-off runs open on the first-quad
+goal alone. The overflow of route_14 and eco1_04 is the total of the first
+global route.
