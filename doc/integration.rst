@@ -59,19 +59,19 @@ must treat the block's clock pin as a sink with the latency below and
 balance its own tree to it.
 
 The block's clock latency is the time from the clock edge to each clock pin
-inside the block. The table gives it at the slow corner for eco1_03, the
-layout of release 1.4, from that layout's sign-off run and ``make
+inside the block. The table gives it at the slow corner for eco1_04, the
+layout of release 1.5, from that layout's sign-off run and ``make
 clock-latency`` on that run. The earliest and the latest figure bound every
 register and SRAM clock pin. The mean is the figure that sign-off reports as
 the block's clock latency, and every port budget counts from it.
 
-======================== ========== ==============================================
+======================== ========== ============================================================
 figure                   SS         clock pin
-======================== ========== ==============================================
-earliest, early arrival  232.9 ps   ``u_hiz.u_bank3.forward_word[56]$_DFF_P_/CLK``
-mean, midway arrival     267.0 ps   mean of all 13,181 registers
-latest, late arrival     313.0 ps   ``u_prim_store.u_sram_1.u_macro/clk``
-======================== ========== ==============================================
+======================== ========== ============================================================
+earliest, early arrival  240.8 ps   ``u_quad_out.g_slot_group[5].group_last[124]$_DFFE_PP_/CLK``
+mean, midway arrival     270.2 ps   mean of all 13,188 registers
+latest, late arrival     308.7 ps   ``u_ctx.copy_record[26]$_DFF_P_/CLK``
+======================== ========== ============================================================
 
 Every figure of the table is timed under these conditions.
 
@@ -84,39 +84,41 @@ Every figure of the table is timed under these conditions.
   mean of the two at each pin.
 - The edge is ideal at the input of a ``BUFx4_ASAP7_75t_R`` that drives
   ``clk``, as the constraints and sign-off assume. That buffer and the
-  transition that it gives the pin make every figure 23 to 24 ps later than
+  transition that it gives the pin make every figure 17 to 19 ps later than
   an ideal edge at the pin would.
 - The tree counts from the pin through the wire, every buffer, the 49 clock
   gates and every net to the clock pins. The clock gates are stages of the
   tree, not its sinks.
-- The sinks are the clock pins of the 13,181 registers and of the 16 SRAMs.
-  The latest pin is an SRAM's, and the mean counts the registers only, as
+- The sinks are the clock pins of the 13,188 registers and of the 16 SRAMs.
+  The SRAMs lie inside the span, and the mean counts the registers only, as
   sign-off does.
 
-At TT and FF the same run gives a mean of 200.2 ps and 163.6 ps. At SS the
-layout of release 1.3 (eco1_02) had a mean of 258.6 ps, that of release 1.2
-(eco1_01) 256.6 ps and that of release 1.1 (route_09) 262.3 ps, and release
-1.0's was about 30 ps earlier than release 1.1's, so rebalance a top that
-was built to an earlier release.
+At TT and FF the same run gives a mean of 202.8 ps and 165.5 ps. At SS the
+layout of release 1.4 (eco1_03) had a mean of 267.0 ps, that of release 1.3
+(eco1_02) 258.6 ps, that of release 1.2 (eco1_01) 256.6 ps and that of
+release 1.1 (route_09) 262.3 ps, and release 1.0's was about 30 ps earlier
+than release 1.1's, so rebalance a top that was built to an earlier release.
 
 Balance your tree so that the block's mean arrival meets the arrival at
 your own registers. With a ``BUFx4_ASAP7_75t_R`` as your last buffer, the
-block's registers arrive on average 267.0 ps after the edge at that buffer's
+block's registers arrive on average 270.2 ps after the edge at that buffer's
 input. A stronger buffer or a shorter wire to the pin makes them arrive a
 little earlier. The span from the earliest to the latest pin is what flat
 timing of the top sees with these derates, and it is not a target for
 balancing.
 
 The timing models and the clock report give other spans for the same tree,
-under the conditions that the table lists for eco1_03 at SS. The span above
-and the model's end at the same two clock pins, so they differ in their
+under the conditions that the table lists for eco1_04 at SS. The span above
+and the model's end at the same latest pin. The model's earliest pin is
+``u_quad_out.skid_beat[218]$_DFFE_PP_/CLK``, which sign-off's extraction
+times 0.3 ps after the earliest pin above, so the two spans differ in their
 conditions alone. The clock report's span holds the midway arrivals of the
-registers only, so it ends at registers.
+registers only.
 
 =================== ===================== ===================== =====================
 condition           latency above         timing model          clock report
 =================== ===================== ===================== =====================
-span                232.9 to 313.0 ps     226.6 to 274.0 ps     251.7 to 284.9 ps
+span                240.8 to 308.7 ps     239.5 to 278.3 ps     258.4 to 284.2 ps
 figure at each end  early and late        early and late        midway
 parasitics          sign-off's extraction SPEF view             flow's SPEF
 derate              0.95 and 1.05         none                  0.95 and 1.05
@@ -127,12 +129,12 @@ sinks               registers and SRAMs   registers and SRAMs   registers
 The early and the late arrival at one pin differ by more than the derate.
 The timer takes the lower end of each clock pin's capacitance range in the
 Liberty for the early arrival and the upper end for the late one. On
-eco1_03, even without a derate, the two lie about 10 ps apart at the latest
-pin. Against the model's 20 ps transition, the constraints' driver makes
-every arrival about 18 ps later. Sign-off's extraction times the tree later
-than the flow's SPEF and the SPEF views, which agree with each other, by
-2.1 ps at the registers' mean and by 0.6 ps and 5.3 ps at the two ends of
-the span.
+eco1_04, even without a derate, the two lie 14.4 ps apart at the earliest
+pin and 16.0 ps apart at the latest. Against the model's 20 ps transition,
+the constraints' driver makes every arrival about 12 ps later. Sign-off's
+extraction times the tree later than the flow's SPEF and the SPEF views,
+which agree with each other, by 1.1 ps at the registers' mean and by 1.9 ps
+and 2.3 ps at the two ends of the span.
 
 The timing models carry the tree from the clock pin as two arcs,
 ``min_clock_tree_path`` and ``max_clock_tree_path``, over the transition at
@@ -165,11 +167,11 @@ least 0 ps after the clock, with the specification's hold uncertainty of 8 ps.
 
 Keep a further hold margin of 6 ps at the top on paths into and out of the
 block. The timing models agree with flat timing of the routed block within
-0.8 ps on every figure that the Liberty check compares (see Views), so the
+0.5 ps on every figure that the Liberty check compares (see Views), so the
 margin does not cover the models. It covers the top's own clock tree, which
 drives the block's clock pin with another slew than the block alone sees. Hold paths inside a hardened block have been seen
 to read 4 to 6 ps worse in flat timing of a whole top than in the block
-alone. The block's own hold at FF in sign-off is 8.9 ps (eco1_03).
+alone. The block's own hold at FF in sign-off is 8.6 ps (eco1_04).
 
 Reset
 -----
@@ -185,7 +187,7 @@ Scan
 ----
 
 Every flop is a scan flop in 16 chains, chain ``i`` from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 824 or 823 flops each (13,181 in all) and
+``scan_out[i]``. The chains hold 825 or 824 flops each (13,188 in all) and
 are stitched by location along the strip. Each scan flop passes on the
 complement of what it holds, so a chain inverts at every flop. The layout's
 chain file lists every flop of every chain in shift order.
@@ -211,23 +213,23 @@ covers this check as long as ``scan_en`` changes no earlier than the clock at
 the mean arrival, as for every input.
 
 The table gives the worst slacks that ``make shift-timing`` reports for
-eco1_03, the released layout, at the shift period of 10 ns, with the budgets
+eco1_04, the released layout, at the shift period of 10 ns, with the budgets
 above. Every slack is positive.
 
 ====================================== =========== ============ ===========
 path                                   endpoints   setup, SS    hold, FF
 ====================================== =========== ============ ===========
-``scan_in`` to the first flop          16          6,702.3 ps   19.3 ps
-flop to flop through the scan input    13,165      9,467.4 ps   8.9 ps
-last flop to ``scan_out``              16          6,601.4 ps   90.1 ps
-``scan_en`` to ``scan_out``            16          3,547.5 ps   118.1 ps
-``scan_en`` to the SE pin of a flop    13,181      6,332.8 ps   36.5 ps
-``scan_en`` to the test pin of a gate  49          6,258.8 ps   105.8 ps
+``scan_in`` to the first flop          16          6,693.9 ps   14.6 ps
+flop to flop through the scan input    13,172      9,519.9 ps   9.0 ps
+last flop to ``scan_out``              16          6,596.5 ps   90.0 ps
+``scan_en`` to ``scan_out``            16          3,533.6 ps   107.3 ps
+``scan_en`` to the SE pin of a flop    13,188      6,340.5 ps   52.9 ps
+``scan_en`` to the test pin of a gate  49          6,286.8 ps   111.3 ps
 ====================================== =========== ============ ===========
 
 The same report times the paths from flop to flop through the scan input at
 the functional period of 943 ps as well, with a worst setup slack of
-410.4 ps at SS and a worst hold slack of 8.9 ps at FF.
+462.9 ps at SS and a worst hold slack of 9.0 ps at FF.
 
 Each ``scan_out[i]`` is gated by ``scan_en`` and is low whenever ``scan_en``
 is low, so a four-state reset check at the cluster top sees it known and low
@@ -267,10 +269,10 @@ dff    DFFHQNx1, LVT          2
 tie    TIELOx1                1
 ====== ====================== =========================
 
-.. figure:: ../runs/release_1_4_spares.png
+.. figure:: ../runs/release_1_5_spares.png
 
-   Spare-cell clusters of eco1_03, the released layout of release 1.4, each
-   marked by a dot. The nine red clusters hold the spares that ECO 1 uses.
+   Spare-cell clusters of eco1_04, the released layout of release 1.5, each
+   marked by a dot. The eight red clusters hold the spares that ECO 1 uses.
 
 Every input of a spare, the flops' clocks included, is tied low, and every
 output is open, so the spares draw only leakage. A metal-only ECO keeps the
@@ -279,12 +281,11 @@ LEF abstract stays valid for the top. The netlists, parasitics and timing
 models of the ECO's layout are handed off again.
 
 The released layout is that of ECO 1, which gates ``scan_out`` with
-``scan_en`` through 16 spare AND2 cells of nine clusters, one for each
+``scan_en`` through 16 spare AND2 cells of eight clusters, one for each
 chain. Its changes stand on the metal and via layers alone, and 1,124 spares
-stay free for later ECOs, 98 of them AND2 cells. The ECO routes 50 nets
-again, and the detailed router also rewires one neighbouring net, a short
-net between two hold buffers near the north edge, so sign-off counts 51
-nets whose wires changed.
+stay free for later ECOs, 98 of them AND2 cells. The ECO routes 48 nets
+again and no other net's wires change, so sign-off counts 48 nets whose
+wires changed.
 
 Supplies and IR drop
 --------------------
@@ -296,9 +297,9 @@ specification's section Power grid gives every layer of the grid.
 
 The block's IR figure assumes that the cluster's bumps land on every M9 strap
 at y 20 um and y 70 um, 50 um apart along the strap. With that feed the
-block's worst static drop at the slow corner is 1.33% on VDD and 1.54% on VSS
-(eco1_03), against a limit of 3% for the two levels together. Keep the
-cluster grid's own drop to the bumps below 1.46% of the supply. With fewer
+block's worst static drop at the slow corner is 1.29% on VDD and 1.44% on VSS
+(eco1_04), against a limit of 3% for the two levels together. Keep the
+cluster grid's own drop to the bumps below 1.56% of the supply. With fewer
 bumps the block's own drop grows, because its M9 straps then carry the
 current further.
 
@@ -310,25 +311,26 @@ functional mode, from the final netlist and its extracted parasitics.
 Release 1.1 gates the clocks of the SRAMs and of most register banks, as the
 specification describes in its section Clock gating.
 
-============================================ ============ ============ ============ ============ ============
-part (mW)                                    release 1.0  release 1.1  release 1.2  release 1.3  release 1.4
-============================================ ============ ============ ============ ============ ============
-macros, the specification's figures          48.0         48.0         48.0         48.0         48.0
-macros, SRAM Liberty                         47.8         14.5         14.5         13.3         13.3
-registers                                    13.3         5.9          6.0          5.9          5.9
-clock network                                5.8          2.6          2.6          2.4          2.4
-combinational                                6.4          7.1          6.6          7.0          7.0
-spare cells                                  none         none         0.003        0.003        0.003
-total                                        121.3        78.1         77.6         76.6         76.7
-============================================ ============ ============ ============ ============ ============
+============================================ ============ ============ ============ ============ ============ ============
+part (mW)                                    release 1.0  release 1.1  release 1.2  release 1.3  release 1.4  release 1.5
+============================================ ============ ============ ============ ============ ============ ============
+macros, the specification's figures          48.0         48.0         48.0         48.0         48.0         48.0
+macros, SRAM Liberty                         47.8         14.5         14.5         13.3         13.3         12.1
+registers                                    13.3         5.9          6.0          5.9          5.9          5.9
+clock network                                5.8          2.6          2.6          2.4          2.4          2.6
+combinational                                6.4          7.1          6.6          7.0          7.0          6.6
+spare cells                                  none         none         0.003        0.003        0.003        0.003
+total                                        121.3        78.1         77.6         76.6         76.7         75.2
+============================================ ============ ============ ============ ============ ============ ============
 
 Release 1.0 is route_07, release 1.1 is route_09, release 1.2 is eco1_01,
-release 1.3 is eco1_02 and release 1.4 is eco1_03. The spare cells draw only
-leakage. The SRAM Liberty of the kit charges clock energy on every edge of a
-macro's clock pin, and most of the saving comes from edges that the gates
-now stop. A compiled SRAM's own model may charge an idle edge less, so the
-SRAM part of the saving, 33.3 mW, is an estimate. The specification's
-per-macro figures are added to every macro whether it is used or not.
+release 1.3 is eco1_02, release 1.4 is eco1_03 and release 1.5 is eco1_04.
+The spare cells draw only leakage. The SRAM Liberty of the kit charges clock
+energy on every edge of a macro's clock pin, and most of the saving comes
+from edges that the gates now stop. A compiled SRAM's own model may charge an
+idle edge less, so the SRAM part of the saving, 33.3 mW, is an estimate. The
+specification's per-macro figures are added to every macro whether it is
+used or not.
 
 Keep-outs
 ---------
@@ -409,11 +411,11 @@ Constraints
 The SDC views hold the clock, the port budgets, the case analysis of each mode
 and the derates, and they name no port driver or load, which the top gives.
 Every port budget counts from the clock arrival at one register,
-``u_quad_out.number_lanes[5]$_DFFE_PP_/CLK``, which the views' SDC writer
+``u_fine.g_entry[5].entry[147]$_DFFE_PP_/CLK``, which the views' SDC writer
 picks as the register nearest the mean arrival of all registers at every
 corner. With the SPEF views and the constraints' driver on ``clk`` it
-arrives at 264.7 ps at SS, 197.7 ps at TT and 161.1 ps at FF, within 0.2 ps
-of the registers' mean at each corner (eco1_03). Sign-off's extraction puts
+arrives at 269.3 ps at SS, 201.2 ps at TT and 164.0 ps at FF, within 0.2 ps
+of the registers' mean at each corner (eco1_04). Sign-off's extraction puts
 the mean a little later, as the section Clock gives. The shift mode counts
 from another register of the same kind, named in its file.
 
@@ -436,10 +438,10 @@ the netlist, the SPEF views and the shift SDC view. That view holds
 ``scan_en`` high by case analysis, so it times the chains' ends but not the
 path from ``scan_en`` through the gates to ``scan_out``. Time that path with
 the case on ``scan_en`` removed, as the project's shift timing does. It takes
-about 0.42 ns inside the block at SS (eco1_03).
+about 0.44 ns inside the block at SS (eco1_04).
 
 The models hold timing only. They carry no power data, and their area
-attribute is the sum of the areas of the block's instances, 25,238 um2, not
+attribute is the sum of the areas of the block's instances, 25,202 um2, not
 the die's. Take the block's power from sign-off, as the section Power gives,
 and its size from the LEF abstract.
 
@@ -447,7 +449,7 @@ The models' delay arcs carry no global derate. Apply the top's own derates of
 5%, early and late, to the block as to any other cell, as the sign-off
 corners do. The models' clock tree arcs carry none either, and the top's
 derates do not reach them (Clock). The models give a minimum period for
-``clk`` of 930.4 ps at SS, 750.4 ps at TT and 657.7 ps at FF (eco1_03).
+``clk`` of 916.2 ps at SS, 727.6 ps at TT and 639.0 ps at FF (eco1_04).
 
 The Liberty check compares each model with flat timing of the routed
 netlist and its SPEF view at the same corner, both with the SDC view's clock,
@@ -463,8 +465,8 @@ Every time may differ by at most 2 ps. The bound lies well inside the hold
 margin that the top keeps, and is a quarter of the specification's hold
 uncertainty of 8 ps. Capacitances may differ by at most 0.05 fF. The models
 interpolate their tables between the points at which they were written, and
-on eco1_03 the worst difference is 0.75 ps, on the early output of
-``quad_data[0]`` at SS.
+on eco1_04 the worst difference is 0.49 ps, on the early output of
+``quad_valid`` at SS.
 
 The place-and-route tool times the inputs of a gate that carry one signal as
 switching together, and sign-off's timer times each input on its own. The
