@@ -11,14 +11,13 @@ width, its stations, the layers of its routed wires, and the delay of every
 routed segment between two stations, taken from extracted parasitics and
 compared with the 943 ps period.
 
-The figures in this plan come from eco1_03, the released layout of release
-1.4. It is ECO 1 on the base layout route_13, and ECO 1 changes only metal
+The figures in this plan come from eco1_04, the released layout of release
+1.5. It is ECO 1 on the base layout route_14, and ECO 1 changes only metal
 and vias. The base layout keeps the outline, the pins and their order, the
-macros with their orientations, the station columns and the RTL of release
-1.3. Its spare clusters stand fixed on free sites, its clock tree loses
-padding buffers above late branches once it is built, and its port nets are
-held before the repair that follows the tree, so its placement and routing
-differ from release 1.3's. ``make bus-report`` regenerates the bus
+macros with their orientations, the station columns and the spare clusters
+of release 1.4. Its RTL adds a 7-bit register of refunded credits,
+``dropped_credits``, to the input unit, so its placement and routing differ
+from release 1.4's. ``make bus-report`` regenerates the bus
 figures from the final layout of ECO 1 with its extracted parasitics, and
 the shift figures come from ECO 1's shift timing of the same layout.
 
@@ -35,23 +34,22 @@ the bus at the slow corner.
 ============================= ================= ========= ========== ============
 bus                           width (bits)      stations  span (um)  worst slack
 ============================= ================= ========= ========== ============
-attribute pipe                128               4 + pins  539.4      +164.6 ps
-tile bus                      428, then 319     5         146.2      +20.6 ps
-record bus                    411               4         80.6       +150.0 ps
-acknowledge-to-credit return  17, then 7        5 + pins  539.4      +87.8 ps
-save-area bus                 256               6         398.4      +58.8 ps
-register distribution         3 out, 30 back    7 + pins  86.9       +137.2 ps
-primitive input               257               2 + pins  102.3      +36.7 ps
-quad bus                      257               4 + pins  82.0       +196.9 ps
+attribute pipe                128               4 + pins  539.4      +224.2 ps
+tile bus                      428, then 319     5         156.7      +26.8 ps
+record bus                    411               4         76.0       +132.6 ps
+acknowledge-to-credit return  17, then 7        5 + pins  539.4      +81.6 ps
+save-area bus                 256               6         394.3      +80.7 ps
+register distribution         3 out, 30 back    7 + pins  68.8       +138.3 ps
+primitive input               257               2 + pins  103.7      +59.7 ps
+quad bus                      257               4 + pins  81.0       +251.6 ps
 ============================= ================= ========= ========== ============
 
 The record bus, the register distribution, the primitive input and the quad
 bus stay under a quarter of the strip between their station means. Single
 members reach further, as the sections below show. The worst setup slack of
-the whole layout in the same session is +12.6 ps. That is less than the
-slack of any bus segment, so the worst path of the layout lies outside the
-buses of this plan. The least slack of a bus segment is +20.6 ps, on the
-tile bus from the walker to the Z read.
+the whole layout in the same session is +26.8 ps. That is also the least
+slack of a bus segment, on the tile bus from the Z read to the Z test, so
+the worst path of the layout lies on that segment.
 
 Station columns
 ^^^^^^^^^^^^^^^
@@ -62,7 +60,7 @@ A column keeps its registers inside it but does not keep other cells out,
 and repair and clock buffers are placed freely. The west column stands just
 east of the save area and the east column just east of the replay window,
 both clear of the macros' 2 um halo. The column bounds and register counts
-below are those that the flow printed when it placed route_13.
+below are those that the flow printed when it placed route_14.
 
 ================== ======================================================= ========== ================
 column             registers                                               count      x (um)
@@ -122,21 +120,21 @@ repeaters, mostly on M4 and M6, and takes at most about half the period.
 station        edge  registers                  members x (um)
 ============== ===== ========================== ======= ==========================
 west pins            ``attr_in``                128     0.0
-stage 1        0     ``u_attr_pipe.stage1``     128     57.7 (53.9 to 60.4)
-stage 2        1     ``u_attr_pipe.stage2``     128     180.6 (176.9 to 183.5)
-stage 3        2     ``u_attr_pipe.stage3``     128     361.2 (357.8 to 362.6)
-stage 4        3     ``u_attr_pipe.stage4``     128     525.3 (523.2 to 527.4)
+stage 1        0     ``u_attr_pipe.stage1``     128     56.9 (53.9 to 60.4)
+stage 2        1     ``u_attr_pipe.stage2``     128     180.7 (176.9 to 183.5)
+stage 3        2     ``u_attr_pipe.stage3``     128     360.7 (356.8 to 362.6)
+stage 4        3     ``u_attr_pipe.stage4``     128     525.5 (523.2 to 527.9)
 east pins      4     ``attr_out``               128     539.4
 ============== ===== ========================== ======= ==========================
 
 =================== ========== ====== ========== =============== ======================================
 segment             delay (ps) share  slack (ps) wire, repeaters layers
 =================== ========== ====== ========== =============== ======================================
-west pins, stage 1  280.4      30%    +164.6     25.4, 255.0     M6 32%, M4 26%, M5 15%, M2 14%
-stage 1, stage 2    339.9      36%    +510.4     18.4, 211.2     M4 45%, M6 44%
-stage 2, stage 3    411.3      44%    +421.7     32.6, 274.0     M4 66%, M6 18%, M2 13%
-stage 3, stage 4    366.8      39%    +497.7     23.2, 241.8     M4 68%, M2 15%, M6 15%
-stage 4, east pins  153.0      16%    +346.4     3.9, 72.2       M4 56%, M6 22%, M2 10%, M3 10%
+west pins, stage 1  209.0      22%    +224.2     41.0, 168.1     M6 37%, M4 23%, M5 15%, M2 11%
+stage 1, stage 2    361.4      38%    +485.8     18.4, 237.7     M6 50%, M4 39%
+stage 2, stage 3    452.8      48%    +396.2     28.0, 303.5     M4 65%, M6 23%
+stage 3, stage 4    339.9      36%    +504.0     18.9, 233.3     M4 64%, M6 20%, M2 14%
+stage 4, east pins  159.8      17%    +332.9     2.8, 81.7       M4 54%, M6 23%, M2 11%
 =================== ========== ====== ========== =============== ======================================
 
 The slack of the first segment is measured against the 420 ps input budget
@@ -156,26 +154,26 @@ station.
 ============== ===== ============================================== ======= ==========================
 station        edge  registers                                      members x (um)
 ============== ===== ============================================== ======= ==========================
-walker         6     ``u_walker.group``                             413     178.1 (141.6 to 274.8)
-Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        450     209.0 (152.8 to 322.9)
-Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     261.7 (169.5 to 345.5)
+walker         6     ``u_walker.group``                             413     173.7 (146.8 to 284.7)
+Z read         7     ``u_hiz.s7_*``, the eight Z bank macros        450     220.2 (166.0 to 332.2)
+Z test         8     ``u_hiz.s8_group``, ``u_hiz.u_bank*.           556     260.4 (172.8 to 332.7)
                      forward_word``
-tile station   9     ``u_hiz.tiles``                                300     282.4 (210.9 to 333.2)
-tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   324.3 (251.0 to 412.5)
+tile station   9     ``u_hiz.tiles``                                300     283.6 (209.2 to 335.0)
+tile queue     10    ``u_fine.g_entry[i].entry``, ``u_fine.tile_*`` 2,891   330.4 (259.4 to 453.2)
 ============== ===== ============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-walker, Z read (estimate)      853.3      90%    +20.6      7.2, 99.3       M4 47%, M6 18%, M3 16%, M2 12%
-Z read, Z test (estimate)      852.3      90%    +23.1      7.3, 61.1       M4 35%, M6 25%, M3 16%, M2 13%
-Z test, tile station           348.1      37%    +511.6     6.2, 206.7      M4 50%, M2 24%, M3 19%
-tile station, tile queue       795.0      84%    +72.8      26.2, 129.0     M4 33%, M3 25%, M6 19%, M2 14%
+walker, Z read (estimate)      823.1      87%    +41.6      8.6, 57.7       M4 44%, M6 28%, M3 12%, M2 11%
+Z read, Z test (estimate)      846.3      90%    +26.8      4.2, 70.3       M4 34%, M6 27%, M3 17%, M2 13%
+Z test, tile station           391.9      42%    +477.9     12.1, 197.8     M4 46%, M2 22%, M3 21%
+tile station, tile queue       790.0      84%    +72.9      22.9, 102.7     M4 31%, M3 23%, M6 20%, M2 12%, M5 10%
 ============================== ========== ====== ========== =============== ======================================
 
 The first segment holds the tile classification and the box's block masks,
 and the second the Z test. They are mostly logic and keep the least slack of
-every bus, the first the least and the second the second least. The worst
+every bus, the second the least and the first the second least. The worst
 path of the first runs from ``u_walker.group`` to ``u_hiz.s7_zmax``, and that
 of the second from ``u_hiz.s7_group`` to ``u_hiz.s8_group``.
 
@@ -191,20 +189,20 @@ macros face each other across a channel, so their pins lie at 90.3 and
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
-setup          4     ``u_setup.record``                              411     114.9 (69.7 to 157.0)
+setup          4     ``u_setup.record``                              411     118.7 (66.4 to 145.4)
 store          5     ``u_prim_store.u_sram_0``, ``u_sram_1``         2       96.0 (90.3 to 101.8)
-offer          5     ``u_prim_store.walk_record``                    396     156.8 (99.2 to 206.2)
-walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     589     176.6 (140.4 to 274.8)
+offer          5     ``u_prim_store.walk_record``                    396     152.2 (141.1 to 279.7)
+walker         6     ``u_walker.group``, ``saved_*``, ``box_*``,     589     172.1 (145.8 to 284.7)
                      ``start_*``
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-setup, store (estimate)        434.1      46%    +407.6     22.7, 201.7     M5 31%, M4 21%, M6 18%, M3 15%, M7 10%
-setup, offer                   427.3      45%    +411.4     18.3, 201.7     M4 37%, M6 25%, M5 15%, M3 10%
-store, offer (estimate)        447.6      47%    +375.0     45.7, 72.8      M4 25%, M5 22%, M6 22%, M3 14%
-offer, walker                  711.5      75%    +150.0     13.0, 50.4      M4 51%, M2 17%, M3 17%, M6 10%
+setup, store (estimate)        431.4      46%    +392.8     18.9, 265.1     M5 29%, M6 25%, M4 16%, M3 15%, M7 11%
+setup, offer                   407.3      43%    +432.5     31.2, 197.0     M4 35%, M6 27%, M5 17%, M3 12%
+store, offer (estimate)        487.0      52%    +375.7     43.7, 121.8     M5 25%, M4 24%, M6 24%, M3 13%
+offer, walker                  726.4      77%    +132.6     9.9, 187.7      M4 45%, M2 15%, M3 15%, M5 13%, M6 11%
 ============================== ========== ====== ========== =============== ======================================
 
 Acknowledge-to-credit return
@@ -219,31 +217,31 @@ give the 5 cycles of the specification, one under the bound of 6.
 The acknowledge port registers stand in the east column. The credit register
 stands in the west column with the first attribute stage, as the
 specification places it. The middle station lies east of the strip's middle
-and the free count west of it. The longest hop, about 185 um, runs from the
-free count to the credit register and takes 40% of the period. The compare,
+and the free count west of it. The longest hop, about 195 um, runs from the
+free count to the credit register and takes 66% of the period. The compare,
 which is mostly logic, keeps the least slack of the return.
 
 ============== ===== ================================================= ======= ==========================
 station        edge  registers                                         members x (um)
 ============== ===== ================================================= ======= ==========================
 east pins            ``ack_valid``, ``ack_seq``                        17      539.4
-ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      527.9 (523.3 to 531.7)
-compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      436.3 (414.8 to 458.8)
-middle         2     ``u_quad_out.retire_count``                       7       341.4 (273.4 to 354.3)
-free count     3     ``u_prim_store.credit_grant``                     7       245.3 (244.5 to 246.6)
-credit port    4     ``u_prim_in.prim_credit``                         7       60.2 (60.0 to 60.4)
+ack port       0     ``u_quad_out.ack_port_valid``, ``ack_port_seq``   17      523.8 (523.3 to 526.0)
+compare        1     ``u_quad_out.held``, ``u_quad_out.compare``       80      428.1 (407.8 to 459.9)
+middle         2     ``u_quad_out.retire_count``                       7       340.5 (291.5 to 351.1)
+free count     3     ``u_prim_store.credit_grant``                     7       249.3 (245.7 to 257.6)
+credit port    4     ``u_prim_in.prim_credit``                         7       54.1 (53.9 to 54.2)
 west pins            ``prim_credit``                                   7       0.0
 ============== ===== ================================================= ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-east pins, ack port            191.1      20%    +203.4     17.7, 173.4     M6 68%, M4 18%
-ack port, compare              768.0      81%    +87.8      13.1, 117.5     M3 31%, M2 19%, M4 19%, M6 17%
-compare, middle                664.6      70%    +197.1     8.1, 103.8      M6 51%, M4 20%, M3 19%
-middle, free count             327.5      35%    +557.6     11.9, 157.5     M4 66%, M6 11%, M2 10%, M3 10%
-free count, credit port        374.0      40%    +475.1     44.0, 165.0     M4 44%, M6 41%, M2 11%
-credit port, west pins         358.0      38%    +162.5     29.6, 228.3     M6 26%, M5 24%, M4 21%, M7 15%, M3 10%
+east pins, ack port            263.8      28%    +133.5     15.4, 248.4     M6 49%, M5 17%, M4 13%, M7 10%
+ack port, compare              791.6      84%    +81.6      9.5, 148.8      M3 36%, M4 32%, M2 18%
+compare, middle                680.7      72%    +183.6     6.9, 21.8       M4 46%, M2 28%, M6 16%
+middle, free count             447.7      47%    +419.6     13.6, 254.5     M4 68%, M6 13%, M2 10%
+free count, credit port        621.0      66%    +236.3     28.6, 168.3     M6 37%, M4 29%, M5 18%, M2 13%
+credit port, west pins         304.5      32%    +218.5     15.3, 225.4     M6 39%, M4 32%, M2 15%
 ============================== ========== ====== ========== =============== ======================================
 
 Save-area bus
@@ -267,26 +265,26 @@ the macros. Each of these crosses to the save area in one cycle.
 station        edge  registers                                                   members x (um)
 ============== ===== =========================================================== ======= ==========================
 store                ``u_prim_store.u_sram_0``, ``u_sram_1``                     2       96.0 (90.3 to 101.8)
-copy                 ``u_ctx.copy_record``                                       411     94.3 (1.9 to 149.2)
-sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      228.3 (199.2 to 278.8)
+copy                 ``u_ctx.copy_record``                                       411     99.2 (61.8 to 143.9)
+sequencer            ``u_ctx`` write and read indices, addresses, phase and      52      224.0 (143.3 to 256.6)
                      slots
-checkpoint           the replay window macros and the retire table registers     2,194   428.5 (153.1 to 503.8)
+checkpoint           the replay window macros and the retire table registers     2,194   424.4 (155.7 to 503.8)
                      of ``u_quad_out``, with the sequence numbers in
                      ``u_quad_out.g_slot_group[g]``
 save area            ``u_ctx.u_sram_0``, ``u_sram_1``                            2       30.1 (25.8 to 34.4)
-reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     411     73.9 (1.9 to 143.3)
+reload               ``u_ctx.low_word``, ``u_ctx.high_word``                     411     90.1 (2.3 to 147.7)
 ============== ===== =========================================================== ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
 segment                            delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-store, copy (estimate)             310.8      33%    +533.7     71.0, 0.0       M5 30%, M3 19%, M4 15%, M6 15%, M7 11%, M2 10%
-copy, save area (estimate)         593.1      63%    +271.6     22.7, 361.5     M6 39%, M4 20%, M5 13%, M7 10%
-sequencer, save area (estimate)    737.8      78%    +110.1     68.1, 411.3     M6 46%, M4 14%, M5 14%, M7 13%
-sequencer, store (estimate)        646.3      69%    +201.9     41.1, 146.5     M6 69%, M4 17%
-checkpoint, save area (estimate)   802.6      85%    +58.8      54.2, 245.6     M6 61%, M7 23%
-save area, reload (estimate)       498.6      53%    +373.4     61.4, 126.5     M6 44%, M5 28%, M4 14%
-reload, store (estimate)           551.1      58%    +303.9     29.3, 255.1     M6 35%, M5 25%, M4 15%, M3 12%
+store, copy (estimate)             303.3      32%    +586.9     63.5, 0.0       M5 33%, M6 19%, M3 17%, M4 16%
+copy, save area (estimate)         408.4      43%    +432.9     32.0, 200.2     M6 41%, M4 22%, M5 16%
+sequencer, save area (estimate)    735.7      78%    +105.6     59.8, 407.4     M6 43%, M4 21%, M5 16%
+sequencer, store (estimate)        639.9      68%    +178.1     42.4, 151.2     M6 63%, M4 24%
+checkpoint, save area (estimate)   766.8      81%    +80.7      65.7, 180.9     M6 71%, M7 15%
+save area, reload (estimate)       476.8      51%    +386.5     41.5, 120.7     M6 48%, M5 27%, M4 13%
+reload, store (estimate)           515.4      55%    +310.4     23.8, 311.3     M6 35%, M5 23%, M4 13%, M3 12%, M7 10%
 ================================== ========== ====== ========== =============== ======================================
 
 The header segment keeps the least slack of the bus. Its worst path runs in
@@ -294,7 +292,7 @@ one cycle from ``u_quad_out.head`` in the quad output to the write data of
 ``u_ctx.u_sram_0`` at the west end.
 
 The bus has no station beside the macros, and none is planned. The header
-segment keeps 58.8 ps, 6.2% of the period. On route_10, the trial that held
+segment keeps 80.7 ps, 8.6% of the period. On route_10, the trial that held
 the west port registers, it kept +24.6 to +60.4 ps at global routing over
 five placer seeds (run record "West end of the strip"). A station would cost
 a cycle for each copy word and reload read and a change of the RTL. Row RC-7
@@ -320,33 +318,33 @@ the event sources, which are spread over most of the strip.
 station        edge  registers                                                    members x (um)
 ============== ===== ============================================================ ======= ==========================
 north pins           ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``      50      273.2 (261.1 to 285.1)
-request        0     ``u_regs.request*``                                          21      271.1 (265.0 to 285.2)
-control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       284.7 (284.1 to 285.3)
-Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     261.5 (169.5 to 345.5)
+request        0     ``u_regs.request*``                                          21      270.4 (266.2 to 283.6)
+control        1     ``depth_greater``, ``restore_command``, ``discard_command``  3       285.5 (284.6 to 286.4)
+Z banks              the Z bank macros, ``forward_word``, ``u_hiz.s8_group``,     567     260.3 (172.8 to 332.7)
                      ``u_hiz.tiles_rejected``
-sequencer            ``u_ctx`` phase, saved state and restore registers           35      246.5 (202.3 to 290.1)
-sources              status and event registers of setup, input, store, Z,        57      207.1 (59.5 to 456.4)
+sequencer            ``u_ctx`` phase, saved state and restore registers           35      244.1 (206.0 to 287.5)
+sources              status and event registers of setup, input, store, Z,        57      228.0 (53.9 to 458.6)
                      quad output and sequencer
-samples              ``u_regs`` status, count and event samples                   30      290.5 (284.1 to 299.9)
-read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      294.1 (286.7 to 301.2)
+samples              ``u_regs`` status, count and event samples                   30      288.3 (284.9 to 291.6)
+read-out             ``u_regs.reg_ack``, ``u_regs.reg_rdata``                     33      296.8 (286.0 to 307.6)
 north pins           ``reg_ack``, ``reg_rdata``                                   33      293.2 (285.6 to 300.9)
 ============== ===== ============================================================ ======= ==========================
 
 ================================== ========== ====== ========== =============== ======================================
 segment                            delay (ps) share  slack (ps) wire, repeaters layers
 ================================== ========== ====== ========== =============== ======================================
-north pins, request                215.5      23%    +137.2     1.8, 213.7      M3 34%, M4 32%, M2 28%
-request, control                   445.7      47%    +428.8     5.2, 0.0        M3 49%, M4 29%, M2 12%, M5 10%
-control, Z banks (estimate)        645.7      68%    +191.4     30.7, 288.9     M5 30%, M6 21%, M4 20%, M3 13%, M7 12%
-control, sequencer                 468.5      50%    +404.4     16.7, 47.4      M4 38%, M3 20%, M2 19%, M6 18%
-sources, samples                   574.2      61%    +291.9     44.5, 405.7     M4 39%, M6 28%, M3 15%
-samples, read-out                  256.5      27%    +638.8     1.5, 15.5       M3 71%, M5 19%
-read-out, north pins               137.7      15%    +262.0     0.9, 63.5       M3 74%, M2 22%
+north pins, request                212.5      23%    +138.3     2.3, 210.2      M2 35%, M3 33%, M4 26%
+request, control                   413.5      44%    +452.3     3.9, 20.8       M3 46%, M5 23%, M4 20%, M2 11%
+control, Z banks (estimate)        629.8      67%    +224.5     31.7, 298.9     M5 38%, M4 22%, M3 17%, M7 10%
+control, sequencer                 551.2      58%    +327.5     18.5, 139.4     M4 57%, M6 16%, M2 13%, M3 12%
+sources, samples                   451.9      48%    +406.4     41.6, 113.1     M4 38%, M6 31%, M3 13%, M2 10%
+samples, read-out                  268.8      29%    +586.9     2.4, 29.9       M5 53%, M3 30%
+read-out, north pins               133.0      14%    +268.3     1.1, 61.4       M3 38%, M4 33%, M2 22%
 ================================== ========== ====== ========== =============== ======================================
 
-The worst path from the sources starts at ``u_hiz.clearing``, which
-hierarchical Z holds high while it clears its store, and ends at the
-clearing bit of ``u_regs.status_bits``.
+The worst path from the sources starts at the credit register
+``u_prim_in.prim_credit`` and ends at the busy bit of
+``u_regs.status_bits``.
 
 Primitive input and quad bus
 ----------------------------
@@ -360,34 +358,34 @@ of the quad bus in the east column.
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
 west pins            ``prim_valid``, ``prim_data``                   257     0.0
-input port     0     ``u_prim_in.port_valid``, ``port_data``         257     56.1 (53.9 to 60.4)
-setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            354     102.4 (61.8 to 143.1)
+input port     0     ``u_prim_in.port_valid``, ``port_data``         257     55.7 (53.9 to 60.4)
+setup          1     ``u_setup.valid1``, ``u_setup.s1_*``            354     103.7 (61.8 to 141.9)
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-west pins, input port          275.3      29%    +212.0     21.4, 253.8     M6 35%, M5 25%, M7 16%, M4 10%
-input port, setup              831.7      88%    +36.7      24.2, 93.0      M4 28%, M6 25%, M3 21%, M2 13%
+west pins, input port          253.8      27%    +228.8     24.8, 229.0     M6 37%, M5 26%, M7 15%, M4 10%
+input port, setup              796.3      84%    +59.7      23.9, 66.1      M4 41%, M6 26%, M3 12%, M2 11%
 ============================== ========== ====== ========== =============== ======================================
 
 ============== ===== =============================================== ======= ==========================
 station        edge  registers                                       members x (um)
 ============== ===== =============================================== ======= ==========================
-block          12    ``u_fine.block``, ``block_valid``               128     457.4 (393.5 to 504.0)
-number         13    ``u_quad_out.number_*``                         137     477.9 (408.5 to 504.8)
-window         14    ``u_quad_out.window_*``, replay window macros   261     503.8 (408.6 to 518.5)
-quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     523.8 (523.2 to 526.5)
+block          12    ``u_fine.block``, ``block_valid``               128     458.4 (393.8 to 504.7)
+number         13    ``u_quad_out.number_*``                         137     478.6 (453.9 to 505.6)
+window         14    ``u_quad_out.window_*``, replay window macros   261     508.4 (455.6 to 519.2)
+quad port      15    ``u_quad_out.quad_data``, ``quad_valid``        257     524.0 (523.2 to 526.8)
 east pins            ``quad_valid``, ``quad_data``                   257     539.4
 ============== ===== =============================================== ======= ==========================
 
 ============================== ========== ====== ========== =============== ======================================
 segment                        delay (ps) share  slack (ps) wire, repeaters layers
 ============================== ========== ====== ========== =============== ======================================
-block, number                  548.0      58%    +344.8     17.2, 279.1     M3 34%, M4 31%, M2 19%
-number, window (estimate)      593.5      63%    +251.4     58.7, 306.8     M5 29%, M6 25%, M4 17%, M7 11%, M3 10%
-window, quad port (estimate)   543.4      58%    +332.6     40.7, 195.9     M4 31%, M6 23%, M2 22%, M3 15%
-quad port, east pins           334.9      36%    +196.9     19.0, 172.5     M5 33%, M4 22%, M6 22%, M7 10%
+block, number                  495.4      53%    +371.6     20.6, 262.8     M3 36%, M4 31%, M2 24%
+number, window (estimate)      562.7      60%    +295.2     56.3, 284.9     M5 32%, M4 27%, M6 15%, M7 11%
+window, quad port (estimate)   535.7      57%    +344.7     17.9, 237.4     M4 47%, M2 24%, M3 13%, M6 12%
+quad port, east pins           283.6      30%    +251.6     10.7, 179.4     M5 34%, M6 24%, M4 22%
 ============================== ========== ====== ========== =============== ======================================
 
 The segment from the input port to setup keeps the least slack of the two
@@ -462,23 +460,23 @@ not a number.
 On the layout of ECO 1, ``make eco1-shift-timing`` runs the same report from
 ECO 1's patched copy, which also times ``scan_en`` through the ECO's gates to
 every ``scan_out``. The slack in ps was as follows. There were 16 paths from
-the scan inputs, 13,165 between flops, 16 to the scan outputs and 16 from
-``scan_en`` to the scan outputs, and every one of the 13,181 scan data pins
+the scan inputs, 13,172 between flops, 16 to the scan outputs and 16 from
+``scan_en`` to the scan outputs, and every one of the 13,188 scan data pins
 was timed.
 
 ========= ====== ============= ============ ============= ============= ========== ================
 corner    check  scan_in to    flop to      last flop to  ``scan_en``   whole mode flop to flop
                  first flop    flop (10 ns) scan_out      to scan_out              at 943 ps
 ========= ====== ============= ============ ============= ============= ========== ================
-SS        setup  +6,702.3      +9,467.4     +6,601.4      +3,547.5      +3,547.5   +410.4
-FF        hold   +19.3         +8.9         +90.1         +118.1        +8.9       +8.9
+SS        setup  +6,693.9      +9,519.9     +6,596.5      +3,533.6      +3,533.6   +462.9
+FF        hold   +14.6         +9.0         +90.0         +107.3        +9.0       +9.0
 ========= ====== ============= ============ ============= ============= ========== ================
 
 The worst setup path between flops at 943 ps ends at
-``u_ctx.low_word[227]``. The worst hold path between flops ends at
-``u_quad_out.window_beat[11]`` and keeps the least hold slack of the mode.
-The ``scan_en`` timing reached all 13,181 scan flop SE pins and all 49
-clock-gate test pins and met setup and hold at both corners. On route_13
+``u_prim_in.port_data[59]``. The worst hold path between flops ends at
+``u_fine.g_entry[2].entry[184]`` and keeps the least hold slack of the mode.
+The ``scan_en`` timing reached all 13,188 scan flop SE pins and all 49
+clock-gate test pins and met setup and hold at both corners. On route_14
 without the ECO, ``make shift-timing`` gave the same figures between flops
 at both periods and corners, so ECO 1 changes only the figures at the ends
 of the chains.
@@ -537,23 +535,23 @@ register, against sign-off's limit of 320 ps. No HB1xp67 cell is left in the
 released layout.
 
 Six segments keep less than 100 ps of setup slack. Five of them are the tile
-bus from the walker to the Z read (+20.6 ps) and from there to the Z test
-(+23.1 ps), the primitive input from its port registers to setup (+36.7 ps),
-the tile bus into the tile queue (+72.8 ps) and the acknowledge compare
-(+87.8 ps). Each of these five is mostly logic rather than wire. A station on
+bus from the walker to the Z read (+41.6 ps) and from there to the Z test
+(+26.8 ps), the primitive input from its port registers to setup (+59.7 ps),
+the tile bus into the tile queue (+72.9 ps) and the acknowledge compare
+(+81.6 ps). Each of these five is mostly logic rather than wire. A station on
 any of them costs a cycle of the first-quad or the acknowledge path, and each
 of these has one cycle in hand. The sixth is the checkpoint header into the
-save area (+58.8 ps), which keeps no station for the reason given under
+save area (+80.7 ps), which keeps no station for the reason given under
 Save-area bus. Any change of placement or RTL must be measured again against
 these segments.
 
 Sign-off gives no figure for each segment, so the segment figures in this
 plan rest on the flow's extraction alone. Sign-off's own timing check of
-eco1_03 passed in both modes at the slow, typical and fast corners. In
-function mode its worst setup slack is +19.2 ps at the slow corner, on a
-path inside edge setup from ``u_setup.operand_a`` to
-``u_setup.s2_product_x0``, where the bus report's session gives +12.6 ps for
-the whole layout. Its least hold slack is +8.9 ps at the fast corner, into
-the scan data input of ``u_quad_out.window_beat[11]``. That check times
+eco1_04 passed in both modes at the slow, typical and fast corners. In
+function mode its worst setup slack is +34.5 ps at the slow corner, on the
+tile bus from ``u_hiz.s7_group`` to ``u_hiz.s8_group``, where the bus
+report's session gives +26.8 ps for the same segment and the whole layout.
+Its least hold slack is +8.6 ps at the fast corner, into the scan data input
+of ``u_fine.tile_odd_b[244]``. That check times
 every path, so hold on the bus segments is met at every corner, although
 sign-off gives no figure for them.
