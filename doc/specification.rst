@@ -686,9 +686,9 @@ came 30 to 36 ps after the registers' mean and set the insertion delay. Once
 the SRAM gates are balanced, the layout therefore removes a padding buffer,
 one that stands within 10 um of its driver and of its load, above the branch
 whose registers are latest on average, and repeats this while a branch lies
-more than 15 ps after the mean of all registers. On route_13 it removed one
-buffer above 370 west port registers, 29.9 ps late by the placement's
-estimate.
+more than 15 ps after the mean of all registers. On route_14 no padded
+branch lay that late, so it removed none. On route_13 it removed one buffer
+above 370 west port registers, 29.9 ps late by the placement's estimate.
 
 Floorplan
 ---------
@@ -744,8 +744,8 @@ pin. Only the pins' own nets cross the save area, and the port budgets of the
 interface guide include that wire. The flow holds these registers in the
 placement region ``west_ports``, and the floorplan check takes the column
 from that region. The region is inclusive, and a buffer that a repair step
-puts on a port register's net joins the register's group, so on route_13 the
-column also holds 1,144 hold buffers and 155 repair buffers. The check fails when the region is missing or does not
+puts on a port register's net joins the register's group, so on route_14 the
+column also holds 577 hold buffers and 132 repair buffers. The check fails when the region is missing or does not
 cover exactly this column over the core's height, or when any part of a west
 port register's cell box lies outside the region by more than 5 nm, the
 rounding of global placement. The column west of the save area, 6 um of
@@ -903,9 +903,10 @@ edge's pins, where the scan outputs and the register interface leave, so
 that test and control fixes find their spares next to the pins.
 
 The flow settings give the number of clusters (``SPARE_CLUSTERS``), and the
-step fails when it places another number. The base layout route_13 of
-release 1.4 has the clusters below, shown in the map, where the nine red
-clusters hold the spares that ECO 1 uses.
+step fails when it places another number. The base layout route_14 of
+release 1.5 has the clusters below, shown in the map, where the eight red
+clusters hold the spares that ECO 1 uses. They stand where they stood on
+route_13, where ECO 1 used one more cluster of the grid.
 
 =================================== =========================
 item                                value
@@ -917,22 +918,22 @@ clusters along the north pins       6
 clusters in all                     57, 37 in the north half
 spare cells                         1,140
 spare area                          133.0 um2, 1.05% of the
-                                    12,640 um2 of standard cells
-farthest cell in open rows          20.4 um from a cluster
+                                    12,605 um2 of standard cells
+farthest cell in open rows          22.0 um from a cluster
 farthest cell between macros        49.1 um from a cluster
 =================================== =========================
 
 The three clusters of the east port registers stand in the east column.
 The west column's south band lies between the save area and the store, so
 its candidate moves north to the same place as the middle band's, and the
-column has two clusters. Its southmost port register lies 49.0 um from a
+column has two clusters. Its southmost port register lies 49.1 um from a
 cluster, inside the 55 um that the check allows between macros. Distances
 are straight lines between the centres of a cell and of a cluster, while an
 ECO's wires run along x and y.
 
-.. figure:: ../runs/release_1_4_spares.png
+.. figure:: ../runs/release_1_5_spares.png
 
-   Spare-cell clusters of release 1.4, each marked by a dot. The red ones
+   Spare-cell clusters of release 1.5, each marked by a dot. The red ones
    hold the AND2 cells that ECO 1 wired to ``scan_out``.
 
 No cluster stands in a macro channel or in the 2 um gap between the save
@@ -953,8 +954,8 @@ steps. On the tree, the 114 spare flops would also add sinks all
 along the strip, with their clock power and skew, to a tree whose insertion
 delay stands close to its limit, for flops that may never be used. An ECO
 that uses a spare flop moves its clock pin from the tie net onto the nearest
-leaf net of the tree that is not behind a clock gate, on metal. Of the 444
-leaf nets of route_13, 338 lie behind one of the 49 gates, and a flop on one
+leaf net of the tree that is not behind a clock gate, on metal. Of the 448
+leaf nets of route_14, 331 lie behind one of the 49 gates, and a flop on one
 of those sees edges only while that gate is open. Use a gated leaf only where the new
 flop loads under that gate's enable anyway, and name the gate in the ECO's
 record. That adds a sink to the tree, so the ECO's
@@ -973,9 +974,9 @@ ECO 1 is the first. It pairs each scan output with a free spare AND2 of its
 own so that the longest distance from an output's port buffer to its gate is
 the smallest possible, puts the gate between the chain's last flop and that
 buffer, and reads ``scan_en`` from the nearest net of its buffer tree. On
-route_13 it uses 16 AND2 cells of nine clusters, the farthest 27.7 um from
-its port buffer, and routes 50 nets again. The detailed router also rewires
-one short neighbouring net, so sign-off counts 51 nets whose wires changed.
+route_14 it uses 16 AND2 cells of eight clusters, the farthest 29.3 um from
+its port buffer, and routes 48 nets again. No other net's wires change, so
+sign-off counts 48 nets whose wires changed.
 
 Counting
 ^^^^^^^^
