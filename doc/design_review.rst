@@ -548,9 +548,9 @@ so far says so.
        that minimizes the longest distance keeps all 16 within 29.5 um.
      - low
      - ECO 1 now takes the smallest bound within which every scan output
-       finds a spare of its own. On route_13 the longest pair is 27.7 um.
+       finds a spare of its own. On route_14 the longest pair is 29.3 um.
      - The ECO stage's report of each gate's distance and the shift timing
-       of eco1_03.
+       of eco1_04.
    * - E-7
      - The interface guide gave no chain length and did not say which chains
        invert, so the expected scan stream could not be written from it.
@@ -606,8 +606,8 @@ so far says so.
        clear of their tap cells, fills both rows within the cluster's width
        and fixes the cells, so no later step moves them. The candidates and
        the 8 um rule are unchanged and the same 57 clusters come out. On
-       route_13 and eco1_03 the floorplan check passes both spare lines.
-     - The floorplan check on the final layouts of release 1.4.
+       route_14 and eco1_04 the floorplan check passes both spare lines.
+     - The floorplan check on the final layouts of release 1.5.
    * - E-13
      - The placement step's comment says that repair buffers join no
        group, but the repair steps put a new buffer into its driver's
@@ -616,10 +616,10 @@ so far says so.
        8 um column, and ``east_ports`` holds 89.
      - low
      - The buffers stay in the groups. The placement step's comment and the
-       specification's section West end now say so, and give route_13's
-       count of 1,144 hold buffers and 155 repair buffers in
+       specification's section West end now say so, and give route_14's
+       count of 577 hold buffers and 132 repair buffers in
        ``west_ports``. Its timing and routing are signed off with them.
-     - Sign-off of route_13 and eco1_03.
+     - Sign-off of route_14 and eco1_04.
    * - E-14
      - The repair after the clock tree moved a gate of the east port's
        load enables onto the net of ``quad_ready``, past the port's
@@ -629,7 +629,7 @@ so far says so.
      - Every port net is held before that repair, and the step stops if a
        port already meets logic. Release 1.3's layout had kept the buffer
        by chance.
-     - Sign-off's electrical check of route_13 and eco1_03.
+     - Sign-off's electrical check of route_14 and eco1_04.
    * - E-15
      - The tree builder pads an early branch with buffers of fanout one,
        and after routing the padded west port registers came 30 to 36 ps
@@ -638,7 +638,8 @@ so far says so.
        limit, so the clock report failed.
      - medium
      - After the tree, the layout removes padding buffers above a branch
-       more than 15 ps after the mean. On route_13 one buffer went, the
-       insertion delay is 288.2 ps and every port register lies within
-       17.9 ps of the mean.
-     - The clock report of route_13 and eco1_03.
+       more than 15 ps after the mean. On route_13 one buffer went. On
+       route_14 no padded branch lay that late, so none went. Its insertion
+       delay is 285.7 ps, and every port register lies within 15.1 ps of the
+       mean.
+     - The clock report of route_14 and eco1_04.
