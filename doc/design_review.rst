@@ -82,9 +82,13 @@ so far says so.
        latency, which puts the first quad at edge 16. Blocks outside the
        triangle's bounding box are culled, so a triangle inside one block
        leaves at edge 16 wherever it lies. A larger triangle leaves later
-       when the fine rasterizer meets uncovered blocks or tiles first.
+       when the fine rasterizer meets uncovered blocks or tiles first, so
+       small triangles beyond one block miss the bound of 17 by up to two
+       cycles. The miss stays open on sign-off's pending list.
      - ``+test=workload``, ``first_quad_cycles`` on this triangle, on a
-       small one and on 256 triangles inside one block at random places.
+       small one, on 256 triangles inside one block at random places, which
+       give 16 cycles, and on 256 small triangles at random places whose
+       first walked group holds a covered sample, which give 19.
        Thin triangles near the top vertex are not covered yet.
    * - DR-4
      - At 12 pixels a cycle the 16 quads of a tile do not divide into three
