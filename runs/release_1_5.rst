@@ -151,6 +151,33 @@ The mutant check caught 29 of 30 in the main draw and 18 of 20 in the
 control draw. Its new survivor, bit 0 of the refund stuck at 0, fails the
 unit-level top, as the run record "Surviving mutants" gives.
 
+DRC windows
+-----------
+
+``make drc-windows`` over the default draw of ``vrast_eco1`` and 12 seeded
+draws on eco1_04, each ``signoff run signoff/vrast_eco1.toml --only drc
+--seed N`` with an ``--out`` of its own, taken in release 1.4's order,
+reads::
+
+    drc windows: build/signoff/drc_seed_8/drc: 98 windows, 98 new, 98 covered in all
+    drc windows: build/signoff/drc_seed_12/drc: 98 windows, 67 new, 165 covered in all
+    drc windows: build/signoff/drc_seed_35/drc: 98 windows, 47 new, 212 covered in all
+    drc windows: build/signoff/drc_seed_25/drc: 98 windows, 34 new, 246 covered in all
+    drc windows: build/signoff/vrast_eco1/drc: 98 windows, 23 new, 269 covered in all
+    drc windows: build/signoff/drc_seed_33/drc: 98 windows, 12 new, 281 covered in all
+    drc windows: build/signoff/drc_seed_34/drc: 98 windows, 14 new, 295 covered in all
+    drc windows: build/signoff/drc_seed_10/drc: 98 windows, 10 new, 305 covered in all
+    drc windows: build/signoff/drc_seed_43/drc: 98 windows, 8 new, 313 covered in all
+    drc windows: build/signoff/drc_seed_30/drc: 98 windows, 8 new, 321 covered in all
+    drc windows: build/signoff/drc_seed_64/drc: 98 windows, 6 new, 327 covered in all
+    drc windows: build/signoff/drc_seed_27/drc: 98 windows, 7 new, 334 covered in all
+    drc windows: build/signoff/drc_seed_39/drc: 98 windows, 8 new, 342 covered in all
+    drc windows: 342 of 486 covered, 144 left
+
+Every draw passed with no judged marker. Each seeded draw took 25 to 29
+minutes at three cores, two at a time beside the sign-off runs. The base's
+default draw covered the same 98 windows as ECO 1's.
+
 What failed or was not checked
 ------------------------------
 
@@ -161,6 +188,10 @@ What failed or was not checked
   list in ``tb/pending`` with its figure and cause.
 - Sign-off's mutant check keeps the refund's bit 0 as a survivor, since it
   runs only the top-level bench. The unit-level top catches it.
+- Sign-off's DRC deck covered 342 of the 486 windows of eco1_04 in 13
+  draws, so 144 are not checked by the deck, and the detailed router's own
+  check, which found no violation, stands in for them. The windows of ECO
+  1's nets were not counted apart.
 - The runs above read one development build. No ``make signoff`` ran on a
   fresh checkout.
 - The rows E-1 and E-3 of the design review stay open. ECO 1 took spares of
